@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second time later by reading the plan alone. Each row gives the failing case
+that was shown, its severity, the change made or the reason for none, and the
+testbench run or flow run that covers it. Runs named ``test=...`` are
+testbench runs (see the testbench's README). A row whose cover is not yet in
+place says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Playback at the input rate never wins back a stall, so one 15-cycle
+       stall per symbol overflows the look-back buffer over a long packet.
+     - high
+     - Playback reads up to two samples per slot above the nominal lag. The
+       longest absorbed stall and the overflow at lag 511 are specified.
+     - ``test=stalls``: 320-symbol packet with a stall every symbol and one
+       long stall, then ``fft_ready`` low until overflow
+   * - R2
+     - The framer had no guard-interval mode, so a short-GI packet slipped 32
+       samples per data symbol.
+     - high
+     - ``fft_gi_valid``, ``fft_gi_short`` and ``fft_gi_symbol`` from the SIG
+       decoder, with a deadline of one symbol after SIG.
+     - ``test=gi``: mixed long and short GI packets, strobe at the deadline
+   * - R3
+     - Asynchronous reset assertion cleared registers that the other domain
+       samples at an untimed instant.
+     - high
+     - Both resets are asserted and released on their own clock edge, the raw
+       port reaches only the first stage, clocks run during reset, minimum
+       lengths are specified.
+     - ``test=resets``; reset ports end at the first synchronizer stage in
+       the crossings check
+   * - R4
+     - The AXI port accepted transfers while the core domain was in reset.
+     - high
+     - Every ready is low while either domain is in reset; the core
+       synchronizer's early copy closes the port before the core enters reset.
+     - ``test=resets``: AXI traffic in every cycle around each reset
+   * - R5
+     - STF running sums subtracted terms from lag rows never written since
+       reset, so detection failed for good after a reset or from random
+       memory contents.
+     - high
+     - Written-since-reset rule for lagged terms, detection after 128
+       samples, LTF and playback only on written samples.
+     - ``test=resets`` (reset in mid-packet, next packet at the model's
+       sample); random-start simulation; gate simulation from random starts
+   * - R6
+     - Scan ports had budgets in shift mode only, so ``scan_out`` was
+       unconstrained in ``func``.
+     - high
+     - Scan ports have 50 % budgets in both modes.
+     - early sign-off run on the stitched placement, both modes
+   * - R7
+     - Both ports of a two-port lag memory met on one address in one slot;
+       the macro leaves that undefined while its model returns old data.
+     - medium
+     - Schedules read before they write; wrappers assert the rule in every
+       simulation; look-back aborts at lag 511.
+     - wrapper assertion in every run; builds at ``LANES`` = 2 and 3
+   * - R8
+     - A restore compared against live state three cycles after addressing
+       the bank, so a header accept one cycle before detection restored old
+       data.
+     - medium
+     - Bank bit, row, tag and the write-back buffer match are captured in
+       cycle 0; ordering rule specified and model-checked.
+     - ``test=restore``: accept at offsets -4 to +4 in both banks,
+       ``mac_aid_valid`` in cycles 0 to 3; model counterexamples
+   * - R9
+     - Stitching by location could end a chain on a synchronizer's first
+       stage, and shift hold was never repaired with ``scan_en`` fixed.
+     - medium
+     - Synchronizer flops stay out of the chains; the flow constraints leave
+       ``scan_en`` free.
+     - floorplan and scan check in CI; crossings check; scan shift
+       simulation (with the first full pass)
+   * - R10
+     - Neither figure could fail: ``cycles_per_sample`` measured the bench's
+       own strobes and the restore figure counted hits possibly in one bank.
+     - medium
+     - ``cycles_per_sample`` over whole 59-cycle groups of what the design
+       delivered, ``lost_samples`` against the model, latency per bank with
+       restored values that differ.
+     - ``test=workload`` figures; planted faults listed in the testbench's
+       README
+   * - R11
+     - The fine LTF estimate alone wraps at 15.6 kHz, and a new word could
+       land inside an FFT window.
+     - medium
+     - Final word is ref + wrap(fine - ref); it takes effect at the first
+       SIG sample, a symbol boundary, asserted in the NCO.
+     - ``test=cfo``: +20, -20 and +35 kHz
+   * - R12
+     - Stations with equal ``AID[9:0]`` evict each other in the direct-mapped
+       cache.
+     - medium
+     - None in the design: indexing is the requirement's. Conflicts miss
+       without wrong data; the integration notes ask for distinct
+       ``AID[9:0]``.
+     - ``test=restore``: alternating 0x041 and 0x841
+   * - R13
+     - Sizing the core before the scan swap placed utilization at 56 %.
+     - medium
+     - The core is sized from cell area plus flops times 14.51 um2 plus
+       macros, over 0.54.
+     - floorplan check in CI on the placed design
+   * - R14
+     - Channels sized for pins alone could not hold the derotators and their
+       macro cells.
+     - medium
+     - Channel heights from the synthesized area of bound cells at 60 %
+       local density; overflow arithmetic goes to the bands.
+     - placement run records: cell area per channel and routing congestion
+   * - R15
+     - The size limit of 62,000 cells would pass a netlist three times the
+       estimate.
+     - medium
+     - None: the limit is a ceiling on synthesized size. ``LANES`` is set to
+       come nearest 31,000 cells.
+     - first synthesis cell counts in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset in mid-traffic, added STF products read lag rows
+       still holding old data, and their removal 64 samples later counted
+       as zero, so stale products stayed in the sum.
+     - high
+     - Added and subtracted lagged terms both count as zero until their row
+       has been written since the reset.
+     - ``test=resets``: reset in mid-packet, then a packet compared with the
+       model
+   * - S2
+     - LTF1 was framed as 320-sample symbols, so the first window started 64
+       samples early and the channel estimate lost every fourth subcarrier.
+     - high
+     - LTF1 is framed on its own: 128-sample guard dropped, then two
+       256-sample windows with no guard between.
+     - every run comparing windows with the model (``test=workload``)
+   * - S3
+     - A restored frequency word that drifted by more than 15.6 kHz made the
+       fine estimate wrap a subcarrier off, and the station never recovered.
+     - high
+     - On a hit, the coarse word replaces the restored one when they differ
+       by more than ``FREQ_TOL``.
+     - ``test=restore``: 18 kHz drift case
+   * - S4
+     - After a false detection or a failed SIG the framer waited for ever.
+     - high
+     - ``fft_end`` is required for a failed SIG too, and a missing
+       guard-interval mode or end times out after one symbol and rearms.
+     - ``test=gi``: missing decoder answer times out; SIG failure ends
+   * - S5
+     - Catch-up playback passed the short-GI switch before the decoder's
+       deadline.
+     - medium
+     - Playback reads at most one sample per slot from the end of SIG until
+       the guard-interval mode arrives.
+     - ``test=gi``: 200-slot stall at the last SIG sample

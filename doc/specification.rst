@@ -1,0 +1,385 @@
+Specification
+=============
+
+leopon-rxfe is the uplink acquisition front end of an 802.11ah access point.
+It takes 10-bit I/Q samples from the digital front end (DFE) for four antennas
+at 8 Msps, detects packets on the short training field (STF), runs the AGC,
+estimates the carrier frequency offset from the STF and the long training
+field (LTF), restores and stores a context for each associated station, and
+streams derotated, guard-stripped samples to the FFT. Registers sit on
+AXI4-Lite. The block is one flat level, ``leopon_rxfe``, closed on IHP SG13G2
+at 118 MHz with nine SRAM macros.
+
+This document defines the function exactly enough for a bit-accurate model,
+and then the clocking and the floorplan. The ports and registers are in the
+interface document.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   dfe_i/q --> input registers --> lane: gain --> STF correlator --+--> combiner --> detection, AGC --> dfe_gain
+                                        |     --> LTF correlator --+        |
+                                        |                                   +--> CORDIC --> frequency word --> NCO
+                                        +--> look-back buffer --> playback --> lane: derotator --> framer --> fft_data
+   mac_aid/accept --> context engine <--> context cache (two banks)   restore --> dfe_gain, NCO, mac_*
+
+Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 4)
+is the sizing parameter of the RTL: lane ``l`` serves antennas ``l`` and
+``l + LANES`` where these exist. The function below does not depend on it.
+
+Notation
+--------
+
+Sample indices count accepted ``dfe_valid`` strobes since the end of the last
+core reset, starting at 0. ``x >>> k`` is an arithmetic shift right (floor
+division by 2^k), ``sat_N(v)`` clamps ``v`` to the N-bit two's complement range,
+``conj`` is the complex conjugate and a complex product ``(a + jb)(c - jd)`` is
+``(ac + bd) + j(bc - ad)``. Phases and angles are 16-bit words in which 65536
+is one turn. "Wrap" means modulo 2^16 as two's complement.
+
+Input and digital gain
+----------------------
+
+On each strobe the input registers capture ``x_a[n] = dfe_i[10a+9:10a] + j
+dfe_q[10a+9:10a]``, two's complement. The digital gain ``G_a`` is the unsigned
+byte of register ``DGAIN`` (reset value 16, unity). The gained sample is
+
+``y_a[n] = sat_12((x_a[n] * G_a) >>> 4)``, applied to I and Q separately.
+
+The STF correlators work on the reduced sample ``s_a[n] = y_a[n] >>> 4``
+(8 bits, exact).
+
+STF correlator
+--------------
+
+Each antenna keeps a running autocorrelation with lag 64 and window 64, and a
+running power over the last 64 samples:
+
+| ``A_a[n] = s_a[n] conj(s_a[n-64])`` if ``n >= 64``, else 0
+| ``B_a[n] = s_a[n-64] conj(s_a[n-128])`` if ``n >= 128``, else 0
+| ``C_a[n] = C_a[n-1] + A_a[n] - B_a[n]``
+| ``E_a[n] = |s_a[n-64]|^2`` if ``n >= 64``, else 0
+| ``P_a[n] = P_a[n-1] + |s_a[n]|^2 - E_a[n]``
+
+with ``C_a[-1] = P_a[-1] = 0`` at the end of a core reset. A lagged sample is
+taken as zero until the sample it names has been written since the reset, for
+added and subtracted terms alike, so after a reset in mid-traffic the sums hold
+exactly the terms of samples received since that reset. ``C`` needs 23 bits
+(two's complement) for each part and ``P`` 22 bits (unsigned). The lagged
+samples come from the STF lag memory, whose rows are never trusted before they
+are written.
+
+Detection
+---------
+
+The combiner sums over antennas, ``Cs[n] = sum_a C_a[n]`` and
+``Ps[n] = sum_a P_a[n]``, and forms
+
+| ``cr = Re(Cs[n]) >>> 9``, ``ci = Im(Cs[n]) >>> 9``, ``pp = Ps[n] >> 9``
+| ``above[n] = (n >= 128) and (64 (cr^2 + ci^2) > THRESHOLD * pp^2)``
+
+where ``THRESHOLD`` is a 7-bit field of register ``DETECT`` (reset value 32, a
+normalized correlation of 0.71). A plateau counter ``count[n]`` is
+``min(count[n-1] + 1, 255)`` when ``above[n]`` and 0 otherwise.
+
+The receiver is armed after reset and after every packet end or abort. The
+end or abort takes effect for the detection and the AGC from a sample that
+arrives within two sample periods after it. While
+armed and ``DETECT_EN`` is set, a detection occurs at the first sample ``d``
+with ``count[d] >= PLATEAU`` (register field, reset value 48). The receiver is
+then busy, and no further detection occurs until the packet ends or is
+aborted. ``mac_detect`` is high for one cycle once the combiner has evaluated
+sample ``d``, before sample ``d + 2`` arrives.
+
+At detection the combiner fixes
+
+* the packet start ``p0 = max(d - OFFSET, 0)``, where ``OFFSET`` is a field of
+  ``DETECT`` (reset value 192);
+* the coarse correlation ``Cs[d]``, which goes to the CORDIC;
+* the packet RSSI, ``min(Ps[d] >> 12, 255)``;
+* the packet timing offset, the number of strobes from the last
+  ``mac_aid_valid`` up to and including sample ``d`` (a strobe in the same
+  cycle as ``mac_aid_valid`` counts), held at 1023, and 1023 when there was no
+  ``mac_aid_valid`` since reset.
+
+AGC
+---
+
+The AGC adjusts each antenna's AFE gain index ``g_a`` (``dfe_gain[6a+5:6a]``,
+reset value 32) once per 64-sample block. At each sample ``n`` with
+``n mod 64 = 63`` it computes ``w = min(P_a[n] >> 13, 255)`` and, if
+``AGC_EN`` is set and the receiver is armed and no detection occurs at ``n``,
+sets ``g_a`` to ``max(g_a - 1, 0)`` when ``w > AGC_HIGH``, or else to
+``min(g_a + 1, 63)`` when ``w < AGC_LOW``. The AGC does not act from detection
+until the packet ends or is aborted. A step made at sample ``n`` shows at
+``dfe_gain`` before sample ``n + 2`` arrives. A context restore that hits loads
+all four ``g_a`` from the context.
+
+CORDIC
+------
+
+One iterative vectoring CORDIC turns a complex value ``(X, Y)`` (up to 36 bits
+for each part) into its angle. It first normalizes: ``k`` is the smallest
+shift for which ``X >>> k`` and ``Y >>> k`` both lie in ``[-16384, 16383]``,
+and ``x = X >>> k``, ``y = Y >>> k``. If ``x < 0`` it sets ``x = -x``,
+``y = -y`` and ``z = 32768``, else ``z = 0``. Then for ``i = 0`` to 13, using
+the values from before the step:
+
+| if ``y >= 0``: ``x += y >>> i``, ``y -= x >>> i``, ``z += T[i]``
+| else: ``x -= y >>> i``, ``y += x >>> i``, ``z -= T[i]``
+
+with ``T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``
+(``round(65536 atan(2^-i) / 2 pi)``). ``x`` and ``y`` need 18 bits. The angle
+is ``z``, wrapped. The unit serves the coarse and the fine estimate of each
+packet. It returns a result within 40 cycles of a request that finds it idle,
+and a request that finds it busy waits its turn. An end or abort discards every
+pending request and result, so that none reaches the next packet.
+
+Frequency word
+--------------
+
+The frequency word ``F`` is the NCO's phase step per sample, and ``mac_freq``
+is its register. Its value over a packet follows one rule.
+
+1. Coarse word: ``wc = z_STF >>> 6``, from the angle of ``Cs[d]`` (lag 64).
+2. Initial word ``ref``. On a miss, ``ref = wc``. On a hit, the restored word
+   ``Fr`` is in ``F`` four cycles after ``mac_detect`` (see `Context
+   restore`_). When ``wc`` is known, ``e = wrap(wc - Fr)`` is compared with
+   ``FREQ_TOL`` (register, reset value 128): if ``|e| > FREQ_TOL`` then
+   ``ref = wc``, else ``ref = Fr``. A station whose stored offset has drifted
+   out of the fine estimate's range is so taken from the STF instead of being
+   locked out by a wrong fine word. ``F`` takes ``ref`` before playback starts.
+3. Fine word: the LTF correlator of each antenna sums
+   ``L_a = sum y_a[n] conj(y_a[n-256])`` over the 256 samples
+   ``p0 + 1024 <= n <= p0 + 1279`` (the second half of LTF1 against the first),
+   in full precision (34 bits each part). The CORDIC takes
+   ``sum_a L_a`` and gives ``wf = z_LTF >>> 8``, which is ambiguous modulo
+   256 (15.6 kHz). The final word is ``ref + sext_8(wrap(wf - ref))``, where
+   ``sext_8`` takes the low 8 bits as a signed number.
+4. ``F`` takes the final word when playback reaches the first sample of SIG
+   (``k = 1280``, below), which is a symbol boundary. If the final word is not
+   ready then, playback waits for it. ``F`` never changes inside an FFT window.
+
+With a sample rate of 8 Msps one step of ``F`` is 122.07 Hz. The coarse word
+reaches plus or minus 62.5 kHz.
+
+NCO and derotation
+------------------
+
+One NCO serves all antennas. At packet start its phase ``phi_0 = 0``, and
+``phi_(k+1) = wrap(phi_k + F_k)``, where ``F_k`` is the word in force for
+playback sample ``k`` (``ref`` for ``k < 1280``, the final word from
+``k = 1280``). Sine and cosine come from a quarter-wave table, folded as in
+Lakka, Koutroulis and Dollas, An FPGA-based SPWM Generator for High-Frequency
+DC/AC Inverters, section II (the four symmetric sections of the sine wave):
+
+| ``S[i] = round(2047 sin(2 pi (i + 0.5) / 1024))``, ``i = 0..255``
+| ``q = phi[15:14]``, ``a = phi[13:6]``
+| ``sin(phi) = S[a], S[255 - a], -S[a], -S[255 - a]`` for ``q = 0, 1, 2, 3``
+| ``cos(phi) = sin(wrap(phi + 16384))``
+
+The derotated sample of antenna ``a`` at playback sample ``k`` is, with
+``c = cos(phi_k)`` and ``s = sin(phi_k)``:
+
+| ``I = sat_12((y_I c + y_Q s) >>> 11)``
+| ``Q = sat_12((y_Q c - y_I s) >>> 11)``
+
+Look-back and playback
+----------------------
+
+Every gained sample ``y_a[n]`` is written to antenna ``a``'s look-back buffer
+at address ``n mod 512`` (bits 23:12 I, 11:0 Q, 31:24 zero). After a detection
+the playback reads samples ``p = p0, p0 + 1, ...`` of all four antennas
+together, and ``k = p - p0`` is the playback position. The lag is the number
+of written samples not yet read, ``n_w - p``, where ``n_w`` is the next index
+to be written.
+
+Playback starts once ``F`` holds ``ref``. The lag at that moment is the
+nominal lag. Playback reads one sample per input slot while the lag equals the
+nominal lag, and up to two per slot while it is larger, so a stall is won
+back. It never reads an unwritten sample. The framer stalls it while
+``fft_ready`` is low. From the end of SIG until the guard-interval mode
+arrives, it reads at most one sample per slot (see `Framer`_).
+
+When a write makes the lag 511, the packet is aborted (overflow). This keeps
+every read clear of the write address. A single stall of up to
+``510 - nominal lag`` slots is absorbed, about 315 slots with the reset value
+of ``OFFSET``.
+
+Framer
+------
+
+The framer removes guard intervals by playback position:
+
+============================ ================================================
+positions ``k``              treatment
+============================ ================================================
+0 to 767                     dropped (STF, 640, and the LTF1 guard, 128)
+768 to 1023                  symbol 0, window (LTF1 first half)
+1024 to 1279                 symbol 1, window (LTF1 second half, no guard)
+from 1280                    symbols 2, 3 (SIG), 4, 5, ...: guard dropped, then
+                             a 256-sample window
+============================ ================================================
+
+Symbols 2 to 4 (SIG and the first data symbol) always have the long guard of
+64 samples. From symbol 5 on, a symbol has the short guard of 32 samples when a
+short mode has taken effect for it, else the long guard. An ``fft_gi_valid``
+strobe takes effect from symbol ``max(fft_gi_symbol, c + 1)``, where ``c`` is
+the symbol whose guard or window the framer is in. It must arrive within 320
+input slots after the last SIG sample leaves the framer (``fft_valid`` and
+``fft_ready`` high). Until it arrives, playback reads at most one sample per
+slot, so that catch-up cannot pass symbol 5 early.
+
+Every window sample leaves as one ``fft_data`` word with ``fft_sos`` on the
+first of a window and ``fft_sop`` also on symbol 0's first. The stream follows
+valid/ready: a word stays until ``fft_ready``.
+
+A packet ends on ``fft_end``. A window whose first sample has left is
+completed; otherwise the framer stops at once. The decoder must send
+``fft_end`` for a failed SIG too. If neither a guard-interval strobe nor
+``fft_end`` arrives by the deadline, the packet is aborted (timeout).
+
+An abort (overflow or timeout) stops the stream at once, pulses ``fft_abort``
+for one cycle and counts the event. After an end or an abort the playback
+stops, the AGC resumes and the receiver is armed again.
+
+Context engine
+--------------
+
+The context cache holds 1,024 station contexts in two single-port 512x64
+banks, interleaved on ``AID[0]`` (bank ``AID[0]``, row ``AID[9:1]``). A word
+holds:
+
+====== ===== ==================================================
+bits   width field
+====== ===== ==================================================
+63:61  3     tag, ``AID[12:10]``
+60     1     valid
+59:36  24    gain indices, antenna ``a`` at ``[36+6a +: 6]``
+35:20  16    frequency word
+19:10  10    timing offset
+9:2    8     RSSI
+1:0    2     zero
+====== ===== ==================================================
+
+The cache is direct-mapped, so two stations with equal ``AID[9:0]`` evict
+each other. They miss and never read each other's data.
+
+``mac_aid_valid`` loads ``mac_aid`` into the slot AID register and restarts
+the timing-offset count. The packet context is the set of values that a
+write-back stores: the gains on ``dfe_gain`` in cycle 4 of the latest restore,
+the timing offset and RSSI of the latest detection, and ``mac_freq`` in the
+accept cycle. The first three are zero until the first restore after reset.
+
+Context restore
+^^^^^^^^^^^^^^^
+
+Cycle 0 is the cycle in which ``mac_detect`` is high.
+
+===== =========================================================================
+cycle step
+===== =========================================================================
+0     bank ``AID[0]`` is read at row ``AID[9:1]``; AID, and the write-back
+      buffer's match and data, are captured for this restore
+1     the macro reads
+2     read data registered at the macro outputs
+3     bank select and tag compare registered
+4     on a hit, gains in ``dfe_gain`` and word in ``mac_freq``; ``mac_ctx_valid``
+      high with ``mac_hit``, ``mac_timing`` and ``mac_rssi``
+===== =========================================================================
+
+The restore latency is 4 cycles against the specification's 7. A change of
+``mac_aid`` after cycle 0 does not affect the restore in progress. The cache
+behaves as if every accepted write-back were written in its accept cycle: a
+restore hits when the latest write-back accepted before its cycle 0, since the
+last clear, into its row carries the same AID, and it returns that context. In
+the macro a row hits when its valid bit is set and its tag equals
+``AID[12:10]``. A write-back still in the buffer is forwarded when its AID
+matches, and a buffered write-back of another AID into the same row makes the
+restore miss. ``mac_hit``, ``mac_timing`` and ``mac_rssi`` hold until the next
+restore.
+
+Write-back
+^^^^^^^^^^
+
+``mac_accept`` writes the packet context under ``mac_accept_aid`` through a
+one-entry buffer. The buffer writes in every cycle in which no restore reads
+its bank, normally the cycle after the accept. An accept is dropped, and
+counted in ``CNT_DROP`` one cycle later, during a clear sweep or while the
+buffer holds a context that is not written in that cycle. An accept in the
+buffer's write cycle is taken.
+
+Ordering: a restore returns every write-back whose ``mac_accept`` came in a
+cycle before its cycle 0, from the buffer or from the macro. An accept in
+cycle 0 or later is not returned by that restore.
+
+Clear sweep
+^^^^^^^^^^^
+
+After every core reset, and on the ``FLUSH`` command, both banks are written
+with zero words. The sweep starts in the flush cycle (the core cycle that
+starts at the ``axi_clk`` edge accepting the write) and clears rows 0 to 511 in
+the next 512 cycles, while ``STATUS.SWEEP`` is high. A detection in the flush
+cycle or during the sweep misses without reading, and an accept then is
+dropped. A restore whose cycle 0 precedes the flush cycle returns what it read.
+The buffer is not cleared by a flush, because it always drains in the flush
+cycle. The sweep after reset ends long before the first detection is possible
+(128 samples). A flush while a sweep runs restarts it at row 0.
+
+Registers
+---------
+
+The register file is on ``axi_clk``. Its fields are read by the core domain
+as synchronous signals, and the counters are read from the core domain in the
+same way. The ``FLUSH`` command crosses as a one-cycle ``axi_clk`` pulse that
+the core domain edge-detects. See the interface document for the map.
+
+Resets
+------
+
+Each reset port is sampled by a synchronizer on its own clock, so each
+domain's reset is asserted and released on its clock edge. The raw port
+reaches only the first stage. Both clocks must run while either reset is low.
+
+=================== ============================================================
+event               effect
+=================== ============================================================
+core reset alone    every core register returns to its reset value: sample
+                    index, sums, AGC gains, NCO, playback and framer, the
+                    write-back buffer and counters. A clear sweep follows.
+                    ``dfe_valid``, ``mac_aid_valid``, ``mac_accept``,
+                    ``fft_gi_valid`` and ``fft_end`` are ignored and
+                    ``fft_valid`` is low. The register file keeps its values.
+axi reset alone     the register file returns to reset values, which the core
+                    uses from then on. The core domain keeps running.
+                    ``axi_bvalid`` and ``axi_rvalid`` are cleared.
+either reset        every ``axi_*ready`` is low. During a core reset alone
+                    only the response to a transfer accepted before the
+                    close is given.
+=================== ============================================================
+
+The core reset synchronizer has five stages. The second gives an early copy
+of the reset, and the fifth is the domain's reset, three core_clk cycles later.
+The register file samples both on ``axi_clk`` and keeps its AXI port open only
+while both are high. It so closes at the first ``axi_clk`` edge after the early
+copy asserts, which is before the core domain enters reset, and reopens at the
+first ``axi_clk`` edge after the core domain has left reset. The axi reset
+synchronizer has two stages. A transfer accepted before the close completes
+normally: a written field keeps its value, a ``FLUSH`` whose pulse meets the
+core reset is absorbed by the sweep that the reset starts, and a read returns
+the value at its acceptance.
+
+Minimum reset lengths, long enough for every stage, pipeline and handshake
+they must clear:
+
+=========== =====================================================
+port        minimum low time
+=========== =====================================================
+core_rst_n  3 core_clk periods (25.4 ns)
+axi_rst_n   3 axi_clk periods (50.8 ns)
+=========== =====================================================
+
+In scan test (``test_mode`` high) each domain's reset comes straight from its
+port.
