@@ -227,17 +227,25 @@ Symbols 2 to 4 (SIG and the first data symbol) always have the long guard of
 64 samples. From symbol 5 on, a symbol has the short guard of 32 samples when a
 short mode has taken effect for it, else the long guard. An ``fft_gi_valid``
 strobe takes effect from symbol ``max(fft_gi_symbol, c + 1)``, where ``c`` is
-the symbol whose guard or window the framer is in. It must arrive within 320
+the symbol of the last ``fft_data`` word that has left. Between two windows
+``c`` may also be the next symbol, whose guard length is fixed at its 32nd
+sample once the previous window has left. A strobe that arrives before an
+earlier one has taken effect replaces it. The strobe must arrive within 320
 input slots after the last SIG sample leaves the framer (``fft_valid`` and
-``fft_ready`` high). Until it arrives, playback reads at most one sample per
-slot, so that catch-up cannot pass symbol 5 early.
+``fft_ready`` high): the packet is aborted at the 320th input strobe after that
+cycle, unless ``fft_gi_valid`` or ``fft_end`` is high in that cycle or earlier.
+Until the strobe arrives, playback reads at most one sample per slot, so that
+catch-up cannot pass symbol 5 early, and it does not read the sample after SIG
+(``k = 1920``) before the last SIG sample has left the framer.
 
 Every window sample leaves as one ``fft_data`` word with ``fft_sos`` on the
 first of a window and ``fft_sop`` also on symbol 0's first. The stream follows
 valid/ready: a word stays until ``fft_ready``.
 
-A packet ends on ``fft_end``. A window whose first sample has left is
-completed; otherwise the framer stops at once. The decoder must send
+A packet ends on ``fft_end``. A window whose first sample leaves in or before
+the cycle of ``fft_end`` is completed; otherwise no word leaves after that
+cycle. An overflow wins over ``fft_end``, even while a window is being
+completed, and ``fft_end`` wins over the timeout. The decoder must send
 ``fft_end`` for a failed SIG too. If neither a guard-interval strobe nor
 ``fft_end`` arrives by the deadline, the packet is aborted (timeout).
 
