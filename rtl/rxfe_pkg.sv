@@ -1,7 +1,7 @@
 package rxfe_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 3;
   parameter int ANTENNAS = 4;
 
   // sample widths

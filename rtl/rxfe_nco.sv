@@ -1,0 +1,207 @@
+module rxfe_nco
+  import rxfe_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    detect,
+  input  logic                    packet_done,
+  input  logic [WORD_WIDTH-1:0]   freq_tol,
+
+  input  logic                    restore_load,
+  input  logic                    restore_hit,
+  input  logic [WORD_WIDTH-1:0]   restore_word,
+
+  input  logic                    coarse_valid,
+  input  logic [WORD_WIDTH-1:0]   coarse_word,
+  input  logic                    fine_valid,
+  input  logic [WORD_WIDTH-1:0]   fine_word,
+
+  input  logic                    step,
+  input  logic [INDEX_WIDTH-1:0]  position,
+
+  output logic [WORD_WIDTH-1:0]   frequency,
+  output logic                    ref_ready,
+  output logic                    final_ready,
+  output logic [TRIG_WIDTH-1:0]   cos,
+  output logic [TRIG_WIDTH-1:0]   sin
+);
+
+  localparam logic [INDEX_WIDTH-1:0] LAST_LTF_POSITION = 16'd1279;
+
+  // packet progress
+  logic                   packet;
+  logic [1:0]             restore_wait;
+  logic                   hit;
+  logic                   coarse_known;
+  logic [WORD_WIDTH-1:0]  coarse;
+  logic [1:0]             compare_stage;
+  logic [WORD_WIDTH-1:0]  error;
+  logic [WORD_WIDTH:0]    magnitude;
+  logic                   fine_known;
+  logic [7:0]             fine;
+  logic                   final_known;
+  logic [WORD_WIDTH-1:0]  final_word;
+  logic                   at_sig;
+
+  logic                   compare_start;
+  logic                   take_coarse;
+  logic [7:0]             fine_offset;
+
+  // the restored word reaches F in cycle 4, so the comparison waits for it
+  assign compare_start = packet && coarse_known && restore_wait == '0 && compare_stage == '0 && !ref_ready;
+  assign take_coarse = !hit || magnitude > {1'b0, freq_tol};
+  assign fine_offset = fine - frequency[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet <= 1'b0;
+      restore_wait <= '0;
+      hit <= 1'b0;
+      coarse_known <= 1'b0;
+      coarse <= '0;
+      compare_stage <= '0;
+      error <= '0;
+      magnitude <= '0;
+      fine_known <= 1'b0;
+      fine <= '0;
+      final_known <= 1'b0;
+      final_word <= '0;
+      at_sig <= 1'b0;
+      frequency <= '0;
+      ref_ready <= 1'b0;
+      final_ready <= 1'b0;
+    end else if (detect) begin
+      packet <= 1'b1;
+      restore_wait <= 2'd3;
+      hit <= 1'b0;
+      coarse_known <= 1'b0;
+      compare_stage <= '0;
+      fine_known <= 1'b0;
+      final_known <= 1'b0;
+      at_sig <= 1'b0;
+      ref_ready <= 1'b0;
+      final_ready <= 1'b0;
+    end else if (packet_done) begin
+      packet <= 1'b0;
+      compare_stage <= '0;
+      ref_ready <= 1'b0;
+      final_ready <= 1'b0;
+    end else begin
+      if (restore_wait != '0) begin
+        restore_wait <= restore_wait - 1'b1;
+      end
+
+      // restored word
+      if (packet && restore_load && restore_hit) begin
+        hit <= 1'b1;
+        frequency <= restore_word;
+      end
+
+      if (packet && coarse_valid && !coarse_known) begin
+        coarse_known <= 1'b1;
+        coarse <= coarse_word;
+      end
+
+      // ref: |wrap(wc - Fr)| against FREQ_TOL over three cycles
+      if (compare_start) begin
+        error <= coarse - frequency;
+        compare_stage <= 2'd1;
+      end
+      if (compare_stage == 2'd1) begin
+        magnitude <= error[WORD_WIDTH-1] ? {1'b0, ~error} + 1'b1 : {1'b0, error};
+        compare_stage <= 2'd2;
+      end
+      if (compare_stage == 2'd2) begin
+        if (take_coarse) begin
+          frequency <= coarse;
+        end
+        ref_ready <= 1'b1;
+        compare_stage <= '0;
+      end
+
+      // final word ref + sext8(wrap(wf - ref)), with F still holding ref
+      if (packet && fine_valid && !fine_known) begin
+        fine_known <= 1'b1;
+        fine <= fine_word[7:0];
+      end
+      if (fine_known && ref_ready && !final_known) begin
+        final_known <= 1'b1;
+        final_word <= frequency + {{(WORD_WIDTH-8){fine_offset[7]}}, fine_offset};
+      end
+
+      // F takes the final word between the steps of k = 1279 and k = 1280
+      if (step) begin
+        at_sig <= position == LAST_LTF_POSITION;
+      end
+      if (at_sig && final_known && !final_ready) begin
+        frequency <= final_word;
+        final_ready <= 1'b1;
+      end
+    end
+  end
+
+  // phase accumulator
+  logic [WORD_WIDTH-1:0] phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (detect) begin
+      phase <= '0;
+    end else if (step) begin
+      phase <= phase + frequency;
+    end
+  end
+
+  // sine and cosine share one table over three cycles after each phase change, so the values of
+  // sample k stay on the outputs until two cycles after its step, where the playback data meets them
+  logic       lookup_sine;
+  logic       lookup_cosine;
+  logic       finish_cosine;
+  logic [7:0] table_address;
+  logic [10:0] table_value;
+  logic [10:0] table_read;
+  logic       table_negate;
+
+  // quarter-wave folding as in Lakka, Koutroulis and Dollas, An FPGA-based SPWM Generator
+  // for High-Frequency DC/AC Inverters, section II
+  assign table_address = phase[13:6] ^ {8{phase[14] ^ lookup_cosine}};
+
+  rxfe_sine_table u_table (
+    .address (table_address),
+    .value   (table_read)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_sine <= 1'b0;
+      lookup_cosine <= 1'b0;
+      finish_cosine <= 1'b0;
+      table_value <= '0;
+      table_negate <= 1'b0;
+      sin <= '0;
+      cos <= '0;
+    end else begin
+      lookup_sine <= step || detect;
+      lookup_cosine <= lookup_sine;
+      finish_cosine <= lookup_cosine;
+      table_value <= table_read;
+      table_negate <= phase[15] ^ (phase[14] & lookup_cosine);
+      if (lookup_cosine) begin
+        sin <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
+      end
+      if (finish_cosine) begin
+        cos <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
+      end
+    end
+  end
+
+  // playback rules
+  step_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    step |-> !lookup_sine);
+
+  word_steady_in_playback: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ref_ready && $past(ref_ready) && !$stable(frequency) |-> at_sig);
+
+endmodule
