@@ -1,0 +1,42 @@
+include = "signoff/leopon_rxfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/leopon_rxfe.v"
+def = "build/flow/final/leopon_rxfe.def"
+gds = "build/flow/final/leopon_rxfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/leopon_rxfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/leopon_rxfe.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode passes each reset port straight to its domain, so that scan controls every reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each sampled by the two-stage synchronizer of its own domain"
