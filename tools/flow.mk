@@ -1,0 +1,56 @@
+# Synthesis runs in gatesyn, the layout stages in laypnr and the equivalence
+# check in eqcheck. The rest of the project names none of them.
+
+SLOW_LIBS = $(shell cat $(KIT_DIR)/lib_slow.txt)
+RTL_OPTIONS = $(addprefix -I ,$(INCLUDE_DIRS))
+SYNTH_SOURCES = $$(cat $(SYNTH_DIR)/files.txt)
+
+# the log of a run, and its last lines when it fails
+define run_logged
+$1 > $2 2>&1 || { tail -n 40 $2; echo "failed: see $2"; exit 1; }
+endef
+
+# An SDC line that synthesis or the layout could not apply is only a warning
+# in both tools, so the logs are searched for it.
+define no_dropped_constraints
+if grep -E 'SDC-002|\[WARNING STA-[0-9]+\].* not found' $1; then echo "a constraint matches nothing: see $1"; exit 1; fi
+endef
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)/stages
+	$(call run_logged,gatesyn tools/synth.tcl $(DESIGN_JSON) $(KIT_DIR) $(SYNTH_DIR) $(LANES) $(THREADS),$(SYNTH_DIR)/synth.log)
+	@$(call no_dropped_constraints,$(SYNTH_DIR)/synth.log)
+	@echo "gatesyn elab --keep-hier > $(SYNTH_DIR)/elab.sv"
+	@$(call run_logged,gatesyn elab --keep-hier --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(RTL_OPTIONS) -o $(SYNTH_DIR)/elab.sv $(SYNTH_SOURCES),$(SYNTH_DIR)/elab.log)
+	tclsh scripts/hierarchy.tcl $(SYNTH_DIR)/elab.sv $(TOP) $(SYNTH_DIR)/hierarchy.txt
+	@echo "gatesyn ref --remove-port scan_out > $(SYNTH_DIR)/ref.v"
+	@$(call run_logged,gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(RTL_OPTIONS) --remove-port scan_out \
+		-o $(SYNTH_DIR)/ref.v --findings $(SYNTH_DIR)/ref.findings $(SYNTH_SOURCES),$(SYNTH_DIR)/ref.log)
+	@grep -h -E 'FLOW-040|^synthesis:' $(SYNTH_DIR)/synth.log
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
+	$(call run_logged,laypnr -exit flow/floorplan.tcl,$(PNR_DIR)/floorplan.log)
+	@grep -h -E '^floorplan:' $(PNR_DIR)/floorplan.log
+
+$(PNR_DIR)/4_place.def: $(PNR_DIR)/place.sha
+	$(call run_logged,laypnr -exit flow/place.tcl,$(PNR_DIR)/place.log)
+	@$(call no_dropped_constraints,$(PNR_DIR)/place.log)
+	@grep -h -E '^(scan|2_global|4_place):' $(PNR_DIR)/place.log
+
+# The reference, written beside the netlist from the same sources, and the
+# placed netlist lose the scan outputs, and scan_en is held low. eqcheck
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down.
+EQ_DIR = $(realpath $(BUILD))/equivalence
+$(BUILD)/equivalence/pass: $(PNR_DIR)/4_place.def $(SYNTH_DIR)/$(TOP).v tools/eqcheck.yaml tools/eq_netlist.tcl
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQ_DIR)/in/
+	tclsh tools/eq_netlist.tcl $(PNR_DIR)/4_place.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	echo "liberty_files: [$$(sed "s/.*/'&'/" $(KIT_DIR)/lib_slow.txt | paste -sd, -)]" >> $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	@tail -n 1 $(EQ_DIR)/run.log
+	@test "$$(cat $(EQ_DIR)/exit_code)" = 0 || { echo "equivalence not proved (exit $$(cat $(EQ_DIR)/exit_code))"; exit 1; }
+	touch $@
