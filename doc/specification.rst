@@ -391,3 +391,89 @@ axi_rst_n   3 axi_clk periods (50.8 ns)
 
 In scan test (``test_mode`` high) each domain's reset comes straight from its
 port.
+
+Clocking
+--------
+
+================ ============ ========== ==========================================
+clock            port         period     registers
+================ ============ ========== ==========================================
+``core_clk``     ``core_clk`` 8.474 ns   datapath, memories, DFE, FFT and MAC ports
+``axi_clk``      ``axi_clk``  16.948 ns  register file and AXI port
+================ ============ ========== ==========================================
+
+``axi_clk`` is ``core_clk`` divided by two outside the block, with aligned
+rising edges, so both clocks are defined from time 0 and every path between
+them is timed as a synchronous path with no synchronizer. The clock trees of
+both are balanced against each other. Setup uncertainty is 0.25 ns and hold
+uncertainty 0.05 ns, with 5 % on-chip variation early and late. In scan shift
+both ports carry the 40 ns test clock.
+
+Every port is registered at the pin. Port budgets count from the mean clock
+arrival at the registers, so the port registers are kept near it.
+
+=============== ======= ========= ==========================================
+interface       edge    budget    share of the period
+=============== ======= ========= ==========================================
+DFE             west    5.5 ns    65 %, leaving under 3 ns to the first flop
+FFT stream      east    3.8 ns    45 %
+MAC             north   3.4 ns    40 %
+AXI4-Lite       north   8.0 ns    47 % of ``axi_clk``
+scan and test   south   50 %      in both modes
+=============== ======= ========= ==========================================
+
+Clock gates (``rxfe_clock_gate``, a latch-based gate with ``scan_en`` on its
+test enable) hold wide register groups that load rarely, such as the LTF sums,
+the CORDIC state and the register file. Each SRAM read port is registered by
+flops at its outputs. The 512-word macros give data 6.4 to 6.7 ns after the
+clock at the slow corner, which leaves about 0.85 ns after derate, uncertainty
+and a scan flop's setup.
+
+Floorplan
+---------
+
+The block is one flat level with a rectangular outline of 1.5 to 1, long side
+east-west. The core is sized at 54 % utilization, counted as standard-cell
+area with scan flops plus macro area over core area, before clock tree and
+repair:
+
+``core area = (cell area + flops x 14.51 um2 + macro area) / 0.54``
+
+where 14.51 um2 is the growth of a flop in the scan swap (``sg13g2_dfrbpq_1``
+to ``sg13g2_sdfrbpq_1``). At ``LANES`` = 3 the first synthesis gave 515,282 um2
+of cells and 4,614 flops, and the nine macros take 1,300,372 um2, so the core
+is 3,486,303 um2, or 2286.7 by 1523.3 um. The outline is fixed at RTL freeze.
+
+The macros stand in two columns, flush with the south edge:
+
+======== ================================ ========== ==============================
+column   macros, south to north           width      beside
+======== ================================ ========== ==============================
+A        STF lag, LTF lag 0 and 1,        785 um     west band (input registers,
+         context banks 0 and 1                       gain and STF of the lanes)
+B        look-back 0 to 3                 685 um     east band (framer)
+======== ================================ ========== ==============================
+
+Macros that face each other share a channel for their pins, which all lie on
+one edge, and back-to-back macros are 20 um apart. Each channel's height is
+derived from the synthesized area of the cells bound to it (read-data flops,
+macro input registers, hold buffers and the arithmetic placed there) at 60 %
+local density, and is at least 100 um. The centre band between the columns
+holds the combiner, the CORDIC and the NCO. Pins follow the data flow: DFE on
+the west edge, antennas 0 to 3 from south to north with each antenna's inputs
+beside its gain outputs; FFT on the east; MAC over column A and AXI over
+column B on the north; clocks, resets, scan and ``test_mode`` on the south.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes
+over the macros that cross their Metal4 supply pins, and TopMetal1 stripes,
+which are also the block's supply pins. TopMetal2 is left to the chip. The
+static IR-drop limit is 3 % (36 mV) per rail at the workload's activity.
+
+Test
+----
+
+Full scan with eight chains, seven on ``core_clk`` and one on ``axi_clk``, so
+no chain needs a lockup latch. Flops are swapped for scan flops after the
+floorplan and stitched by location after a first global placement. The reset
+synchronizer flops stay out of the chains. ``scan_en`` drives every clock
+gate's test enable. In ``test_mode`` each domain's reset comes from its port.
