@@ -381,7 +381,7 @@ module rxfe_combiner
   assign cordic_fine = fine_request;
 
   // a detection and a fine request never meet
-  single_request: assert property (@(posedge clk) disable iff (!rst_n)
+  single_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(detect && fine_request));
 
 endmodule

@@ -226,7 +226,7 @@ module rxfe_cordic
   assign fine_word = {{8{result[15]}}, result[15:8]};
 
   // requests are far apart, so the queue never holds two
-  single_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  single_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     request && !cancel && queued |-> state == IDLE);
 
 endmodule

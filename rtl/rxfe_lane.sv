@@ -785,11 +785,11 @@ module rxfe_lane
   end
 
   // a second antenna needs a free cycle after each playback sample
-  playback_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  playback_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rotate_second |-> !playback_valid);
 
   // every ltf pass of a sample must start before the next sample's gain result
-  ltf_deadline: assert property (@(posedge clk) disable iff (!rst_n)
+  ltf_deadline: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cycle == 4'd2 |-> !ltf_pending[0] && (ltf_pending == '0 || ltf_load));
 
 endmodule

@@ -97,7 +97,7 @@ module rxfe_ltf_lag
   end
 
   // the schedule needs the whole of c0 to c3 for one sample
-  slot_length: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sample_valid |-> phase == '0);
 
 endmodule
