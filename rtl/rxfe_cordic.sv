@@ -96,6 +96,7 @@ module rxfe_cordic
 
   rxfe_clock_gate u_work_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (start || state != IDLE),
     .test_enable (test_enable),
     .gated_clk   (work_clk)

@@ -148,6 +148,7 @@ module rxfe_ctx
 
   rxfe_clock_gate u_buffer_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (accept_taken),
     .test_enable (test_enable),
     .gated_clk   (buffer_clk)
@@ -206,6 +207,7 @@ module rxfe_ctx
   // restore cycle 0 capture
   rxfe_clock_gate u_capture_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (detect),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -261,6 +263,7 @@ module rxfe_ctx
 
   rxfe_clock_gate u_result_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (stage2),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
@@ -291,6 +294,7 @@ module rxfe_ctx
 
   rxfe_clock_gate u_output_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (restore_load),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
@@ -311,6 +315,7 @@ module rxfe_ctx
   // packet context as the restore left it
   rxfe_clock_gate u_context_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (mac_ctx_valid),
     .test_enable (test_enable),
     .gated_clk   (context_clk)

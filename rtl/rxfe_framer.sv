@@ -223,6 +223,7 @@ module rxfe_framer
 
     rxfe_clock_gate u_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (push && write_pointer == POINTER_WIDTH'(e)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -267,6 +268,7 @@ module rxfe_framer
 
   rxfe_clock_gate u_out_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (load),
     .test_enable (test_enable),
     .gated_clk   (out_clk)

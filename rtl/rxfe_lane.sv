@@ -445,6 +445,7 @@ module rxfe_lane
 
     rxfe_clock_gate u_hold_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (playback_valid),
       .test_enable (test_enable),
       .gated_clk   (hold_clk)
@@ -578,6 +579,7 @@ module rxfe_lane
 
   rxfe_clock_gate u_operand_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (unit_load),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -585,6 +587,7 @@ module rxfe_lane
 
   rxfe_clock_gate u_product_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (unit_operand_valid),
     .test_enable (test_enable),
     .gated_clk   (product_clk)
@@ -635,6 +638,7 @@ module rxfe_lane
 
   rxfe_clock_gate u_ltf_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (unit_product_valid && unit_product_ltf),
     .test_enable (test_enable),
     .gated_clk   (ltf_clk)
@@ -688,6 +692,7 @@ module rxfe_lane
 
   rxfe_clock_gate u_rotation_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (unit_product_valid && !unit_product_ltf),
     .test_enable (test_enable),
     .gated_clk   (rotation_clk)

@@ -45,6 +45,7 @@ module rxfe_lookback
 
   rxfe_clock_gate u_write_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (gained_valid),
     .test_enable (test_enable),
     .gated_clk   (write_clk)

@@ -41,6 +41,7 @@ module rxfe_ltf_lag
 
   rxfe_clock_gate u_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (phase[1]),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)

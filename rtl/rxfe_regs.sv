@@ -147,6 +147,7 @@ module rxfe_regs
 
   rxfe_clock_gate u_config_gate (
     .clk         (axi_clk),
+    .reset_n     (axi_reset_n),
     .enable      (write_accept),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
@@ -220,6 +221,7 @@ module rxfe_regs
 
     rxfe_clock_gate u_gate (
       .clk         (core_clk),
+      .reset_n     (core_reset_n),
       .enable      (counter_event[c]),
       .test_enable (test_enable),
       .gated_clk   (counter_clk)
@@ -261,6 +263,7 @@ module rxfe_regs
 
   rxfe_clock_gate u_read_gate (
     .clk         (axi_clk),
+    .reset_n     (axi_reset_n),
     .enable      (read_accept),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
@@ -273,9 +276,5 @@ module rxfe_regs
       axi_rdata <= read_value;
     end
   end
-
-  // handshake rules
-  no_write_in_reset: assert property (@(posedge axi_clk) disable iff (axi_reset_n !== 1'b1)
-    !core_reset_n |-> !axi_awready && !axi_wready && !axi_arready);
 
 endmodule

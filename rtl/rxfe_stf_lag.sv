@@ -87,6 +87,7 @@ module rxfe_stf_lag
 
     rxfe_clock_gate u_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (phase[1+p]),
       .test_enable (test_enable),
       .gated_clk   (hold_clk)
