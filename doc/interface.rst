@@ -194,7 +194,9 @@ Registers
      - [15:0] packets ended by ``fft_end``
      - 0
 
-Counters are 16 bits, wrap, and are cleared by the core reset. A ``PLATEAU``
+A written field reaches the core domain within two ``core_clk`` cycles of the
+write handshake. Counters are 16 bits, wrap, and are cleared by the core
+reset. A ``PLATEAU``
 of 0 acts as 1.
 
 Where requests meet

@@ -86,7 +86,9 @@ normalized correlation of 0.71). A plateau counter ``count[n]`` is
 
 The receiver is armed after reset and after every packet end or abort. The
 end or abort takes effect for the detection and the AGC from a sample that
-arrives within two sample periods after it. While
+arrives within two sample periods after it. For a sample whose strobe comes
+less than 30 cycles before the end or abort the outcome is free: it may count
+as in the packet or as armed. While
 armed and ``DETECT_EN`` is set, a detection occurs at the first sample ``d``
 with ``count[d] >= PLATEAU`` (register field, reset value 48). The receiver is
 then busy, and no further detection occurs until the packet ends or is
@@ -150,7 +152,8 @@ is its register. Its value over a packet follows one rule.
    ``FREQ_TOL`` (register, reset value 128): if ``|e| > FREQ_TOL`` then
    ``ref = wc``, else ``ref = Fr``. A station whose stored offset has drifted
    out of the fine estimate's range is so taken from the STF instead of being
-   locked out by a wrong fine word. ``F`` takes ``ref`` before playback starts.
+   locked out by a wrong fine word. ``F`` takes ``ref`` before playback starts,
+   within 56 cycles of ``mac_detect``.
 3. Fine word: the LTF correlator of each antenna sums
    ``L_a = sum y_a[n] conj(y_a[n-256])`` over the 256 samples
    ``p0 + 1024 <= n <= p0 + 1279`` (the second half of LTF1 against the first),
@@ -333,8 +336,9 @@ the next 512 cycles, while ``STATUS.SWEEP`` is high. A detection in the flush
 cycle or during the sweep misses without reading, and an accept then is
 dropped. A restore whose cycle 0 precedes the flush cycle returns what it read.
 The buffer is not cleared by a flush, because it always drains in the flush
-cycle. The sweep after reset ends long before the first detection is possible
-(128 samples). A flush while a sweep runs restarts it at row 0.
+cycle. The sweep after a core reset starts in the first cycle after the
+reset, so an accept in that cycle is dropped, and it ends long before the first
+detection is possible (128 samples). A flush while a sweep runs restarts it at row 0.
 
 Registers
 ---------
