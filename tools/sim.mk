@@ -71,7 +71,7 @@ bench-poppy: $(SIM_DIR)/poppy/files.f
 
 # LANES is a package parameter: each build compiles a copy of the package
 # with the other value in place of the RTL's own.
-LANE_COUNTS = 2 3
+LANE_COUNTS = 2 4
 
 $(SIM_DIR)/lanes%/$(BENCH_TOP): $(BENCH_FILES) $(SIM_RTL) $(CELL_MODEL)
 	@mkdir -p $(dir $@)
