@@ -208,6 +208,7 @@ module rxfe_bench (
   real tx_amp[MAX_TX][4];
   int tx_aid[MAX_TX];
   int tx_aid_lead[MAX_TX];
+  int tx_aid_at[MAX_TX];
   int tx_gi_delay[MAX_TX];
   int tx_gi_symbol[MAX_TX];
   bit tx_gi_short[MAX_TX];
@@ -244,6 +245,7 @@ module rxfe_bench (
     for (int a = 0; a < 4; a++) tx_amp[t][a] = 120.0 + 90.0 * a + 40.0 * random_unit();
     tx_aid[t] = aid;
     tx_aid_lead[t] = (aid >= 0) ? 40 : -1;
+    tx_aid_at[t] = -1;
     tx_gi_delay[t] = 10 + random_below(30);
     tx_gi_symbol[t] = 5;
     tx_gi_short[t] = short_gi;
@@ -372,6 +374,10 @@ module rxfe_bench (
         end
         gen_pos++;
       end else begin
+        if (tx_aid_at[gen_tx] == gen_pos && !tx_aid_sent[gen_tx]) begin
+          tx_aid_sent[gen_tx] = 1;
+          aid_pending = tx_aid[gen_tx];
+        end
         packet_value(gen_tx, gen_pos, re, im);
         phase = 6.283185307179586 * tx_cfo[gen_tx] * gen_pos / 8.0e6;
         rot_re = re * $cos(phase) - im * $sin(phase);
@@ -414,6 +420,9 @@ module rxfe_bench (
   int group_gaps[4];
   int group_pos;
   bit strobe_now;
+  // strobes while the core domain is in reset, always in its last cycle
+  bit reset_strobes;
+  bit reset_strobe_now;
 
   // whole 59-cycle groups for the input-rate figure
   bit rate_on;
@@ -573,6 +582,12 @@ module rxfe_bench (
   logic [15:0] latency_freq;
   int latency_worst[2];
   int latency_count[2];
+
+  // context word bits that checked restore hits showed as 0 and as 1, per bank
+  localparam int CONTEXT_BITS = 61;
+  int ctx_tag;
+  logic [CONTEXT_BITS-1:0] ctx_ones[2];
+  logic [CONTEXT_BITS-1:0] ctx_zeros[2];
 
   // decoder and MAC
 
@@ -758,6 +773,7 @@ module rxfe_bench (
     ctx_timing = model.restore_timing;
     ctx_rssi = model.restore_rssi;
     ctx_known = model.restore_known;
+    ctx_tag = (model.slot_aid >> 10) & 7;
     if (ctx_hit) hits++;
     else misses++;
     ctx_learn = ctx_hit && ((ctx_known & (KNOWN_GAINS | KNOWN_FREQ)) != (KNOWN_GAINS | KNOWN_FREQ));
@@ -934,6 +950,7 @@ module rxfe_bench (
       if (ctx_hit && (ctx_known & KNOWN_RSSI) && mac_rssi !== 8'(ctx_rssi))
         fail($sformatf("mac_rssi %0d, expected %0d", mac_rssi, ctx_rssi));
       if (!ctx_hit && mac_rssi !== 8'd0) fail($sformatf("mac_rssi %0d on a miss", mac_rssi));
+      if (ctx_hit) tally_context();
     end else if (mac_ctx_valid !== 1'b0) begin
       fail("mac_ctx_valid outside cycle 4 of a restore");
     end else if (result_seen && {mac_hit, mac_timing, mac_rssi} !== result_held) begin
@@ -981,6 +998,16 @@ module rxfe_bench (
       dec_rate_failed = 1;
       fail($sformatf("playback ran %0d words in %0d slots before the guard-interval mode", sig_rate_words, dec_sig_slots));
     end
+  endfunction
+
+  // tag, gains, word, timing and RSSI as the restore was checked against them
+  function automatic void tally_context();
+    logic [CONTEXT_BITS-1:0] word, mask;
+    word = {3'(ctx_tag), pack_gains(model.restore_gain), 16'(model.restore_freq), 10'(ctx_timing), 8'(ctx_rssi)};
+    mask = {3'b111, {24{(ctx_known & KNOWN_GAINS) != 0}}, {16{(ctx_known & KNOWN_FREQ) != 0}},
+            {10{(ctx_known & KNOWN_TIMING) != 0}}, {8{(ctx_known & KNOWN_RSSI) != 0}}};
+    ctx_ones[restore_bank] |= word & mask;
+    ctx_zeros[restore_bank] |= ~word & mask;
   endfunction
 
   function automatic bit has_reference_pending();
@@ -1178,7 +1205,7 @@ module rxfe_bench (
     fft_ready = ready_drive;
 
     // DFE
-    dfe_valid = strobe_now;
+    dfe_valid = strobe_now || reset_strobe_now;
     if (strobe_now) begin
       generate_sample();
       for (int a = 0; a < 4; a++) begin
@@ -1426,6 +1453,7 @@ module rxfe_bench (
         if (group_pos == 0) new_group();
       end
     end
+    reset_strobe_now = reset_strobes && !live && (core_sync[CORE_STAGES-2] || random_below(2) == 0);
     if (strobe_now && live && checks_on) begin
       count_pending_strobes();
       if (detect_pending) begin
@@ -1662,6 +1690,8 @@ module rxfe_bench (
 
     $display("%s: %0d errors, %0d words, %0d lost, %0d restores (%0d hits), %0d overflow, %0d timeout, %0d cycles",
              test_name, errors, words, lost, restores, hits, overflows, timeouts, cyc);
+    for (int b = 0; b < 2; b++)
+      $display("context bits in bank %0d: ones %h, zeros %h", b, ctx_ones[b], ctx_zeros[b]);
     if (result_changes > 0) $display("note: the restore result changed %0d times between restores", result_changes);
     errors += model.errors;
     pass = (errors == 0);
@@ -1807,6 +1837,7 @@ module rxfe_bench (
   task automatic test_resets();
     int t, data;
     configure_common();
+    reset_strobes = 1;
 
     // core reset alone in the middle of a packet, accesses in the first cycle after it
     t = add_packet(300, 3, 0, 1200.0, STATION_B1_A);
@@ -1823,7 +1854,7 @@ module rxfe_bench (
     check_counters();
 
     // axi reset alone in the middle of a packet; the core takes the reset register values
-    set_gains(32'h20202020);
+    set_gains(32'h30303030);
     t = add_packet(300, 3, 1, 300.0, STATION_B1_B);
     t = add_packet(200, 2, 0, 300.0, STATION_B1_B);
     wait_packet_symbol(1);
@@ -1926,7 +1957,85 @@ module rxfe_bench (
     wait_sent();
     if (!(model.pk_hit[model.packets - 1] && model.pk_ref[model.packets - 1] == model.pk_wc[model.packets - 1]))
       fail("the drifted context did not give way to the coarse word");
+
+    // every bit of a context word, written back and then restored from each bank
+    set_gains(32'h30303030);
+    for (int round = 0; round < 16 && !context_covered(); round++) begin
+      if (round == 0) hold_gains(0, 32'h30303030);
+      if (round == 1) hold_gains(1, 32'h30303030);
+      for (int bank = 0; bank < 2; bank++) context_round(round, bank);
+    end
+    for (int b = 0; b < 2; b++)
+      if ((ctx_ones[b] & ctx_zeros[b]) !== '1)
+        fail($sformatf("bank %0d: context bits %h never restored as both 0 and 1", b, ~(ctx_ones[b] & ctx_zeros[b])));
+    axi_write(ADDR_CTRL, 32'h3, 4'hF, 1);
     check_counters();
+  endtask
+
+  function automatic bit context_covered();
+    return (ctx_ones[0] & ctx_zeros[0]) === '1 && (ctx_ones[1] & ctx_zeros[1]) === '1;
+  endfunction
+
+  // gains walked to one end of their range, then the AGC is switched off to keep them there
+  task automatic hold_gains(bit top, int dgain);
+    int waited;
+    logic [23:0] target;
+    target = top ? 24'hFFFFFF : 24'h000000;
+    if (top) begin
+      axi_write(ADDR_AGC, 32'h4008, 4'hF, 1);
+    end else begin
+      // noise at the largest digital gain is above an AGC_HIGH of 0
+      set_gains(32'hFFFFFFFF);
+      axi_write(ADDR_AGC, 32'h0000, 4'hF, 1);
+    end
+    axi_write(ADDR_CTRL, 32'h3, 4'hF, 1);
+    waited = 0;
+    while (dfe_gain !== target && waited < 150000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dfe_gain !== target) fail($sformatf("dfe_gain %h never reached %h", dfe_gain, target));
+    axi_write(ADDR_CTRL, 32'h1, 4'hF, 1);
+    axi_write(ADDR_AGC, 32'h4008, 4'hF, 1);
+    set_gains(dgain);
+  endtask
+
+  // one station: a burst whose context is accepted, then a burst that restores it
+  task automatic context_round(int round, int bank);
+    int tags[4];
+    int station, t, lead;
+    real base, cfo;
+    tags = '{7, 0, 5, 2};
+    station = (tags[round % 4] << 10) | ((9'h1A0 + round) << 1) | bank;
+    // the first round saturates the timing offset and the RSSI
+    base = (round == 0) ? 380.0 : 80.0 * $pow(2.0, 2.0 * random_unit());
+    cfo = 20000.0 * (2.0 * random_unit() - 1.0);
+    case ((round == 0) ? 0 : 1 + round % 2)
+      0: begin
+        // slot AID long before the packet: the count stops at 1023
+        t = add_burst(900, 340, cfo, station);
+        tx_aid_lead[t] = 900;
+      end
+      1: begin
+        // slot AID inside the STF, a few strobes before detection
+        t = add_burst(150 + random_below(60), 340, cfo, station);
+        tx_aid_lead[t] = -1;
+        tx_aid_at[t] = 20 + random_below(120);
+      end
+      default: begin
+        lead = 60 + random_below(600);
+        t = add_burst(lead + 20, 340, cfo, station);
+        tx_aid_lead[t] = lead;
+      end
+    endcase
+    for (int a = 0; a < 4; a++) tx_amp[t][a] = base + 20.0 * a;
+    tx_accept_delay[t] = 6;
+    wait_sent();
+    t = add_burst(150 + random_below(60), 340, cfo + 300.0 * random_normal(), station);
+    wait_sent();
+    if (!model.restore_hit) fail($sformatf("station %h did not hit after its accept", station));
+    $display("[%0d] context round %0d bank %0d: station %h amplitude %0.0f timing %0d rssi %0d", cyc, round, bank, station,
+             base, model.restore_timing, model.restore_rssi);
   endtask
 
   task automatic wait_gap_start(int t);
@@ -2283,6 +2392,8 @@ module rxfe_bench (
     last_strobe = -100;
     group_pos = 0;
     strobe_now = 0;
+    reset_strobes = 0;
+    reset_strobe_now = 0;
     rate_on = 0;
     pend_count = '{0, 0};
     expected_value[0] = 24'(GAIN_RESET);
@@ -2297,6 +2408,9 @@ module rxfe_bench (
     latency_active = 0;
     latency_worst = '{0, 0};
     latency_count = '{0, 0};
+    ctx_ones = '{'0, '0};
+    ctx_zeros = '{'0, '0};
+    ctx_tag = 0;
     dec_p = -1;
     dec_tx = -1;
     dec_sig_cycle = -1;
