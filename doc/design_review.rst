@@ -58,20 +58,23 @@ First review
      - Written-since-reset rule for lagged terms, detection after 128
        samples, LTF and playback only on written samples.
      - ``test=resets`` (reset in mid-packet, next packet at the model's
-       sample); random-start simulation; gate simulation from random starts
+       sample); ``make bench-random``; sign-off gate simulation from random
+       starts
    * - R6
      - Scan ports had budgets in shift mode only, so ``scan_out`` was
        unconstrained in ``func``.
      - high
      - Scan ports have 50 % budgets in both modes.
-     - early sign-off run on the stitched placement, both modes
+     - early sign-off run on the stitched placement in CI, and the
+       constrained check of every full sign-off run, both modes
    * - R7
      - Both ports of a two-port lag memory met on one address in one slot;
        the macro leaves that undefined while its model returns old data.
      - medium
      - Schedules read before they write; wrappers assert the rule in every
        simulation; look-back aborts at lag 511.
-     - wrapper assertion in every run; builds at ``LANES`` = 2 and 3
+     - wrapper assertion in every run; ``make bench-lanes`` at ``LANES`` = 2
+       and 4 beside the default 3
    * - R8
      - A restore compared against live state three cycles after addressing
        the bank, so a header accept one cycle before detection restored old
@@ -87,8 +90,9 @@ First review
      - medium
      - Synchronizer flops stay out of the chains; the flow constraints leave
        ``scan_en`` free.
-     - floorplan and scan check in CI; crossings check; scan shift
-       simulation (with the first full pass)
+     - floorplan and scan check in CI; crossings check of every full
+       sign-off run; ``make scan-shift`` through all eight chains; shift-mode
+       hold at the fast corner in sign-off
    * - R10
      - Neither figure could fail: ``cycles_per_sample`` measured the bench's
        own strobes and the restore figure counted hits possibly in one bank.
@@ -125,7 +129,8 @@ First review
      - medium
      - Channel heights from the synthesized area of bound cells at 60 %
        local density; overflow arithmetic goes to the bands.
-     - placement run records: cell area per channel and routing congestion
+     - channel report of every floorplan run; global-route overflow in the
+       run records
    * - R15
      - The size limit of 62,000 cells would pass a netlist three times the
        estimate.
