@@ -1,7 +1,7 @@
 TOP := leopon_rxfe
 DESIGN_JSON ?= design.json
 LANES ?= 3
-THREADS ?= 6
+THREADS ?= 8
 
 BUILD ?= build/flow
 KIT_DIR := $(BUILD)/kit
@@ -17,11 +17,17 @@ INCLUDE_DIRS := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc)
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl tools/cts_hook.tcl
+GRT_SCRIPTS := flow/settings.tcl flow/common.tcl flow/global_route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/detail_route.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl
+FINAL_DIR := $(BUILD)/final
+ROUTED_PICTURE := runs/$(TOP)_route.png
 
-export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS
+export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
-.PHONY: all kit synth floorplan place picture equivalence check-macros check-macros-fault check-floorplan \
-	check-floorplan-fault signoff-bench early ci signoff clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture equivalence check-macros \
+	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff clean FORCE
 
 all: place
 
@@ -62,6 +68,54 @@ $(PNR_DIR)/place.sha: $(PNR_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE) FO
 
 place: $(PNR_DIR)/4_place.def
 
+# clock tree and repair at both corners
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/4_place.def $(CTS_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp)
+
+cts: $(PNR_DIR)/5_cts.def
+
+# global route, repair and antennas
+$(PNR_DIR)/grt.sha: $(PNR_DIR)/5_cts.def $(GRT_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp)
+
+grt: $(PNR_DIR)/6_grt.def
+
+# fill and detailed route
+$(PNR_DIR)/route.sha: $(PNR_DIR)/6_grt.def $(ROUTE_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp)
+
+route: $(PNR_DIR)/7_route.def
+
+# repair on the routed database
+$(PNR_DIR)/eco.sha: $(PNR_DIR)/7_route.def $(ECO_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp)
+
+eco: $(PNR_DIR)/8_eco.def
+
+final: $(FINAL_DIR)/$(TOP).def
+
+$(FINAL_DIR)/$(TOP).def: $(PNR_DIR)/8_eco.def
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/8_eco.def $@
+	cp $(PNR_DIR)/8_eco.v $(FINAL_DIR)/$(TOP).v
+
+# The DEF is streamed with the kit's cell and macro layouts in place of their
+# abstracts.
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)/macros.txt
+	klayout -b -r scripts/merge_gds.py -rd def=$< -rd lefs=$(KIT_DIR)/lef.txt -rd layouts=$(KIT_DIR)/gds.txt \
+		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(FINAL_DIR)/merge_gds.log 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/merge_gds.log; exit 1; }
+	@grep -h '^merge_gds:' $(FINAL_DIR)/merge_gds.log
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+$(ROUTED_PICTURE): $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	@test -s $@
+
+routed-picture: $(ROUTED_PICTURE)
+
 $(PICTURE): $(PNR_DIR)/4_place.def flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/4_place.def IMAGE_FILE=$@ openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
@@ -74,7 +128,8 @@ equivalence: $(BUILD)/equivalence/pass
 # own checks
 check-macros: $(PNR_DIR)/4_place.def
 	tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --netlist $(PNR_DIR)/4_place.v \
-		--def $(PNR_DIR)/4_place.def $(if $(wildcard $(BUILD)/final/$(TOP).gds),--gds $(BUILD)/final/$(TOP).gds)
+		--def $(PNR_DIR)/4_place.def $(if $(wildcard $(FINAL_DIR)/$(TOP).def),--netlist $(FINAL_DIR)/$(TOP).v --def $(FINAL_DIR)/$(TOP).def) \
+		$(if $(wildcard $(FINAL_DIR)/$(TOP).gds),--gds $(FINAL_DIR)/$(TOP).gds)
 
 # The macro check must fail on a netlist that holds the withdrawn shape and on
 # one that is missing.
@@ -105,17 +160,34 @@ check-floorplan-fault: $(PNR_DIR)/4_place.def
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
+# slack and electrical checks between layouts
+signoff-timing: $(FINAL_DIR)/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff/timing
+
 early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault
 
-# Clock tree, routing and the full sign-off run are not in the flow yet.
-signoff: place equivalence check-floorplan check-macros
-	@echo "signoff: the flow ends at placement; clock tree, routing and GDS are still to come"
-	@exit 1
+# Every stage is rebuilt as its inputs require, then the sign-off command and
+# the project's own checks all run, and any failure fails the target. The
+# checks are held to the stamps of this build, so that they judge the layout
+# that sign-off judged even if a source changes meanwhile.
+OWN_CHECKS := check-floorplan check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim)
+STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,floorplan.sha place.sha cts.sha grt.sha \
+	route.sha eco.sha)
+
+signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS)) $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
+-include tools/views.mk
+-include tools/checks.mk
+-include tools/sim.mk
+include model/model.mk

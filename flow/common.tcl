@@ -14,12 +14,47 @@ proc read_lines {path} {
     return $lines
 }
 
+# The platform's views of RM_IHPSG13_1P_512x64 give DOUT a max_capacitance
+# of "6.4e-14" in a library whose unit is the picofarad, which no load can
+# meet. The flow reads a run-time copy with the kit's own 0.064 pF.
+proc liberty_view {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {max_capacitance\s*:\s*"[0-9.]+e-1[0-9]"} $text]} {
+        return $path
+    }
+    while {[regexp -indices {max_capacitance\s*:\s*"([0-9.]+e-1[0-9])"} $text whole value]} {
+        set farads [string range $text {*}$value]
+        set text [string replace $text {*}$whole "max_capacitance : [format %.6g [expr {$farads * 1e12}]]"]
+    }
+    file mkdir $::results/liberty
+    set copy $::results/liberty/[file tail $path]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
+}
+
 proc load_kit {} {
     foreach lef [read_lines $::kit_dir/lef.txt] {
         read_lef $lef
     }
     foreach lib [read_lines $::kit_dir/lib_slow.txt] {
-        read_liberty $lib
+        read_liberty [liberty_view $lib]
+    }
+}
+
+# slow and fast corners, macros included, for the repairs after the tree
+proc load_corners {} {
+    foreach lef [read_lines $::kit_dir/lef.txt] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [read_lines $::kit_dir/lib_$corner.txt] {
+            read_liberty -corner $corner [liberty_view $lib]
+        }
     }
 }
 
@@ -77,4 +112,50 @@ proc check_supplies {} {
 proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def
+}
+
+# worst slack of one corner, from the per-group summary
+proc corner_slack {corner min_max} {
+    sta::with_output_to_variable text {
+        report_checks -path_delay $min_max -corner $corner -format slack_only -digits 3
+    }
+    set worst ""
+    foreach {line value} [regexp -all -inline -line {(-?[0-9]+\.[0-9]+)\s*$} $text] {
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    if {$worst eq ""} {
+        fail "no $min_max slack reported at the $corner corner"
+    }
+    return $worst
+}
+
+# parasitics of the routed wires, through a SPEF that the timer reads
+proc load_extraction {name} {
+    set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $::results/$name.spef
+    read_spef $::results/$name.spef
+}
+
+# slack at both corners, with the worst paths
+proc report_stage {name estimate} {
+    if {$estimate ne "extracted"} {
+        estimate_parasitics -$estimate
+    }
+    set report $::results/reports/$name.rpt
+    sta::with_output_to_variable text { report_tns -digits 3 }
+    set figures [list "tns [lindex $text end]"]
+    foreach corner {slow fast} {
+        lappend figures "$corner setup wns [corner_slack $corner max] hold wns [corner_slack $corner min]"
+    }
+    set channel [open $report w]
+    puts $channel [join $figures \n]
+    close $channel
+    report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_skew >> $report
+    puts "$name: [join $figures {, }]"
 }

@@ -31,6 +31,9 @@ global_placement -timing_driven -density $place_density
 save_stage 2_global
 report_timing 2_global
 
+# Every port that switches gets a buffer of its own at the pin, ahead of
+# the repairs, so that no port meets logic directly.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 save_stage 3_repair

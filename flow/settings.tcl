@@ -103,3 +103,61 @@ set max_slew_ns 0.8
 # repair_design keeps slews and loads this many percent inside the Liberty limits
 set repair_slew_margin 20
 set repair_cap_margin 20
+
+# clock tree
+# Liberty allows a fanout of 8 on every net, clock nets included.
+set cts_cluster_size 8
+# At 100 um between buffers and the libraries' own slew aim of 84 ps the
+# core_clk tree was 30 levels and 4 ns deep. These values give about 15
+# levels and 2.6 ns, with about 150 ps of slew at the slow corner's
+# registers and 100 ps at the typical one.
+set cts_buffer_distance_um 300.0
+set cts_max_slew_ns 0.2
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew_ns 0.15
+# The tree builder may skew registers on purpose within -max_skew, which
+# moved port registers away from the mean arrival that the port budgets
+# count from. Setup has room, so no skew is spent on purpose.
+set cts_useful_skew_ns 0.0
+# axi_clk registers exchange data with core_clk registers on aligned edges,
+# so the earlier tree is delayed at its root until the mean arrivals agree
+set clock_balance_ns 0.05
+set clock_balance_buffer sg13g2_buf_8
+set clock_balance_max_buffers 20
+# each SRAM clock pin pair hangs on a buffer of its own, which the tree
+# builder balances as one more register-tree sink
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_pins {A_CLK B_CLK}
+set clock_ports {core_clk axi_clk}
+
+# timing repair
+# The SRAM inputs need about 0.1 ns of hold beyond the Liberty check at the
+# fast corner, so every endpoint is padded to that margin.
+set hold_margin_ns 0.1
+set cts_setup_margin_ns 0.0
+set grt_setup_margin_ns 0.1
+
+# global route
+# Metal2 carries most pin access, so it keeps the most spare capacity.
+# Metal3 at 0.5 overflowed at the east mouth of the channel between the
+# STF and LTF0 macros, where the lane buses leave column A, though real
+# tracks stayed free there. Metal2 at 0.55 still overflowed by a few tracks
+# at the corners of the macro columns.
+set layer_adjustment {Metal2 0.45 Metal3 0.25 Metal4 0.15 Metal5 0.05}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+set congestion_iterations 100
+# detailed routing starts only where global routes leave setup at least this
+set route_entry_wns_ns -0.15
+# A few gcell edges at the LTF0 pin row stay one track over the adjusted
+# Metal2 capacity whatever the adjustment, with real tracks free, so that
+# many are left to the detailed router.
+set route_entry_overflow 5
+
+# detailed route
+set droute_end_iteration 64
+set droute_max_violations 0
+
+# fill cells only: the decap cells break rule M1.b next to routed Metal1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
