@@ -17,7 +17,7 @@ PERIOD_NS = 8.474
 VERILATOR_OPTIONS = --binary --timing --assert -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module $(BENCH_TOP)
 
-.PHONY: bench bench-poppy bench-lanes bench-lanes-run bench-random bench-random-run bench-faults bench-all
+.PHONY: bench bench-four-state bench-lanes bench-lanes-run bench-random bench-random-run bench-faults bench-all
 
 # The kit's clock-gate model uses a table primitive that Verilator does not
 # read, so both simulators get this latch model of the cell instead.
@@ -66,7 +66,7 @@ $(SIM_DIR)/poppy/files.f: $(BENCH_FILES) $(SIM_RTL) $(CELL_MODEL)
 POPPY = poppy sim --timescale 1ns/1ps --cache $(SIM_DIR)/poppy/cache --threads $(SIM_THREADS) -f $(SIM_DIR)/poppy/files.f \
   --top $(BENCH_TOP)
 
-bench-poppy: $(SIM_DIR)/poppy/files.f
+bench-four-state: $(SIM_DIR)/poppy/files.f
 	$(call run_bench,$(POPPY),$(SIM_DIR)/poppy)
 
 # LANES is a package parameter: each build compiles a copy of the package
@@ -100,7 +100,7 @@ bench-random: $(SIM_DIR)/poppy/files.f
 bench-random-run:
 	$(call run_bench,$(POPPY) --two-state=random:$(RANDOM_START) --two-state-module leopon_rxfe,$(SIM_DIR)/random$(RANDOM_START))
 
-bench-all: bench bench-poppy bench-lanes bench-random bench-faults
+bench-all: bench bench-four-state bench-lanes bench-random bench-faults
 
 # The workload must fail its figures when a sample in 100 is lost, when a word
 # in 1000 is wrong, and when no station is in bank 1.
