@@ -1,0 +1,45 @@
+Runs
+====
+
+Every layout run that decided something, in order, with ``LANES`` = 3. The
+runs up to grt-d ran on the RTL of 65c2460, route-1 on that of 61898ba, and
+route-2 onwards on that of 8d51568 (34,941 synthesized cells against
+35,037). The flow changes that each run tested, named in the state column,
+were not yet committed. Setup is the worst slack at the slow corner and
+hold the worst at the fast corner, both in ns; TNS is setup's at the slow
+corner. Figures come from the flow's own reports unless the stage is
+sign-off. Overflow counts global-route edges over their adjusted capacity,
+and DRC the router's violations or, at sign-off, the DRC deck's markers.
+
+========= =============================== ================ ======== ======== ======== ========== ============ =====================
+run       state                           stage reached    setup    TNS      hold     overflow   DRC          area
+========= =============================== ================ ======== ======== ======== ========== ============ =====================
+place-1   rebuild at LANES = 3            placement        -0.413   -3.435   n/a      n/a        n/a          582,312 um2, 54.05 %
+place-2   run-time copy of the 512x64     placement        +0.286   0.000    n/a      n/a        n/a          54.05 % before repair
+          Liberty (DOUT limit in pF)
+cts-a     tree: 100 um, 84 ps slew aim    clock tree       n/a      n/a      n/a      n/a        n/a          core_clk 30 levels,
+                                          (stopped)                                                           3.9 ns
+cts-b     tree: 300 um, 0.2 ns, roots     clock tree       +0.781   0.000    +0.100   n/a        n/a          806 hold buffers
+          balanced
+grt-a     adjustments 0.65/0.5/0.15/0.15  global route     n/a      n/a      n/a      302 edges  n/a
+          (Metal2 to Metal5)              (stopped)
+grt-b     0.65/0.35/0.15/0.1              global route     n/a      n/a      n/a      83 edges   n/a
+grt-c     0.55/0.25/0.15/0.05             global route     n/a      n/a      n/a      10 edges   n/a
+grt-d     0.45/0.25/0.15/0.05             global route     n/a      n/a      n/a      3 edges    n/a
+route-1   up to 5 edges left to the       sign-off         +0.783   0.000    -0.013   4 edges    0 router,    669,994 um2, 56.6 %
+          detailed router                                                                        1 deck
+route-2   port buffers, ECO to the hold   ECO              +0.565   0.000    +0.113   1 edge     0 router     n/a
+          margin (tree skews on purpose)
+route-3   no skew on purpose              ECO              +0.510   0.000    +0.112   0 edges    0 router     n/a
+signoff-2 route-3 settings, signal        sign-off         +0.512   0.000    +0.112   0 edges    0 router,    679,248 um2, 56.8 %
+          routing off Metal1, AXI ports                                                          0 deck
+          allowed
+record-1  signoff-2's layout, recorded    sign-off         +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+          (``--record``)
+clean-1   copy of the tree at a06541d     sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+          with this change, empty build
+========= =============================== ================ ======== ======== ======== ========== ============ =====================
+
+Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
+``global_route.rst`` (grt-a to grt-d, route-1), ``signoff_first.rst``
+(route-1) and ``signoff_second.rst`` (signoff-2, record-1 and clean-1).
