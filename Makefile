@@ -157,8 +157,10 @@ check-floorplan-fault: $(PNR_DIR)/4_place.def
 	@echo "check_floorplan failed on the turned macro, as it must"
 
 # sign-off command
+# Coverage joined the bench checks at RTL freeze, and mutants once the bench
+# first passed.
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # slack and electrical checks between layouts
 signoff-timing: $(FINAL_DIR)/$(TOP).def
@@ -167,7 +169,8 @@ signoff-timing: $(FINAL_DIR)/$(TOP).def
 early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault
+ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
+	scan-shift reset-sim
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The

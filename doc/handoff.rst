@@ -1,0 +1,194 @@
+Hand-off views
+==============
+
+leopon-rxfe is handed to chip integration as one hard block, ``leopon_rxfe``,
+described by the views below. All of them are built from the routed layout of
+the flow (``build/flow/final/leopon_rxfe.def`` and the GDS streamed from it) by
+``make views``, which writes them into ``build/views/`` and checks them. They
+are build products and are not kept in the repository. The tools that run each
+step are listed in ``tools/README.rst``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - file
+     - content
+     - made from, with
+   * - ``leopon_rxfe.gds``
+     - layout, cells and SRAMs included
+     - a byte-for-byte copy of the flow's final GDS, in which the kit's cell
+       and macro layouts replace their abstracts
+   * - ``leopon_rxfe.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed layout
+   * - ``leopon_rxfe.v``
+     - scan-inserted netlist
+     - ``write_verilog -remove_cells`` with the fill cells
+       (``sg13g2_fill_1`` to ``sg13g2_fill_8``) on the routed layout
+   * - ``leopon_rxfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the block, one cell ``leopon_rxfe`` in a library
+       ``leopon_rxfe_slow``, ``_typ`` or ``_fast``
+     - ``write_timing_model`` in a session of its own for each corner, with
+       that corner's Liberty of cells and macros, the view constraints and
+       the parasitics of the SPEF beside it
+   * - ``leopon_rxfe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of every net with a load
+     - ``extract_parasitics`` with the platform's rules
+       (``IHP_rcx_patterns.rules``), then ``write_spef``, in the same session
+       as the timing model
+   * - ``leopon_rxfe_func.sdc``, ``leopon_rxfe_shift.sdc``
+     - constraints of each mode
+     - ``write_sdc`` after reading the block's constraints with
+       ``SIGNOFF_MODE`` set to the mode and ``clock_tree_built`` set
+
+Corners
+-------
+
+Each corner reads only its own list of Liberty files from the kit set-up
+(``build/flow/kit/lib_slow.txt``, ``lib_typ.txt``, ``lib_fast.txt``), and the
+model takes the nominal conditions of the standard cells.
+
+====== ============== ============== ====================
+corner standard cells SRAMs          nominal in the model
+====== ============== ============== ====================
+slow   1.08 V, 125 C  1.08 V, 125 C  1.08 V, 125 C
+typ    1.20 V, 25 C   1.20 V, 25 C   1.20 V, 25 C
+fast   1.32 V, -40 C  1.32 V, -55 C  1.32 V, -40 C
+====== ============== ============== ====================
+
+The platform's copy of the ``RM_IHPSG13_1P_512x64_c2_bm_bist`` views states
+the ``DOUT`` capacitance limit in farads within a picofarad library. The
+timing models are made with the run-time copy that gives the limit in
+picofarads, as in the layout stages.
+
+Timing models
+-------------
+
+Every model is written in a session that has loaded one corner only,
+because with several corners loaded the timer can give the fast view the slow
+clock-to-output delays, which would hide hold misses at the top.
+
+The models are timed from a copy of the block's constraints without the
+``set_driving_cell`` lines (``build/views/work/leopon_rxfe_views.sdc``). A
+driving cell in the model's input arcs would be counted a second time by the
+top's own driver. Neither mode is set in that copy, so ``scan_en`` and
+``test_mode`` stay free and each model holds the arcs of both modes, including
+the scan ports. The clocks are propagated, and each clock pin carries the
+tree latency of the routed block (``min_clock_tree_path`` and
+``max_clock_tree_path``), against which the chip's clock tree is balanced.
+
+Eight pins have no arcs, because nothing reads them or a tie cell drives
+them: ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_bresp[1:0]`` and
+``axi_rresp[1:0]``.
+
+Parasitics
+----------
+
+The platform's extraction rules describe one process corner, so the three
+SPEF files hold the same resistance and capacitance and differ only in name.
+They are written per corner, so that each pairs with its timing model and a
+file of rules per corner can replace them without other changes. Coupling
+capacitance is lumped to ground. The unused data outputs of the SRAMs (196
+pins) drive nets without a load or wire, and these nets are not in the files.
+
+Constraints
+-----------
+
+The mode files contain every constraint of the block, driving cells and loads
+included, with the clock periods and case analysis of the mode:
+
+====== ======================== ==================================
+mode   clocks                   case analysis
+====== ======================== ==================================
+func   core_clk 8.474 ns,       ``scan_en`` = 0, ``test_mode`` = 0
+       axi_clk 16.948 ns
+shift  both 40 ns               ``scan_en`` = 1, ``test_mode`` = 1
+====== ======================== ==================================
+
+The port delays refer to the mean clock arrival at the port registers through
+``-reference_pin`` on register clock pins, so the files serve timing of the
+block's own netlist with its SPEF, not of the abstract.
+
+Abstract
+--------
+
+The abstract blocks every layer that the block uses (Metal1 to Metal5 and
+TopMetal1) over the whole die, and leaves TopMetal2 to the chip. Its supply
+pins ``VDD`` and ``VSS`` are the TopMetal1 stripes of the block's grid, and
+its signal pins carry the antenna figures of the routed nets.
+
+Checks
+------
+
+``make views`` fails when a view is missing or wrong. The checks run in
+OpenSTA, apart from the GDS comparison, and take the synthesized netlist's
+ports as the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - check
+   * - every view
+     - present and not empty
+   * - GDS
+     - equal to the flow's final GDS, opens with a header record and ends with
+       the end-of-library record, holds the structure ``leopon_rxfe``
+   * - netlist
+     - same ports and directions as the synthesized netlist, scan flops
+       present, no fill cells
+   * - abstract
+     - a ``CLASS BLOCK`` macro ``leopon_rxfe`` with a size, complete to
+       ``END LIBRARY``, signal pins equal to the ports with their directions,
+       ``VDD`` as power and ``VSS`` as ground on TopMetal1
+   * - timing models
+     - read by the timer, the cell present with pins equal to the ports and
+       the two supply pins, nominal voltage and temperature equal to those
+       of the corner's standard cells, tree latency on both clock pins, arcs
+       on every pin that is read or driven by logic, and the tree latency
+       falling from slow to typical to fast
+   * - parasitics
+     - read by the timer against the netlist without a warning, and every
+       net without parasitics has no load
+   * - mode constraints
+     - read by the timer against the netlist without a warning, both clocks
+       present and propagated, ``scan_en`` and ``test_mode`` held at the
+       mode's values
+
+``make views-fault`` shows that the checks fail on a timing model cut off
+halfway, an abstract without the pin ``dfe_i[0]``, parasitics without one
+loaded net and a missing ``shift`` constraints file. Each bad view is placed
+among links to the good ones in ``build/views/work/fault/``.
+
+The checks do not judge the content of the views against sign-off. The
+models are not compared with flat timing of the block, the SPEF values are
+not compared with the sign-off extraction, and the abstract's shapes are not
+compared with the GDS. DRC and LVS of the GDS belong to sign-off.
+
+Rebuilding
+----------
+
+``make views`` rebuilds the final layout and GDS first when their inputs have
+changed, then every view whose inputs have changed, then the checks. The
+layout is read from the newer of ``build/flow/final/leopon_rxfe.def`` and
+``build/flow/pnr/8_eco.odb`` (``VIEWS_DATABASE``), and the first session keeps
+a copy that all later sessions read, so that every view comes from one layout.
+
+============== ============== =============================================
+variable       default        use
+============== ============== =============================================
+VIEWS_DIR      build/views    where the views are written
+VIEWS_THREADS  4              threads of each layout tool session
+VIEWS_DATABASE see above      routed layout that the views are made from
+============== ============== =============================================
+
+From the routed layout, the whole target took 41 s, of which the checks took
+29 s (about 8 s for each corner, where the SPEF is read). Each timing model
+and SPEF took about 4 s, and the abstract, netlist and constraints under a
+second each. The sessions run one after another. With ``make -j`` each
+session still uses ``VIEWS_THREADS`` threads.
