@@ -38,8 +38,11 @@ record-1  signoff-2's layout, recorded    sign-off         +0.512   0.000    +0.
           (``--record``)
 clean-1   copy of the tree at a06541d     sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
           with this change, empty build
+release-1 clone of f507e85 at RTL         sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+          freeze, empty build
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
 ``global_route.rst`` (grt-a to grt-d, route-1), ``signoff_first.rst``
-(route-1) and ``signoff_second.rst`` (signoff-2, record-1 and clean-1).
+(route-1), ``signoff_second.rst`` (signoff-2, record-1 and clean-1) and
+``signoff_release.rst`` (release-1).
