@@ -431,7 +431,10 @@ test enable) hold wide register groups that load rarely, such as the LTF sums,
 the CORDIC state and the register file. Each SRAM read port is registered by
 flops at its outputs. The 512-word macros give data 6.4 to 6.7 ns after the
 clock at the slow corner, which leaves about 0.85 ns after derate, uncertainty
-and a scan flop's setup.
+and a scan flop's setup. The macro inputs need up to 1.4 ns of hold at the
+slow corner, so every live macro input gets hold buffers, and the flow repairs
+hold to a margin of 0.1 ns at both corners. Repair also keeps slews under
+0.8 ns, well inside the library's own limits.
 
 Floorplan
 ---------
@@ -471,7 +474,28 @@ the west edge, antennas 0 to 3 from south to north with each antenna's inputs
 beside its gain outputs; FFT on the east; MAC over column A and AXI over
 column B on the north; clocks, resets, scan and ``test_mode`` on the south.
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes
+The density applies over the column's width. The LTF channel takes half of the LTF lag unit and a quarter of the lanes, because
+each lane shares one complex multiplier between its LTF sums and its
+derotator. Each derotator channel takes half of the look-back unit and an
+eighth of the lanes. On the frozen RTL this gives:
+
+=============== ============ ============================== ==========
+channel         column       cell area bound (um2)          height (um)
+=============== ============ ============================== ==========
+STF and LTF 0   A            24,881                         100
+LTF 1           A            80,184                         171
+context         A            34,733                         100
+derotators 0, 1 B            54,488                         133
+derotators 2, 3 B            54,488                         133
+=============== ============ ============================== ==========
+
+Column A then ends 173 um and column B 358 um below the north core edge,
+which leaves room for the AXI slave and registers over column B and the
+context engine's output registers over column A.
+
+Signals may use Metal1 to Metal5. The router is given Metal2 to Metal5, and
+Metal1 carries the rails and the cells' pins only, because a long Metal1 wire
+beside an SRAM broke rule M1.e. The grid has Metal1 rails, Metal5 stripes
 over the macros that cross their Metal4 supply pins, and TopMetal1 stripes,
 which are also the block's supply pins. TopMetal2 is left to the chip. The
 static IR-drop limit is 3 % (36 mV) per rail at the workload's activity.
