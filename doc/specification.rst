@@ -451,8 +451,9 @@ to ``sg13g2_sdfrbpq_1``). At ``LANES`` = 3 the synthesis of the frozen RTL
 gives 514,095 um2 of cells and 4,614 flops, and the nine macros take
 1,300,372 um2, so the core is 3,484,104 um2, or 2286.24 by 1523.34 um on the
 site grid. A margin of 15 um on every side holds the grid's edge, so the die is
-2316.96 by 1553.58 um (3,599,583 um2). This outline was fixed at RTL freeze,
-and the die area is a goal of the sign-off configuration.
+2316.96 by 1553.58 um (3,599,583 um2). This outline was fixed at RTL freeze
+and is one of the specification's limits: the die area lies between 3,599,000
+and 3,599,583 um2.
 
 The macros stand in two columns, flush with the south edge:
 

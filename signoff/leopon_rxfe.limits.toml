@@ -90,3 +90,9 @@ max = 7
 [[goal]]
 figure = "bench_restore_latency_bank1_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 1.5:1 at 54 % utilization (die 2316.96 x 1553.58 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3599000
+max = 3599583

@@ -50,8 +50,3 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each sampled by the two-stage synchronizer of its own domain"
-
-# outline fixed at RTL freeze (specification, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 3599583
