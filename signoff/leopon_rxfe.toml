@@ -50,3 +50,20 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each sampled by the two-stage synchronizer of its own domain"
+
+# The two checks that the specification names for this job, each seen to fail
+# once on its bad input.
+[[fault]]
+name = "withdrawn_macro"
+patch = "tests/faults/withdrawn_macro.patch"
+command = "make check-macros"
+needs = ["build/flow/final/leopon_rxfe.v"]
+says = "macros.txt lists RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[fault]]
+name = "slow_restore"
+patch = "tests/faults/slow_restore.patch"
+# The command takes no goal as the check that catches a fault, so the fault is
+# aimed at the workload run, which prints the latency figures and fails on
+# either bank above 7 cycles.
+fails = "bench:run/test=workload,seed=1"
