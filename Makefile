@@ -27,7 +27,8 @@ ROUTED_PICTURE := runs/$(TOP)_route.png
 export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture equivalence check-macros \
-	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff clean FORCE
+	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
+	integration-figures integration-figures-fault clean FORCE
 
 all: place
 
@@ -182,9 +183,53 @@ STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,
 
 signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS)) $$check || status=1; done; \
 	exit $$status
+
+# Clock, supply and scan figures of the hand-off views for the integration
+# notes: one timer session for each corner and mode, then a summary.
+VIEWS_DIR ?= build/views
+FIGURE_CORNERS := slow typ fast
+FIGURE_MODES := func shift
+FIGURE_FILES := $(foreach corner,$(FIGURE_CORNERS),$(foreach mode,$(FIGURE_MODES),$(VIEWS_DIR)/work/figures_$(corner)_$(mode).txt))
+INTEGRATION_FIGURES := $(VIEWS_DIR)/integration_figures.txt
+
+$(VIEWS_DIR)/work/figures_%.txt: $(VIEWS_DIR)/checked flow/clock_figures.tcl $(SDC_FILE)
+	@rm -f $@
+	VIEWS_DIR=$(VIEWS_DIR) FIGURE_CORNER=$(word 1,$(subst _, ,$*)) FIGURE_MODE=$(word 2,$(subst _, ,$*)) FIGURE_FILE=$@.tmp \
+		sta -no_init -no_splash -exit flow/clock_figures.tcl > $(VIEWS_DIR)/work/figures_$*.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/work/figures_$*.log; exit 1; }
+	@if grep -E '^Error|\[WARNING STA-[0-9]+\].* not found' $(VIEWS_DIR)/work/figures_$*.log; then \
+		echo "see $(VIEWS_DIR)/work/figures_$*.log"; exit 1; fi
+	@test -s $@.tmp && mv $@.tmp $@
+
+$(INTEGRATION_FIGURES): $(FIGURE_FILES) scripts/integration_figures.tcl $(VIEWS_DIR)/$(TOP).lef $(PNR_DIR)/scan_chains.tsv
+	tclsh scripts/integration_figures.tcl $(VIEWS_DIR)/$(TOP).lef $(PNR_DIR)/scan_chains.tsv $(FIGURE_FILES) > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
+integration-figures: $(INTEGRATION_FIGURES)
+
+# The summary must refuse a figure file with a line that it cannot read and
+# one without the hold slack from axi_clk to core_clk.
+integration-figures-fault: $(FIGURE_FILES) scripts/integration_figures.tcl
+	@mkdir -p $(FAULT_DIR)
+	sed '2s/.*/slack core_clk axi_clk setup about 4 ns/' $(word 1,$(FIGURE_FILES)) > $(FAULT_DIR)/figures_unparsed.txt
+	! tclsh scripts/integration_figures.tcl $(VIEWS_DIR)/$(TOP).lef $(PNR_DIR)/scan_chains.tsv \
+		$(FAULT_DIR)/figures_unparsed.txt $(wordlist 2,99,$(FIGURE_FILES)) > /dev/null
+	grep -v '^slack axi_clk core_clk hold' $(word 1,$(FIGURE_FILES)) > $(FAULT_DIR)/figures_no_hold.txt
+	! tclsh scripts/integration_figures.tcl $(VIEWS_DIR)/$(TOP).lef $(PNR_DIR)/scan_chains.tsv \
+		$(FAULT_DIR)/figures_no_hold.txt $(wordlist 2,99,$(FIGURE_FILES)) > /dev/null
+	@echo "integration_figures failed on both bad inputs, as it must"
+
+# The release run: the sign-off command with its release bars, the project's
+# own checks, and the hand-off views with their checks and figures, all from
+# the same layout. RECORD=1 also renews runs/signoff.csv from the run.
+RELEASE_CHECKS := views views-fault integration-figures integration-figures-fault
+release: SIGNOFF_FLAGS += --release $(if $(RECORD),--record)
+release: OWN_CHECKS += $(RELEASE_CHECKS)
+release: signoff
 
 clean:
 	rm -rf $(BUILD)

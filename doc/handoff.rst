@@ -173,8 +173,11 @@ compared with the GDS. DRC and LVS of the GDS belong to sign-off.
 Rebuilding
 ----------
 
-``make views`` rebuilds the final layout and GDS first when their inputs have
-changed, then every view whose inputs have changed, then the checks. The
+``make release`` builds and checks the views in the release run, after the
+sign-off command and from the same layout, together with the figures of the
+integration notes (``make integration-figures``). On its own, ``make views``
+rebuilds the final layout and GDS first when their inputs have changed, then
+every view whose inputs have changed, then the checks. The
 layout is read from the newer of ``build/flow/final/leopon_rxfe.def`` and
 ``build/flow/pnr/8_eco.odb`` (``VIEWS_DATABASE``), and the first session keeps
 a copy that all later sessions read, so that every view comes from one layout.

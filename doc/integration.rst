@@ -11,11 +11,84 @@ Clocks
 its rising edges aligned with every other rising edge of ``core_clk``. The
 block times every path between the two clocks as a synchronous path and has no
 synchronizer between them, so the clock unit must balance the two roots to
-within the skew that the block's timing views assume. In scan shift both clock
-ports carry the 25 MHz test clock.
+within the skew given below. In scan shift both clock ports carry the 25 MHz
+test clock.
 
 Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
+
+The figures in this section and in Scan test and Supplies come from
+``make integration-figures`` in the release run (release-2 in the run
+records), which reads the hand-off views of that run: the scan netlist, the
+SPEF of each corner and the block's constraints, one timer session for each
+corner and mode. The summary it writes is kept in the run records as
+``runs/integration_figures.txt``.
+
+Clock tree latency
+^^^^^^^^^^^^^^^^^^
+
+From the clock port, driven by the constraints' driving cell
+(``sg13g2_buf_4``), to the clock pins of the block's flops and SRAMs, rising
+edge, in func mode, without the on-chip variation derates (the block's
+constraints add 5 % late and take 5 % early on top of these). The timing
+models carry the tree latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables over the input slew; those tables were not
+compared with these figures.
+
+====== ========== ============ ===== ======= ======= =======
+corner clock      clock pins   count mean ns min ns  max ns
+====== ========== ============ ===== ======= ======= =======
+slow   core_clk   flops        4485  2.605   2.526   2.717
+slow   core_clk   SRAM clocks  16    2.562   2.508   2.600
+slow   axi_clk    flops        129   2.584   2.500   2.593
+typ    core_clk   flops        4485  1.647   1.591   1.716
+typ    core_clk   SRAM clocks  16    1.617   1.591   1.660
+typ    axi_clk    flops        129   1.633   1.570   1.638
+fast   core_clk   flops        4485  1.111   1.071   1.154
+fast   core_clk   SRAM clocks  16    1.090   1.079   1.129
+fast   axi_clk    flops        129   1.100   1.058   1.103
+====== ========== ============ ===== ======= ======= =======
+
+The two trees are balanced inside the block: the mean arrivals of
+``core_clk`` and ``axi_clk`` differ by 21 ps at the slow corner, 14 ps at
+typical and 11 ps at fast.
+
+Skew between the clock roots
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let d be the arrival of the ``core_clk`` edge at its port minus that of the
+aligned ``axi_clk`` edge at its port. A later ``core_clk`` adds d to the
+setup slack and takes it from the hold slack of the paths from ``axi_clk`` to
+``core_clk``, and does the reverse for the paths from ``core_clk`` to
+``axi_clk``. The worst slack of each group, with the specification's derates
+and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
+
+====== ===== =============== =============== =============== =============== ===================
+corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
+             setup (ns)      hold (ns)       setup (ns)      hold (ns)
+====== ===== =============== =============== =============== =============== ===================
+slow   func  1.267           0.630           4.634           0.644           -0.644 to +0.630
+slow   shift 32.793          0.630           2.391           0.644           -0.644 to +0.630
+typ    func  3.825           0.375           5.956           0.377           -0.377 to +0.375
+typ    shift 35.351          0.375           4.647           0.377           -0.377 to +0.375
+fast   func  5.331           0.227           6.722           0.231           -0.231 to +0.227
+fast   shift 36.857          0.227           5.910           0.231           -0.231 to +0.227
+====== ===== =============== =============== =============== =============== ===================
+
+Over all corners and modes d may lie between -0.231 and +0.227 ns, so the
+chip may leave at most 0.227 ns of skew between the two roots, either way, on
+top of the uncertainty that the block already assumes. Hold sets the bound in
+both directions, at the fast corner: from ``u_regs.flush_pulse`` to
+``u_ctx.flush_seen`` (axi to core) and from the event counters
+(``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core to axi).
+
+The same sessions give the worst slack of each mode, within 0.05 ns of
+sign-off's in func mode (sign-off extracts the layout itself, the views use
+the platform's rules): setup +0.552 ns slow, hold +0.113 ns fast, against
+sign-off's +0.512 ns and +0.112 ns. In shift mode these sessions read the
+block's own constraints and find +1.473 ns of setup at the slow corner, where
+sign-off, which also applies the specification's port budgets, reports
++1.267 ns.
 
 Resets
 ------
@@ -68,10 +141,118 @@ The FFT may hold ``fft_ready`` low. A single stall of about 315 sample periods
 is absorbed at the reset value of ``OFFSET``. A longer one aborts the packet
 with ``fft_abort``.
 
-Power
------
+Scan test
+---------
 
-The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``. The
-chip grid must connect to them from TopMetal2, which the block leaves free.
-The static IR-drop limit of 3 % (36 mV) per rail is the block's share. The
-chip's own drop above the block adds to it.
+Eight chains run from ``scan_in[n]`` to ``scan_out[n]``; the last flop of
+each drives its output port, through a port buffer where the flow placed one. The seven flops of the two reset synchronizers
+are the only flops outside the chains.
+
+===== ====== ===========
+chain flops  clock
+===== ====== ===========
+0-6   640    ``core_clk``
+7     127    ``axi_clk``
+===== ====== ===========
+
+No chain changes clock, so none has a lockup latch, and the shift clock must
+reach both clock ports together, within the window of d above.
+
+``scan_en`` selects the scan input of every scan flop and holds every clock
+gate open through its test enable, so that every flop takes each shift edge.
+``test_mode`` takes each domain's reset straight from its port, around the
+synchronizer, so that the tester controls every flop's clear pin.
+
+During shift the tester holds ``scan_en`` = 1, ``test_mode`` = 1,
+``core_rst_n`` = 1 and ``axi_rst_n`` = 1 (a low reset clears the chains),
+and drives both clock ports with the same 25 MHz clock (40 ns). The other
+inputs are not read by the chains. During capture it holds ``scan_en`` = 0
+and ``test_mode`` = 1 and keeps the resets static unless the pattern tests
+them, pulses both clock ports at the shift period or slower, and holds the
+functional inputs at the pattern's values. With ``scan_en`` low the clock
+gates follow their functional enables, which come from scan flops.
+
+The shift mode's constraints (both clocks at 40 ns, ``scan_en`` and
+``test_mode`` at 1) time the shift paths and, since a scan flop keeps its
+data-pin checks, the functional paths at 40 ns too. Capture is not timed at
+speed: no mode times ``test_mode`` = 1 with ``scan_en`` = 0 at 118 MHz, so
+the block supports no at-speed test.
+
+The SRAMs are not in the chains. Their enables and addresses come from scan
+flops, so they may read and write during shift, and their contents are
+unknown to a pattern that has not written them.
+
+``make scan-shift`` shifts patterns through all eight chains of the routed
+netlist in four-state simulation, with the tester values above, and
+``make scan-shift-fault`` shows that it fails on a shortened chain and on a
+chain whose input is tied. No test patterns are delivered with the block.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``, which
+run north-south over the core. The chip grid must connect to them from
+TopMetal2, which the block leaves free. Taken from the abstract of the
+release run, in um from the die's lower left corner (die 2316.96 x 1553.58):
+
+====== ======= ===== ====== ============================= =================
+net    stripes width pitch  left edges                    y extent
+====== ======= ===== ====== ============================= =================
+VDD    30      2.20  75.60  x = 70.96 + 75.60 k, k 0-29   14.90 to 1539.09
+VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
+====== ======= ===== ====== ============================= =================
+
+VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
+(36 mV) per rail at the workload's activity is the block's share; the chip's
+own drop above the block adds to it. In release-2 the block's drop is
+1.09 mV (0.09 %), with the grid fed over all its TopMetal1 stripes, so the
+figure holds only where the chip's TopMetal2 straps reach every stripe. The
+block takes 23.3 mW at the typical corner in the bench's workload run.
+
+What the chip must provide
+--------------------------
+
+* Metal fill. The block has filler cells only and no metal fill, and the
+  kit's density rules were not run on it; the chip's fill and density check
+  must cover the block's area.
+* Decoupling. The block has no decoupling cells, because the kit's decap
+  cells break the Metal1 spacing rule M1.b next to the block's cells;
+  insertion before detailed routing, which may avoid that, was not tried.
+* SRAM pin antennas. The kit's SRAM LEFs give no antenna gate or diffusion
+  area for the macro pins, so the block's antenna check saw no gate at the
+  SRAM inputs and nothing limited the wires that end there. The chip team
+  must obtain those values for the nine macros and check the block's nets to
+  their pins, or accept the risk.
+* Memory test. The macros' BIST ports are tied inactive in the block, and no
+  memory test is built in.
+
+Hand-off views
+--------------
+
+The views are built by ``make views`` in the release run and checked there,
+as the hand-off document describes. In short:
+
+============================ ======================================================
+view                         checked against
+============================ ======================================================
+``leopon_rxfe.gds``          equal to the layout that passed sign-off's DRC and
+                             LVS in the same run; stream header and end record;
+                             holds the structure ``leopon_rxfe``
+``leopon_rxfe.lef``          the synthesized netlist's ports and directions;
+                             ``VDD`` and ``VSS`` on TopMetal1
+``leopon_rxfe.v``            the synthesized netlist's ports; scan flops present,
+                             no fill cells
+``leopon_rxfe_*.lib``        read by the timer; pins equal to the ports; the
+                             corner's nominal conditions; tree latency on both
+                             clock pins, falling from slow to fast; arcs on
+                             every used pin
+``leopon_rxfe_*.spef``       read against the netlist without a warning; every
+                             net without parasitics has no load
+``leopon_rxfe_func.sdc``,    read against the netlist without a warning; both
+``leopon_rxfe_shift.sdc``    clocks propagated; ``scan_en`` and ``test_mode`` at
+                             the mode's values
+============================ ======================================================
+
+The checks do not compare the timing models with flat timing of the block,
+the SPEF with sign-off's extraction, or the abstract's shapes with the GDS.
+``make views-fault`` shows each check failing on a bad view.
