@@ -29,6 +29,12 @@ figures read ``restore_latency_bank0_cycles`` 4 and
 The bench fails the figure of a bank with no hit (a workload with even AIDs
 alone gives 99 for bank 1), as ``make bench-faults`` shows.
 
+The sign-off command's ``faults`` check plants a restore pipeline that holds
+the load strobe four cycles longer (``tests/faults/slow_restore.patch``) in
+a copy of the project. The workload run then measured 8 cycles in each bank
+and failed on the bound of 7, in the working checkout's ``make release``
+before release-2 and again in release-2.
+
 Withdrawn memory shape
 ----------------------
 
@@ -49,4 +55,8 @@ and printed:
 
 The set-up list, the synthesized, placed and routed netlists, the routed DEF
 and the GDS hold no 1024x64 macro. The check fails on a netlist copy that
-holds one and on a missing input (``make check-macros-fault``).
+holds one and on a missing input (``make check-macros-fault``). In the sign-off
+command's ``faults`` check, a copy of the project whose kit set-up keeps the
+withdrawn macro in the usable list (``tests/faults/withdrawn_macro.patch``)
+makes ``make check-macros`` fail with
+``macros.txt lists RM_IHPSG13_1P_1024x64_c2_bm_bist``.
