@@ -223,13 +223,23 @@ integration-figures-fault: $(FIGURE_FILES) scripts/integration_figures.tcl
 		$(FAULT_DIR)/figures_no_hold.txt $(wordlist 2,99,$(FIGURE_FILES)) > /dev/null
 	@echo "integration_figures failed on both bad inputs, as it must"
 
+# make signoff RECORD=1 renews runs/signoff.csv from its run. The release run
+# compares its figures with that record instead, and may not write it.
+signoff: SIGNOFF_FLAGS += $(if $(RECORD),--record)
+
 # The release run: the sign-off command with its release bars, the project's
 # own checks, and the hand-off views with their checks and figures, all from
-# the same layout. RECORD=1 also renews runs/signoff.csv from the run.
+# the same layout.
 RELEASE_CHECKS := views views-fault integration-figures integration-figures-fault
-release: SIGNOFF_FLAGS += --release $(if $(RECORD),--record)
+release: SIGNOFF_FLAGS += --release
 release: OWN_CHECKS += $(RELEASE_CHECKS)
 release: signoff
+
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+ifneq ($(RECORD),)
+$(error the release run compares its figures with the record: write it with make signoff RECORD=1)
+endif
+endif
 
 clean:
 	rm -rf $(BUILD)
