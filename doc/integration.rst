@@ -82,13 +82,15 @@ both directions, at the fast corner: from ``u_regs.flush_pulse`` to
 ``u_ctx.flush_seen`` (axi to core) and from the event counters
 (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core to axi).
 
-The same sessions give the worst slack of each mode, within 0.05 ns of
-sign-off's in func mode (sign-off extracts the layout itself, the views use
-the platform's rules): setup +0.552 ns slow, hold +0.113 ns fast, against
-sign-off's +0.512 ns and +0.112 ns. In shift mode these sessions read the
-block's own constraints and find +1.473 ns of setup at the slow corner, where
-sign-off, which also applies the specification's port budgets, reports
-+1.267 ns.
+The same sessions give the worst slack of each mode. Hold at the fast
+corner, which sets the window, is +0.113 ns in both modes, against sign-off's
++0.112 ns. Setup at the slow corner is +0.552 ns in func and +1.473 ns in
+shift, against sign-off's +0.512 ns and +1.267 ns: sign-off scales the
+extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one (its
+own note), while the SPEF views hold the nominal extraction. In shift mode
+sign-off's worst setup path runs from the reset port ``core_rst_n``, under its
+8.474 ns maximum delay, because ``test_mode`` takes the reset around the
+synchronizer.
 
 Resets
 ------
