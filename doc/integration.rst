@@ -147,8 +147,9 @@ Scan test
 ---------
 
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``; the last flop of
-each drives its output port, through a port buffer where the flow placed one. The seven flops of the two reset synchronizers
-are the only flops outside the chains.
+each drives its output port, through a port buffer where the flow placed one.
+The seven flops of the two reset synchronizers are the only flops outside the
+chains.
 
 ===== ====== ===========
 chain flops  clock
@@ -232,7 +233,7 @@ Hand-off views
 --------------
 
 The views are built by ``make views`` in the release run and checked there,
-as the hand-off document describes. In short:
+as the hand-off document (Hand-off views) describes. In short:
 
 ============================ ======================================================
 view                         checked against

@@ -45,10 +45,14 @@ release-2 clone of a34ef33 beside the      release (PASS)   +0.512   0.000    +0
           ``make release``
 record-2  release-2's build, ``make       sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
           signoff RECORD=1``
+release-3 clone of 338cedb (the records   release (PASS)   +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+          of release-2) beside the locked
+          files, empty build
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
 ``global_route.rst`` (grt-a to grt-d, route-1), ``signoff_first.rst``
 (route-1), ``signoff_second.rst`` (signoff-2, record-1 and clean-1) and
 ``signoff_release.rst`` (release-1) and ``signoff_release2.rst`` (release-2,
-release 1.0, with ``integration_figures.txt`` from the same run).
+record-2 and release-3, release 1.0, with ``integration_figures.txt`` from
+release-2).

@@ -98,3 +98,15 @@ them. The file it wrote equals the committed one byte for byte, so the record
 is renewed from release-2's build without a change. Not being a release,
 record-2 also ran the kit's extra DRC rules, which passed with no marker
 (``drc`` 3 of 3, 1,365 s); density was not checked.
+
+Repeat on the records commit
+----------------------------
+
+release-3 repeated ``make release THREADS=8`` in another fresh clone, of
+commit 338cedb, which adds these records to a34ef33 and changes no source,
+with the locked files beside it and an empty build folder. It ended in
+SIGNOFF PASS with the release bars, 31 checks passed, frozen, rebuilt and
+levels not applicable, both faults caught, and every own check, view, view
+check and integration figure passed (exit 0, 17 minutes). The final DEF had
+the same SHA-256 as in release-2, and the integration figures were equal to
+``runs/integration_figures.txt`` line for line.
