@@ -131,11 +131,53 @@ proc corner_slack {corner min_max} {
     return $worst
 }
 
-# parasitics of the routed wires, through a SPEF that the timer reads
-proc load_extraction {name} {
+# The platform's RC script gives each via its resistance in the timer's unit
+# (2.0E-3 kilohm), which the database then holds as 0.002 ohm a cut against
+# the LEF's 20, and the stage databases carry that on. Extraction therefore
+# takes each cut's resistance from the technology LEF, as sign-off does.
+proc lef_cut_resistance {} {
+    set channel [open [lindex [read_lines $::kit_dir/lef.txt] 0]]
+    set text [read $channel]
+    close $channel
+    set values [dict create]
+    set layer ""
+    foreach line [split $text \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line - layer]} {
+            set cut 0
+        } elseif {$layer eq ""} {
+            continue
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+            dict set values $layer $ohms
+        } elseif {[regexp "^END\\s+$layer\\M" $line]} {
+            set layer ""
+        }
+    }
+    if {![dict size $values]} {
+        fail "no cut resistance in the technology LEF"
+    }
+    return $values
+}
+
+proc extract_spef {path} {
+    set tech [ord::get_db_tech]
+    set estimates [dict create]
+    dict for {name ohms} [lef_cut_resistance] {
+        set layer [$tech findLayer $name]
+        dict set estimates $name [$layer getResistance]
+        $layer setResistance $ohms
+    }
     set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $::results/$name.spef
+    write_spef $path
+    dict for {name ohms} $estimates {
+        [$tech findLayer $name] setResistance $ohms
+    }
+}
+
+proc load_extraction {name} {
+    extract_spef $::results/$name.spef
     read_spef $::results/$name.spef
 }
 
@@ -158,4 +200,22 @@ proc report_stage {name estimate} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_clock_skew >> $report
     puts "$name: [join $figures {, }]"
+}
+
+# decap and fill cells by master, with their area
+proc report_fill {name} {
+    set counts [dict create]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in [concat $::decap_cells $::fill_cells]} {
+            dict incr counts [$master getName]
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    set figures {}
+    foreach master [concat $::decap_cells $::fill_cells] {
+        lappend figures "$master [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]"
+    }
+    puts "$name: [join $figures {, }], [format %.0f $area] um2"
 }

@@ -12,8 +12,9 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# fill before the route, so that the router sees the cells' Metal1
-filler_placement $fill_cells
+# decap and fill before the route, so that the router sees their Metal1
+filler_placement [concat $decap_cells $fill_cells]
+report_fill 7_route
 check_placement -verbose -report_file_name $results/reports/route_placement.rpt
 global_connect
 check_supplies

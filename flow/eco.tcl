@@ -61,7 +61,8 @@ if {$setup < 0 || $hold < $hold_margin_ns || $limit_violations > 0} {
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
 
-    filler_placement $fill_cells
+    filler_placement [concat $decap_cells $fill_cells]
+    report_fill eco
     check_placement -verbose -report_file_name $results/reports/eco_placement.rpt
     global_connect
     check_supplies

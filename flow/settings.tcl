@@ -159,5 +159,12 @@ set route_entry_overflow 5
 set droute_end_iteration 64
 set droute_max_violations 0
 
-# fill cells only: the decap cells break rule M1.b next to routed Metal1
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells take every gap that they fit, ahead of detailed routing, so
+# that the router keeps its wires clear of their Metal1 (rule M1.b). The
+# amount is derived in the specification's Power section.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# views
+# sign-off's corners over the kit's nominal extraction rules
+set view_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
