@@ -21,15 +21,9 @@ read_db $results/$top.odb
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $results/${top}_views.sdc
-load_parasitics
 
-# parasitics
-set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set spef $views_dir/${top}_$corner.spef
-write_spef $spef
-read_spef $spef
-puts "views: $corner parasitics in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+# parasitics of the corner, from their own session
+read_spef $views_dir/${top}_$corner.spef
 
 # timing model
 write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib

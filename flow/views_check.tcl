@@ -1,4 +1,4 @@
-set top leopon_rxfe
+source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
 set kit_dir $::env(KIT_DIR)
 set synth_dir $::env(SYNTH_DIR)
@@ -199,7 +199,7 @@ switch -- $part {
         set plain_flops [regexp -all {\msg13g2_df\w+\s} $netlist]
         set macros [regexp -all {\mRM_IHPSG13_\w+\s} $netlist]
         check {$scan_flops > 0} "$top.v holds $scan_flops scan flops, $plain_flops other flops and $macros macros"
-        check {![regexp {\msg13g2_fill_\d} $netlist]} "$top.v holds no fill cells"
+        check {![regexp {\msg13g2_(fill|decap)_\d} $netlist]} "$top.v holds no decap or fill cells"
         unset netlist
 
         # abstract
@@ -238,6 +238,27 @@ switch -- $part {
         foreach {supply use} {VDD POWER VSS GROUND} {
             set found [expr {[dict exists $supplies $supply] ? [dict get $supplies $supply] : ""}]
             check {[lindex $found 0] eq $use && "TopMetal1" in [lindex $found 1]} "$top.lef supply pin $supply: $found"
+        }
+
+        # Each corner's parasitics must carry its own capacitance, so three
+        # copies of one extraction fail here.
+        set totals [dict create]
+        foreach corner $corners {
+            set total 0.0
+            set nets 0
+            foreach {- value} [regexp -all -inline -line {^\*D_NET\s+\S+\s+(\S+)\s*$} [read_text $views_dir/${top}_$corner.spef]] {
+                set total [expr {$total + $value}]
+                incr nets
+            }
+            check {$nets > 0} "${top}_$corner.spef: $nets nets, [format %.1f $total] pF in all"
+            dict set totals $corner $total
+        }
+        set nominal [dict get $totals typ]
+        foreach corner $corners {
+            set expected [dict get $view_capacitance_scale $corner]
+            set ratio [expr {$nominal > 0 ? [dict get $totals $corner] / $nominal : 0}]
+            check {abs($ratio - $expected) < 1e-3} \
+                "${top}_$corner.spef capacitance [format %.4f $ratio] times the typical view's, for a corner factor of $expected"
         }
 
         # corners in order

@@ -22,6 +22,7 @@ puts "views: read $database in [expr {([clock milliseconds] - $start) / 1000.0}]
 # The later sessions read this copy, so that every view comes from the same
 # layout even if the flow writes a new one meanwhile.
 write_db $results/$top.odb
+write_def $results/$top.def
 
 # constraints of the timing models
 # A model must not carry the driving cell of the constraints in its input
@@ -54,7 +55,7 @@ close $channel
 # leaves TopMetal2 to the chip.
 write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 
-# scan-inserted netlist, without the fill cells
-write_verilog -remove_cells $fill_cells $views_dir/$top.v
+# scan-inserted netlist, without the decap and fill cells
+write_verilog -remove_cells [concat $decap_cells $fill_cells] $views_dir/$top.v
 
 puts "views: abstract and netlist in [expr {([clock milliseconds] - $start) / 1000.0}] s"
