@@ -26,14 +26,21 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 
 # abstract and netlist, and the copies of the layout and constraints that the
 # other sessions read
-$(VIEWS_WORK)/$(TOP).odb $(VIEWS_WORK)/$(TOP)_views.sdc $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: \
+$(VIEWS_WORK)/$(TOP).odb $(VIEWS_WORK)/$(TOP).def $(VIEWS_WORK)/$(TOP)_views.sdc $(VIEWS_DIR)/$(TOP).lef \
+		$(VIEWS_DIR)/$(TOP).v &: \
 		$(FINAL_DIR)/$(TOP).def flow/views_layout.tcl $(VIEW_SCRIPTS) $(SDC_FILE) $(KIT_DIR)/macros.txt
 	@mkdir -p $(VIEWS_WORK)
 	$(call run_logged,VIEWS_DATABASE=$(VIEWS_DATABASE) $(VIEW_SESSION) flow/views_layout.tcl,$(VIEWS_WORK)/layout.log)
 	@grep -h '^views:' $(VIEWS_WORK)/layout.log
 
-# timing model and parasitics, one session a corner
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP).odb $(VIEWS_WORK)/$(TOP)_views.sdc flow/views.tcl \
+# parasitics, one OpenROAD session a corner, whose extractor sign-off uses too
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP).def flow/views_parasitics.tcl $(VIEW_SCRIPTS)
+	$(call run_logged,PNR_DIR=$(VIEWS_WORK) THREADS=1 VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
+		openroad -no_init -no_splash -threads 1 -exit flow/views_parasitics.tcl,$(VIEWS_WORK)/$*_parasitics.log)
+	@grep -h '^views:' $(VIEWS_WORK)/$*_parasitics.log
+
+# timing model, one session a corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/$(TOP).odb $(VIEWS_WORK)/$(TOP)_views.sdc $(VIEWS_DIR)/$(TOP)_%.spef flow/views.tcl \
 		$(VIEW_SCRIPTS)
 	$(call run_logged,VIEW_CORNER=$* $(VIEW_SESSION) flow/views.tcl,$(VIEWS_WORK)/$*.log)
 	@$(call no_dropped_constraints,$(VIEWS_WORK)/$*.log)
@@ -45,7 +52,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_WORK)/$(TOP).odb flow/views_sdc.tcl $(VIEW_SC
 	@$(call no_dropped_constraints,$(VIEWS_WORK)/$*.log)
 	@grep -h '^views:' $(VIEWS_WORK)/$*.log
 
-$(VIEWS_DIR)/checked: $(VIEWS) flow/views_check.tcl $(SYNTH_DIR)/$(TOP).v
+$(VIEWS_DIR)/checked: $(VIEWS) flow/views_check.tcl flow/settings.tcl $(SYNTH_DIR)/$(TOP).v
 	@rm -f $@
 	cmp $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
 	@status=0; for part in layout $(VIEW_CORNERS) $(VIEW_MODES); do \
@@ -56,8 +63,9 @@ $(VIEWS_DIR)/checked: $(VIEWS) flow/views_check.tcl $(SYNTH_DIR)/$(TOP).v
 	@touch $@
 
 # The checks must fail on a truncated timing model, an abstract without one
-# pin, parasitics without one net and a mode's missing constraints. Each bad
-# view stands among links to the good ones.
+# pin, parasitics without one net, the typical parasitics at every corner and
+# a mode's missing constraints. Each bad view stands among links to the good
+# ones.
 VIEWS_FAULT_DIR = $(VIEWS_WORK)/fault
 HALF_LIBERTY = head -c $$(( $$(stat -c %s $(VIEWS_DIR)/$(TOP)_slow.lib) / 2 ))
 LEF_WITHOUT_PIN = awk '/^ *PIN dfe_i\[0\] *$$/ { skip = 1 } !skip { print } /^ *END dfe_i\[0\] *$$/ { skip = 0 }'
@@ -80,4 +88,10 @@ views-fault: $(VIEWS_DIR)/checked
 	$(call view_fault,lef,.lef,$(LEF_WITHOUT_PIN),layout)
 	$(call view_fault,spef,_typ.spef,$(SPEF_WITHOUT_NET),typ)
 	$(call view_fault,missing,_shift.sdc,,shift)
-	@echo "the view checks failed on all four bad views, as they must"
+	rm -rf $(VIEWS_FAULT_DIR)/corners && mkdir -p $(VIEWS_FAULT_DIR)/corners
+	ln -s $(abspath $(VIEWS)) $(VIEWS_FAULT_DIR)/corners/
+	ln -sf $(abspath $(VIEWS_DIR)/$(TOP)_typ.spef) $(VIEWS_FAULT_DIR)/corners/$(TOP)_slow.spef
+	ln -sf $(abspath $(VIEWS_DIR)/$(TOP)_typ.spef) $(VIEWS_FAULT_DIR)/corners/$(TOP)_fast.spef
+	! VIEWS_DIR=$(VIEWS_FAULT_DIR)/corners VIEW_CHECK=layout $(VIEW_CHECK_RUN) > $(VIEWS_FAULT_DIR)/corners.log 2>&1
+	@grep -h -E '^(FAIL|Error)' $(VIEWS_FAULT_DIR)/corners.log
+	@echo "the view checks failed on all five bad views, as they must"
