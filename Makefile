@@ -28,7 +28,7 @@ export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture equivalence check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
-	integration-figures integration-figures-fault clean FORCE
+	integration-figures integration-figures-fault decap-figures decap-figures-fault clean FORCE
 
 all: place
 
@@ -223,6 +223,45 @@ integration-figures-fault: $(FIGURE_FILES) scripts/integration_figures.tcl
 		$(FAULT_DIR)/figures_no_hold.txt $(wordlist 2,99,$(FIGURE_FILES)) > /dev/null
 	@echo "integration_figures failed on both bad inputs, as it must"
 
+# Decap figures: the kit's decap cells simulated at the supply and
+# temperature of each Liberty corner, then their count, capacitance and
+# leakage in the routed layout.
+DECAP_DIR := $(BUILD)/decap
+DECAP_CORNERS := slow typ fast
+DECAP_CORNER_slow := mos_ss 125 1.08
+DECAP_CORNER_typ := mos_tt 25 1.2
+DECAP_CORNER_fast := mos_ff -40 1.32
+DECAP_SIMULATIONS := $(foreach corner,$(DECAP_CORNERS),$(DECAP_DIR)/$(corner).txt)
+DECAP_FIGURES := $(DECAP_DIR)/decap_figures.txt
+STDCELL_LEF = $$(grep -h /sg13g2_stdcell.lef $(KIT_DIR)/lef.txt)
+STDCELL_LIBERTY = $$(for corner in $(DECAP_CORNERS); do grep -h /sg13g2_stdcell_ $(KIT_DIR)/lib_$$corner.txt; done)
+
+$(DECAP_DIR)/%.txt: scripts/decap_capacitance.cir
+	@mkdir -p $(DECAP_DIR)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_DIR)/
+	set -- $(DECAP_CORNER_$*); sed -e "s/@SECTION@/$$1/" -e "s/@TEMP@/$$2/" -e "s/@SUPPLY@/$$3/" $< > $(DECAP_DIR)/$*.cir
+	cd $(DECAP_DIR) && PDK=ihp-sg13g2 ngspice -b $*.cir > $*.log 2>&1 || { tail -n 20 $*.log; exit 1; }
+	grep -E '^(supply|temperature|capacitance|current) ' $(DECAP_DIR)/$*.log > $@.tmp
+	@mv $@.tmp $@
+
+$(DECAP_FIGURES): $(DECAP_SIMULATIONS) scripts/decap_figures.tcl $(FINAL_DIR)/$(TOP).def $(KIT_DIR)/macros.txt
+	tclsh scripts/decap_figures.tcl $(FINAL_DIR)/$(TOP).def $(STDCELL_LEF) "$(DECAP_SIMULATIONS)" "$(STDCELL_LIBERTY)" > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
+decap-figures: $(DECAP_FIGURES)
+
+# The figures must refuse a simulation result with a line that they cannot
+# read, and a layout without decap cells.
+decap-figures-fault: $(DECAP_SIMULATIONS) scripts/decap_figures.tcl $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(FAULT_DIR)
+	sed '3s/.*/capacitance sg13g2_decap_8 about 35 fF/' $(word 1,$(DECAP_SIMULATIONS)) > $(FAULT_DIR)/decap_unparsed.txt
+	! tclsh scripts/decap_figures.tcl $(FINAL_DIR)/$(TOP).def $(STDCELL_LEF) \
+		"$(FAULT_DIR)/decap_unparsed.txt $(wordlist 2,3,$(DECAP_SIMULATIONS))" "$(STDCELL_LIBERTY)" > /dev/null
+	grep -v ' sg13g2_decap_' $(FINAL_DIR)/$(TOP).def > $(FAULT_DIR)/no_decap.def
+	! tclsh scripts/decap_figures.tcl $(FAULT_DIR)/no_decap.def $(STDCELL_LEF) "$(DECAP_SIMULATIONS)" "$(STDCELL_LIBERTY)" > /dev/null
+	@echo "decap_figures failed on both bad inputs, as it must"
+
 # make signoff RECORD=1 renews runs/signoff.csv from its run. The release run
 # compares its figures with that record instead, and may not write it.
 signoff: SIGNOFF_FLAGS += $(if $(RECORD),--record)
@@ -230,7 +269,7 @@ signoff: SIGNOFF_FLAGS += $(if $(RECORD),--record)
 # The release run: the sign-off command with its release bars, the project's
 # own checks, and the hand-off views with their checks and figures, all from
 # the same layout.
-RELEASE_CHECKS := views views-fault integration-figures integration-figures-fault
+RELEASE_CHECKS := views views-fault integration-figures integration-figures-fault decap-figures decap-figures-fault
 release: SIGNOFF_FLAGS += --release
 release: OWN_CHECKS += $(RELEASE_CHECKS)
 release: signoff
