@@ -27,8 +27,9 @@ Views
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed layout
    * - ``leopon_rxfe.v``
      - scan-inserted netlist
-     - ``write_verilog -remove_cells`` with the fill cells
-       (``sg13g2_fill_1`` to ``sg13g2_fill_8``) on the routed layout
+     - ``write_verilog -remove_cells`` with the decap and fill cells
+       (``sg13g2_decap_8``, ``sg13g2_decap_4``, ``sg13g2_fill_2``,
+       ``sg13g2_fill_1``) on the routed layout
    * - ``leopon_rxfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the block, one cell ``leopon_rxfe`` in a library
        ``leopon_rxfe_slow``, ``_typ`` or ``_fast``
@@ -37,9 +38,10 @@ Views
        the parasitics of the SPEF beside it
    * - ``leopon_rxfe_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of every net with a load
-     - ``extract_parasitics`` with the platform's rules
-       (``IHP_rcx_patterns.rules``), then ``write_spef``, in the same session
-       as the timing model
+     - OpenROAD's ``extract_parasitics`` with the platform's rules
+       (``IHP_rcx_patterns.rules``) on a DEF copy of the routed layout, then
+       ``adjust_rc`` by the corner's capacitance factor and ``write_spef``,
+       in a session of its own for each corner
    * - ``leopon_rxfe_func.sdc``, ``leopon_rxfe_shift.sdc``
      - constraints of each mode
      - ``write_sdc`` after reading the block's constraints with
@@ -88,12 +90,21 @@ them: ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_bresp[1:0]`` and
 Parasitics
 ----------
 
-The platform's extraction rules describe one process corner, so the three
-SPEF files hold the same resistance and capacitance and differ only in name.
-They are written per corner, so that each pairs with its timing model and a
-file of rules per corner can replace them without other changes. Coupling
-capacitance is lumped to ground. The unused data outputs of the SRAMs (196
-pins) drive nets without a load or wire, and these nets are not in the files.
+The platform's extraction rules describe the nominal process only. Sign-off
+takes their capacitance times 1.12 for its slow corner and times 0.88 for its
+fast one, with the resistance unchanged, so each SPEF view carries the same
+factors: every ground and coupling capacitance, and each net's total, is
+1.12, 1.0 or 0.88 times the nominal extraction. The extraction runs in
+OpenROAD, whose extractor sign-off uses, and the cut layers keep the
+technology LEF's resistance (20 ohm a cut from Via1 to Via4). Couplings of
+0.1 fF and more are kept as couplings. The unused data outputs of the SRAMs
+(196 pins) drive nets without a load or wire, and these nets are not in the
+files.
+
+A chip team that times the block flat with these files therefore sees the
+block's own slacks. Flat timing of the views' netlist with each corner's SPEF
+in the release run gives the same worst setup and hold slacks as sign-off in
+both modes at all three corners, as the integration notes list.
 
 Constraints
 -----------
@@ -141,7 +152,7 @@ ports as the reference.
        the end-of-library record, holds the structure ``leopon_rxfe``
    * - netlist
      - same ports and directions as the synthesized netlist, scan flops
-       present, no fill cells
+       present, no decap or fill cells
    * - abstract
      - a ``CLASS BLOCK`` macro ``leopon_rxfe`` with a size, complete to
        ``END LIBRARY``, signal pins equal to the ports with their directions,
@@ -153,8 +164,10 @@ ports as the reference.
        on every pin that is read or driven by logic, and the tree latency
        falling from slow to typical to fast
    * - parasitics
-     - read by the timer against the netlist without a warning, and every
-       net without parasitics has no load
+     - read by the timer against the netlist without a warning, every net
+       without parasitics has no load, and the total capacitance of the slow
+       and fast files is 1.12 and 0.88 times that of the typical file, within
+       0.1 %
    * - mode constraints
      - read by the timer against the netlist without a warning, both clocks
        present and propagated, ``scan_en`` and ``test_mode`` held at the
@@ -162,13 +175,15 @@ ports as the reference.
 
 ``make views-fault`` shows that the checks fail on a timing model cut off
 halfway, an abstract without the pin ``dfe_i[0]``, parasitics without one
-loaded net and a missing ``shift`` constraints file. Each bad view is placed
+loaded net, the typical parasitics in place of all three corners' and a
+missing ``shift`` constraints file. Each bad view is placed
 among links to the good ones in ``build/views/work/fault/``.
 
 The checks do not judge the content of the views against sign-off. The
 models are not compared with flat timing of the block, the SPEF values are
-not compared with the sign-off extraction, and the abstract's shapes are not
-compared with the GDS. DRC and LVS of the GDS belong to sign-off.
+not compared with the sign-off extraction (only the flat slacks of the
+integration figures are set beside sign-off's), and the abstract's shapes
+are not compared with the GDS. DRC and LVS of the GDS belong to sign-off.
 
 Rebuilding
 ----------
@@ -190,8 +205,8 @@ VIEWS_THREADS  4              threads of each layout tool session
 VIEWS_DATABASE see above      routed layout that the views are made from
 ============== ============== =============================================
 
-From the routed layout, the whole target took 41 s, of which the checks took
-29 s (about 8 s for each corner, where the SPEF is read). Each timing model
-and SPEF took about 4 s, and the abstract, netlist and constraints under a
-second each. The sessions run one after another. With ``make -j`` each
-session still uses ``VIEWS_THREADS`` threads.
+In the build of decap-2 each SPEF took 14 to 15 s in its OpenROAD session,
+which runs on one thread, each timing model about 3 s, and the abstract,
+netlist and constraints about a second each. The sessions run one after
+another. With ``make -j`` each layout tool session still uses
+``VIEWS_THREADS`` threads.

@@ -18,11 +18,12 @@ Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
-``make integration-figures`` in the release run (release-2 in the run
-records), which reads the hand-off views of that run: the scan netlist, the
-SPEF of each corner and the block's constraints, one timer session for each
-corner and mode. The summary it writes is kept in the run records as
-``runs/integration_figures.txt``.
+``make integration-figures`` in the release run of release 1.1 (release-4 in
+the run records), which reads the hand-off views of that run: the scan
+netlist, the SPEF of each corner and the block's constraints, one timer
+session for each corner and mode. The summary it writes is kept in the run
+records as ``runs/integration_figures.txt``, and the decap figures of
+Supplies as ``runs/decap_figures.txt``.
 
 Clock tree latency
 ^^^^^^^^^^^^^^^^^^
@@ -38,20 +39,20 @@ compared with these figures.
 ====== ========== ============ ===== ======= ======= =======
 corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
-slow   core_clk   flops        4485  2.605   2.526   2.717
-slow   core_clk   SRAM clocks  16    2.562   2.508   2.600
-slow   axi_clk    flops        129   2.584   2.500   2.593
-typ    core_clk   flops        4485  1.647   1.591   1.716
-typ    core_clk   SRAM clocks  16    1.617   1.591   1.660
-typ    axi_clk    flops        129   1.633   1.570   1.638
-fast   core_clk   flops        4485  1.111   1.071   1.154
-fast   core_clk   SRAM clocks  16    1.090   1.079   1.129
-fast   axi_clk    flops        129   1.100   1.058   1.103
+slow   core_clk   flops        4485  2.699   2.606   2.804
+slow   core_clk   SRAM clocks  16    2.667   2.609   2.746
+slow   axi_clk    flops        129   2.664   2.596   2.673
+typ    core_clk   flops        4485  1.683   1.616   1.745
+typ    core_clk   SRAM clocks  16    1.657   1.633   1.726
+typ    axi_clk    flops        129   1.658   1.600   1.665
+fast   core_clk   flops        4485  1.123   1.075   1.170
+fast   core_clk   SRAM clocks  16    1.104   1.088   1.163
+fast   axi_clk    flops        129   1.104   1.061   1.110
 ====== ========== ============ ===== ======= ======= =======
 
 The two trees are balanced inside the block: the mean arrivals of
-``core_clk`` and ``axi_clk`` differ by 21 ps at the slow corner, 14 ps at
-typical and 11 ps at fast.
+``core_clk`` and ``axi_clk`` differ by 35 ps at the slow corner, 25 ps at
+typical and 19 ps at fast.
 
 Skew between the clock roots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -67,30 +68,41 @@ and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.267           0.630           4.634           0.644           -0.644 to +0.630
-slow   shift 32.793          0.630           2.391           0.644           -0.644 to +0.630
-typ    func  3.825           0.375           5.956           0.377           -0.377 to +0.375
-typ    shift 35.351          0.375           4.647           0.377           -0.377 to +0.375
-fast   func  5.331           0.227           6.722           0.231           -0.231 to +0.227
-fast   shift 36.857          0.227           5.910           0.231           -0.231 to +0.227
+slow   func  1.159           0.632           4.508           0.641           -0.641 to +0.632
+slow   shift 32.685          0.632           2.217           0.641           -0.641 to +0.632
+typ    func  3.850           0.369           5.911           0.377           -0.377 to +0.369
+typ    shift 35.376          0.369           4.591           0.377           -0.377 to +0.369
+fast   func  5.397           0.223           6.709           0.228           -0.228 to +0.223
+fast   shift 36.923          0.223           5.899           0.228           -0.228 to +0.223
 ====== ===== =============== =============== =============== =============== ===================
 
-Over all corners and modes d may lie between -0.231 and +0.227 ns, so the
-chip may leave at most 0.227 ns of skew between the two roots, either way, on
+Over all corners and modes d may lie between -0.228 and +0.223 ns, so the
+chip may leave at most 0.223 ns of skew between the two roots, either way, on
 top of the uncertainty that the block already assumes. Hold sets the bound in
-both directions, at the fast corner: from ``u_regs.flush_pulse`` to
-``u_ctx.flush_seen`` (axi to core) and from the event counters
-(``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core to axi).
+both directions, at the fast corner: from the threshold register
+(``u_regs.threshold_field``) to ``u_combiner.factor_b`` (axi to core) and
+from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
+to axi).
 
-The same sessions give the worst slack of each mode. Hold at the fast
-corner, which sets the window, is +0.113 ns in both modes, against sign-off's
-+0.112 ns. Setup at the slow corner is +0.552 ns in func and +1.473 ns in
-shift, against sign-off's +0.512 ns and +1.267 ns: sign-off scales the
-extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one (its
-own note), while the SPEF views hold the nominal extraction. In shift mode
-sign-off's worst setup path runs from the reset port ``core_rst_n``, under its
-8.474 ns maximum delay, because ``test_mode`` takes the reset around the
-synchronizer.
+The same sessions give the worst slack of each mode, which agrees with
+sign-off's in the same run to the picosecond at every corner and mode:
+
+====== ===== ================= =================
+corner mode  setup (ns)        hold (ns)
+====== ===== ================= =================
+slow   func  +0.510            +0.331
+slow   shift +1.267            +0.331
+typ    func  +1.761            +0.195
+typ    shift +4.025            +0.195
+fast   func  +2.102            +0.112
+fast   shift +5.576            +0.112
+====== ===== ================= =================
+
+Each SPEF view carries its corner's capacitance (1.12, 1.0 and 0.88 times
+the nominal extraction), as sign-off does, so the chip team's flat timing
+with these files sees the block's slacks. In shift mode the worst setup path
+runs from the reset port ``core_rst_n``, under its 8.474 ns maximum delay,
+because ``test_mode`` takes the reset around the synchronizer.
 
 Resets
 ------
@@ -207,20 +219,42 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release-2 the block's drop is
-1.09 mV (0.09 %), with the grid fed over all its TopMetal1 stripes, so the
-figure holds only where the chip's TopMetal2 straps reach every stripe. The
-block takes 23.3 mW at the typical corner in the bench's workload run.
+own drop above the block adds to it. In release-4 the block's drop is
+2.38 mV (0.20 %) on ``VDD`` and 0.64 mV on ``VSS``, with the grid fed over
+all its TopMetal1 stripes, so the figure holds only where the chip's
+TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end to end
+and carries about 0.65 mA, so straps at both ends of each stripe add about
+1.2 mV. The block takes 23.37 mW at the typical corner in the testbench's
+workload run, the decap cells' leakage included.
+
+The block holds its own decoupling in every gap of four or more sites, sized
+in the specification (Power). From ``make decap-figures`` in release-4:
+
+=========== ============================ ============ ============ ============
+figure      cells                        slow         typical      fast
+=========== ============================ ============ ============ ============
+capacitance 96,120 ``sg13g2_decap_8``,   3.39 nF      3.56 nF      3.70 nF
+            8,272 ``sg13g2_decap_4``
+            (1.28 mm2)
+leakage     the same cells               19.8 uW      79.3 uW      294.5 uW
+=========== ============================ ============ ============ ============
+
+The capacitance is an AC analysis of the kit's cell netlists at each corner's
+supply and temperature, since the kit states none, and the leakage comes
+from the kit's Liberty. The cells' own capacitance and the SRAMs' are not
+counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 55,100
+um2 of gaps that no decap cell fits.
 
 What the chip must provide
 --------------------------
 
-* Metal fill. The block has filler cells only and no metal fill, and the
-  kit's density rules were not run on it; the chip's fill and density check
-  must cover the block's area.
-* Decoupling. The block has no decoupling cells, because the kit's decap
-  cells break the Metal1 spacing rule M1.b next to the block's cells;
-  insertion before detailed routing, which may avoid that, was not tried.
+* Metal fill. The block has decap and filler cells but no metal fill, and
+  the kit's density rules were not run on it; the chip's fill and density
+  check must cover the block's area.
+* Decoupling beyond the block's own. Every free site that a decap cell fits
+  holds ``sg13g2_decap_8`` or ``sg13g2_decap_4``, about 3.6 nF in all (see
+  Supplies), sized in the specification (Power). The chip's decoupling for
+  its supply network and package comes on top.
 * SRAM pin antennas. The kit's SRAM LEFs give no antenna gate or diffusion
   area for the macro pins, so the block's antenna check saw no gate at the
   SRAM inputs and nothing limited the wires that end there. The chip team
@@ -244,18 +278,21 @@ view                         checked against
 ``leopon_rxfe.lef``          the synthesized netlist's ports and directions;
                              ``VDD`` and ``VSS`` on TopMetal1
 ``leopon_rxfe.v``            the synthesized netlist's ports; scan flops present,
-                             no fill cells
+                             no decap or fill cells
 ``leopon_rxfe_*.lib``        read by the timer; pins equal to the ports; the
                              corner's nominal conditions; tree latency on both
                              clock pins, falling from slow to fast; arcs on
                              every used pin
 ``leopon_rxfe_*.spef``       read against the netlist without a warning; every
-                             net without parasitics has no load
+                             net without parasitics has no load; slow and fast
+                             capacitance 1.12 and 0.88 times the typical file's
 ``leopon_rxfe_func.sdc``,    read against the netlist without a warning; both
 ``leopon_rxfe_shift.sdc``    clocks propagated; ``scan_en`` and ``test_mode`` at
                              the mode's values
 ============================ ======================================================
 
 The checks do not compare the timing models with flat timing of the block,
-the SPEF with sign-off's extraction, or the abstract's shapes with the GDS.
+the SPEF values with sign-off's extraction, or the abstract's shapes with the
+GDS. Flat timing of the netlist and SPEF views is set beside sign-off's
+slacks under Clocks above.
 ``make views-fault`` shows each check failing on a bad view.

@@ -432,9 +432,41 @@ the CORDIC state and the register file. Each SRAM read port is registered by
 flops at its outputs. The 512-word macros give data 6.4 to 6.7 ns after the
 clock at the slow corner, which leaves about 0.85 ns after derate, uncertainty
 and a scan flop's setup. The macro inputs need up to 1.4 ns of hold at the
-slow corner, so every live macro input gets hold buffers, and the flow repairs
-hold to a margin of 0.1 ns at both corners. Repair also keeps slews under
-0.8 ns, well inside the library's own limits.
+slow corner, so every live macro input gets hold buffers (see Flow margins).
+
+Clock trees
+^^^^^^^^^^^
+
+The library allows a fanout of 8 on every net, clock nets included, so a leaf
+buffer drives at most 8 clock pins. Eight scan flop clock pins (2.75 fF each
+at the slow corner) and the median leaf wire of the routed tree (12.6 fF,
+about 90 um) load a ``sg13g2_buf_4`` with 35 fF, which it drives with an
+80 ps slew at the slow corner. The tree's slew aim of 0.2 ns therefore binds
+only on the trunk, where a ``sg13g2_buf_4`` reaches it at 116 fF (about
+650 um of clock wire) and a ``sg13g2_buf_8`` at 237 fF.
+
+Buffers stand at most 300 um apart. At the platform's clock wire figures
+(2.49 ohm and 0.145 fF per um) such a segment into a ``sg13g2_buf_8`` input
+adds 22 ps of Elmore delay and about 31 ps of slew, and the stage takes about
+0.17 ns at the slow corner. With 100 um between buffers and the library's
+84 ps slew aim, ``core_clk`` needed 28 to 30 levels and 3.9 ns (run cts-a).
+
+``core_clk`` has 4,501 sinks (4,485 flops and 16 SRAM clock pins), which
+need 5 levels of fanout 8, and its farthest flop lies 2,400 um (Manhattan)
+from the port, which needs 8 segments. A tree of 9 to 13 levels at 0.17 to
+0.23 ns each, 1.6 to 2.6 ns at the slow corner, was expected, with more
+levels behind the clock gates. The routed tree of release 1.1 has 17 to 19
+levels of 0.14 ns on average, since most segments are far shorter than
+300 um (135 um of wire per buffer on average), and 997 buffers. Its latency
+to the flops is 2.699 ns on average at the slow corner (2.606 to 2.804 ns).
+``axi_clk`` has 129 flops, which need 3 levels and 6 segments. Its tree has
+11 levels, and the clock stage adds 7 buffers at its root until its mean
+register arrival is within 50 ps of ``core_clk``'s (13 ps in release 1.1).
+
+The tree builder may spend no skew on purpose, so that the port registers
+stay near the mean arrival that the port budgets count from, and the skew it
+aims at is 0.15 ns. Sign-off reads 0.197 ns of clock skew and 0.090 ns of
+skew among the port registers in release 1.1.
 
 Floorplan
 ---------
@@ -495,11 +527,109 @@ which leaves room for the AXI slave and registers over column B and the
 context engine's output registers over column A.
 
 Signals may use Metal1 to Metal5. The router is given Metal2 to Metal5, and
-Metal1 carries the rails and the cells' pins only, because a long Metal1 wire
-beside an SRAM broke rule M1.e. The grid has Metal1 rails, Metal5 stripes
-over the macros that cross their Metal4 supply pins, and TopMetal1 stripes,
-which are also the block's supply pins. TopMetal2 is left to the chip. The
-static IR-drop limit is 3 % (36 mV) per rail at the workload's activity.
+Metal1 carries the rails, the cells' pins and the decap cells only, because a
+long Metal1 wire beside an SRAM broke rule M1.e. The SRAMs block Metal1 to
+Metal3 entirely and 93 % of Metal4, so only Metal5 crosses them. TopMetal2 is
+left to the chip.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. In the
+testbench's workload run sign-off read 23.28 mW at the typical corner in
+release 1.0, the SRAMs' 0.94 mW included. That is 19.4 mA, and 137 pF
+switched per cycle (23.28 mW over 1.2 V squared and 118 MHz), so 164 pC per
+cycle. The decap cells of release 1.1 add their leakage (see Decoupling).
+
+Grid
+^^^^
+
+=============== ========= ========== ==============================================
+layer           width     pitch      use
+=============== ========= ========== ==============================================
+Metal1          0.44 um   3.78 um    rails on every row edge, VDD and VSS alternating
+Metal5          2.0 um    20 um      over each SRAM, crossing its Metal4 supply pins
+                                     (VSS 5 um, VDD 15 um above the macro's edge)
+TopMetal1       2.2 um    75.6 um    north-south, VDD and VSS 37.8 um apart; the
+                                     block's supply pins
+=============== ========= ========== ==============================================
+
+Each crossing of a rail and a TopMetal1 stripe has a via stack of five cuts
+on each of Via1 to Via4 (the most that fit in the 0.44 um by 2.2 um overlap)
+and two TopVia1 cuts, 18 ohm in all at the technology LEF's 20 ohm a cut and
+4 ohm a TopVia1 cut.
+
+Spread over the 2.18 mm2 of standard-cell area, the workload current gives a
+VDD rail 67 nA per um (each rail serves two rows). Between two stripes of one
+net 75.6 um apart the rail then drops 15 uV (i r L^2 / 8 at 0.31 ohm per um)
+and each via stack 0.09 mV, for 5.1 uA. The IR limit of 36 mV would allow a
+stripe pitch of 3.5 mm at this average, or 970 um where the current is ten
+times the average. The via current limit binds first: the technology LEF
+allows 0.4 mA per um2 of cut on Via1 to Via4, which is 14.4 uA per 0.19 um
+cut and 72 uA per stack. At ten times the average current a stack at 75.6 um
+pitch carries 51 uA (71 % of that), and the pitch may be at most 107 um. A
+pitch of 75.6 um (20 rows) stays inside it and crosses each SRAM with 9 or 10
+stripes of each net. A TopMetal1 stripe holds two TopVia1 cuts across its
+width from 2.10 um on, and one at the layer's minimum of 1.64 um, so the
+stripes are 2.2 um wide.
+
+A 2.0 um Metal5 stripe every 20 um lies wholly on any Metal4 pin of 22 um or
+more, whatever the offset. The shortest ``VDD!`` pin of the three SRAM
+masters is 38.8 um, so every one of them is crossed by two or three ``VDD``
+stripes in either orientation.
+
+Release 1.1 reads a worst static drop of 2.38 mV on ``VDD`` (0.20 %) and
+0.64 mV on ``VSS``, against the 3 % (36 mV) limit per rail. Both worst points
+are clock buffers at the open end of a rail that starts at a macro's halo and
+is fed from one side only, 58 um (``VDD``) and 72 um (``VSS``) from its first
+via stack. The TopMetal1 stripes count as ideal sources in that figure. One
+stripe is 14.6 ohm long and carries 0.65 mA, so a chip that feeds each stripe
+at both ends adds about 1.2 mV.
+
+Decoupling
+^^^^^^^^^^
+
+The cells are timed at 1.08 V at the slow corner, 10 % below nominal, so
+static drop and supply noise together must stay within 120 mV. The static
+limit takes 3 % on each rail, 6 % for the two, which leaves 4 % (48 mV) for
+the droop of one cycle. If the on-die capacitance alone supplied a whole
+cycle's charge of 164 pC, it would need
+
+``C = 164 pC / 48 mV = 3.4 nF``
+
+which is an upper bound, because the grid and the chip's supply deliver part
+of the charge within the cycle, and the cells' own capacitance and the SRAMs'
+are not counted.
+
+The kit gives no capacitance for its decap cells. An AC analysis of the
+kit's netlists of ``sg13g2_decap_8`` and ``sg13g2_decap_4`` at each Liberty
+corner's supply and temperature (``make decap-figures``) gives the figures
+below. The gate oxide alone (2.24 nm for the NMOS, 1.97 nm for the PMOS, of
+1 um long devices 2.84 um wide in all) would give 48 fF for the larger cell,
+and the simulated figure is lower because of poly depletion and the channel
+charge's depth.
+
+=============== ======= =========== =========== ===========
+cell            sites   slow        typical     fast
+=============== ======= =========== =========== ===========
+sg13g2_decap_8  7       33.8 fF     35.5 fF     36.9 fF
+sg13g2_decap_4  4       17.1 fF     17.9 fF     18.6 fF
+=============== ======= =========== =========== ===========
+
+Even the whole free area of the core holds only about the bound, so every
+gap that a decap cell fits takes one, the larger first, before detailed
+routing. No room is kept back for ECOs: the flow's ECO stage removes the
+decap and fill cells before its repair and places them again afterwards, and
+a later change may take decap sites the same way. Gaps of one to three sites
+fit no decap cell and take ``sg13g2_fill_2`` and ``sg13g2_fill_1``.
+
+In release 1.1 the core holds 96,120 ``sg13g2_decap_8`` and 8,272
+``sg13g2_decap_4`` (1.28 mm2), with 55,100 um2 of plain fill left over, and
+3.39 nF at the slow corner, 3.56 nF at typical and 3.70 nF at fast. Their
+leakage is 19.8 uW at the slow corner, 79.3 uW at typical and 294.5 uW at
+fast (the kit's Liberty; the simulations agree within 2 %). Sign-off's power
+figure at typical includes it: 23.37 mW, of which the decap's leakage is
+0.34 %.
 
 Test
 ----
@@ -509,3 +639,93 @@ no chain needs a lockup latch. Flops are swapped for scan flops after the
 floorplan and stitched by location after a first global placement. The reset
 synchronizer flops stay out of the chains. ``scan_en`` drives every clock
 gate's test enable. In ``test_mode`` each domain's reset comes from its port.
+
+Flow margins
+------------
+
+The figures measured beside each margin come from the flow's stage logs and
+the sign-off command in release 1.1.
+
+Placement
+^^^^^^^^^
+
+The placer packs cells to a local density of 60 %, while the scan-swapped
+cells fill only 29 % of the core's free area. The rest is left for the clock
+tree, repair and decap, and short wires keep repair small. From the scan swap
+to the routed layout the cell area grows by 16.9 % (98,500 um2: port buffers
+and placement repair 9.4 %, the trees 3.3 %, repair and hold buffers the
+rest), which takes the utilization from 54.02 % to 56.85 %. The floorplan
+allows 3 points. The densest macro channel, the context channel, ends at
+66 % of its placeable area.
+
+Repair keeps slews and loads 20 % inside the Liberty limits, and every slew
+under 0.8 ns, so that the differences between the flow's parasitics and
+sign-off's extraction do not break the limits that sign-off holds at the
+Liberty values.
+
+Every switching port gets an ``sg13g2_buf_1`` of its own at the pin (193
+inputs, 206 outputs) before repair, so that no port meets logic directly.
+The smallest buffer gives the inputs 2.1 fF. Repair later turned a third of
+these cells into larger buffers or, on inputs, into hold delay cells.
+
+Global routing
+^^^^^^^^^^^^^^
+
+A global-route cell is 7.2 um square, which holds 15 tracks on Metal2 and
+Metal4 (0.48 um pitch) and 17 on Metal3 and Metal5 (0.42 um). The
+adjustments take a share of each layer's capacity away from the global
+router and leave it to the detailed router:
+
+========= =========== ========================= ==============================================
+layer     adjustment  tracks left per cell      reason
+========= =========== ========================= ==============================================
+Metal2    0.45        8 of 15                   all pin access lands on Metal2 (151,000 Via1
+                                                landings), and the SRAM pin rows put up to
+                                                11 Metal2 pins into one cell
+Metal3    0.25        12 or 13 of 17            at 0.5 the east mouth of the STF and LTF 0
+                                                channel overflowed, where the lane buses
+                                                leave column A
+Metal4    0.15        12 of 15
+Metal5    0.05        16 of 17                  the only layer across the SRAMs, for the
+                                                lane buses over column A
+========= =========== ========================= ==============================================
+
+Runs grt-a to grt-d took the adjustments from 0.65, 0.5, 0.15 and 0.15 (302
+edges over capacity) to these (3 edges). In release 1.1 the global route
+ends with no edge over capacity, and uses 19.3 %, 16.7 %, 18.2 % and 11.2 %
+of the adjusted capacity of Metal2 to Metal5. The detailed route starts only
+when at most 5 edges are over capacity.
+
+Setup and hold
+^^^^^^^^^^^^^^
+
+Repair after global routing aims at 0.1 ns of setup slack, and detailed
+routing starts only when the slow corner's setup slack on global routes is
+at least -0.15 ns. In release 1.1 setup is +0.468 ns on global routes,
++0.539 ns in the flow's extraction of the routed layout and +0.510 ns at
+sign-off.
+
+Hold is repaired to a margin of 0.1 ns at both corners after the tree, after
+global routing and again on the routed database. The fast corner binds,
+since the cells are 2.28 times faster there than at the slow corner, so a
+delay sized for one corner is far off at the other. The SRAM data inputs
+need 0.95 ns of hold at the slow corner and 0.35 ns at the fast one. The
+margin covers what the flow's parasitics miss: on the routed layout the
+fast corner's worst hold slack fell from +0.101 ns on global routes to
++0.036 ns, and sign-off's fast corner takes the capacitance times 0.88 on top.
+The routed repair brings it back to +0.113 ns in the flow, and sign-off reads
++0.112 ns at the fast corner and +0.331 ns at the slow one.
+
+Views
+^^^^^
+
+Each corner's SPEF view takes the nominal extraction's capacitance times
+1.12 (slow), 1.0 (typical) or 0.88 (fast), the factors with which sign-off
+times its corners over the kit's nominal rules. Flat timing of the views
+then gives sign-off's worst slacks, as the integration notes list.
+
+Decap
+^^^^^
+
+The decap amount is derived under Power (Decoupling): every gap of four or
+more sites.

@@ -66,13 +66,11 @@ set dfe_valid_span_um 20.0
 set south_centre_share 0.3
 
 # power grid
+# sizes derived in the specification, Power
 set rail_width_um 0.44
 set metal5_width_um 2.0
 set topmetal1_width_um 2.2
 set topmetal1_pitch_um 75.6
-# Within each SRAM the Metal5 stripes repeat every 20 um from 5 um, so at
-# least one VDD stripe crosses the short VDD! pins at the pin edge in either
-# orientation.
 set macro_metal5_pitch_um 20.0
 set macro_metal5_offset_um 5.0
 
@@ -98,6 +96,7 @@ set scan_chains {
 set scan_strip_um 40.0
 
 # placement
+# margins derived in the specification, Flow margins
 set place_density 0.60
 set max_slew_ns 0.8
 # repair_design keeps slews and loads this many percent inside the Liberty limits
@@ -105,20 +104,13 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 
 # clock tree
-# Liberty allows a fanout of 8 on every net, clock nets included.
+# sizes derived in the specification, Clocking
 set cts_cluster_size 8
-# At 100 um between buffers and the libraries' own slew aim of 84 ps the
-# core_clk tree was 30 levels and 4 ns deep. These values give about 15
-# levels and 2.6 ns, with about 150 ps of slew at the slow corner's
-# registers and 100 ps at the typical one.
 set cts_buffer_distance_um 300.0
 set cts_max_slew_ns 0.2
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew_ns 0.15
-# The tree builder may skew registers on purpose within -max_skew, which
-# moved port registers away from the mean arrival that the port budgets
-# count from. Setup has room, so no skew is spent on purpose.
 set cts_useful_skew_ns 0.0
 # axi_clk registers exchange data with core_clk registers on aligned edges,
 # so the earlier tree is delayed at its root until the mean arrivals agree
@@ -132,18 +124,13 @@ set sram_clock_pins {A_CLK B_CLK}
 set clock_ports {core_clk axi_clk}
 
 # timing repair
-# The SRAM inputs need about 0.1 ns of hold beyond the Liberty check at the
-# fast corner, so every endpoint is padded to that margin.
+# margins derived in the specification, Flow margins
 set hold_margin_ns 0.1
 set cts_setup_margin_ns 0.0
 set grt_setup_margin_ns 0.1
 
 # global route
-# Metal2 carries most pin access, so it keeps the most spare capacity.
-# Metal3 at 0.5 overflowed at the east mouth of the channel between the
-# STF and LTF0 macros, where the lane buses leave column A, though real
-# tracks stayed free there. Metal2 at 0.55 still overflowed by a few tracks
-# at the corners of the macro columns.
+# adjustments derived in the specification, Flow margins
 set layer_adjustment {Metal2 0.45 Metal3 0.25 Metal4 0.15 Metal5 0.05}
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 30
@@ -161,10 +148,10 @@ set droute_max_violations 0
 
 # Decap cells take every gap that they fit, ahead of detailed routing, so
 # that the router keeps its wires clear of their Metal1 (rule M1.b). The
-# amount is derived in the specification's Power section.
+# amount is derived in the specification, Power.
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # views
-# sign-off's corners over the kit's nominal extraction rules
+# corner factors over the nominal extraction, see the specification, Flow margins
 set view_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

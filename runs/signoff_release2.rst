@@ -47,8 +47,6 @@ The command's lines::
     PASS  faults       2 of 2 items passed, 25 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
-    SIGNOFF_MODE=func PNR_DIR=build/views/work THREADS=4 VIEWS_DIR=build/views laypnr -exit flow/views_sdc.tcl > build/views/work/func.log 2>&1 || { tail -n 40 build/views/work/func.log; echo "failed: see build/views/work/func.log"; exit 1; }
-    SIGNOFF_MODE=shift PNR_DIR=build/views/work THREADS=4 VIEWS_DIR=build/views laypnr -exit flow/views_sdc.tcl > build/views/work/shift.log 2>&1 || { tail -n 40 build/views/work/shift.log; echo "failed: see build/views/work/shift.log"; exit 1; }
 
 The project's own checks in the same run: 100 floorplan checks passed, the
 macro release check passed on the set-up list, the synthesized, placed and
