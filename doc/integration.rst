@@ -84,8 +84,9 @@ both directions, at the fast corner: from the threshold register
 from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
 to axi).
 
-The same sessions give the worst slack of each mode, which agrees with
-sign-off's in the same run to the picosecond at every corner and mode:
+The same sessions give the worst slack of each mode, which agrees within
+1 ps with sign-off's on the same layout (decap-2 and record-4) at every
+corner and mode:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
@@ -219,9 +220,9 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release-4 the block's drop is
-2.38 mV (0.20 %) on ``VDD`` and 0.64 mV on ``VSS``, with the grid fed over
-all its TopMetal1 stripes, so the figure holds only where the chip's
+own drop above the block adds to it. In release 1.1 (record-4) the block's
+drop is 2.38 mV (0.20 %) on ``VDD`` and 0.64 mV on ``VSS``, with the grid fed
+over all its TopMetal1 stripes, so the figure holds only where the chip's
 TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end to end
 and carries about 0.65 mA, so straps at both ends of each stripe add about
 1.2 mV. The block takes 23.37 mW at the typical corner in the testbench's

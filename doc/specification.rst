@@ -582,9 +582,9 @@ Release 1.1 reads a worst static drop of 2.38 mV on ``VDD`` (0.20 %) and
 0.64 mV on ``VSS``, against the 3 % (36 mV) limit per rail. Both worst points
 are clock buffers at the open end of a rail that starts at a macro's halo and
 is fed from one side only, 58 um (``VDD``) and 72 um (``VSS``) from its first
-via stack. The TopMetal1 stripes count as ideal sources in that figure. One
-stripe is 14.6 ohm long and carries 0.65 mA, so a chip that feeds each stripe
-at both ends adds about 1.2 mV.
+via stack. The TopMetal1 stripes count as ideal sources in that figure. Each
+stripe has 14.6 ohm from end to end and carries 0.65 mA, so a chip that feeds
+each stripe at both ends adds about 1.2 mV.
 
 Decoupling
 ^^^^^^^^^^

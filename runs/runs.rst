@@ -48,11 +48,22 @@ record-2  release-2's build, ``make       sign-off (PASS)  +0.512   0.000    +0.
 release-3 clone of 338cedb (the records   release (PASS)   +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
           of release-2) beside the locked
           files, empty build
+decap-1   decap cells before the          sign-off         +0.512   0.000    +0.112   0 edges    0 router     n/a
+          detailed route (stopped in DRC)
+decap-2   decap-1 with the LEF's cut      sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
+          resistance in the flow's                                                               rules too)
+          extraction, no ``--release``
+release-4 clone of 10efc67 (release       release (PASS)   +0.510   0.000    +0.112   0 edges    0, 0         679,622 um2, 56.9 %
+          1.1) beside the locked files,
+          empty build
+record-4  release-4's build, ``make       sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
+          signoff RECORD=1``                                                                     rules too)
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
 ``global_route.rst`` (grt-a to grt-d, route-1), ``signoff_first.rst``
 (route-1), ``signoff_second.rst`` (signoff-2, record-1 and clean-1) and
-``signoff_release.rst`` (release-1) and ``signoff_release2.rst`` (release-2,
-record-2 and release-3, release 1.0, with ``integration_figures.txt`` from
-release-2).
+``signoff_release.rst`` (release-1), ``signoff_release2.rst`` (release-2,
+record-2 and release-3, release 1.0) and ``signoff_release11.rst`` (decap-1,
+decap-2, release-4 and record-4, release 1.1, with ``integration_figures.txt``
+and ``decap_figures.txt`` from release-4).

@@ -3,7 +3,7 @@ leopon_rxfe,bench_cycles_per_sample,14.75
 leopon_rxfe,bench_lost_samples,0
 leopon_rxfe,bench_restore_latency_bank0_cycles,4
 leopon_rxfe,bench_restore_latency_bank1_cycles,4
-leopon_rxfe,cell_area_um2,679248
+leopon_rxfe,cell_area_um2,679622
 leopon_rxfe,core_area_um2,3.48272e+06
 leopon_rxfe,die_area_um2,3.59958e+06
 leopon_rxfe,excepted_endpoints,8548
@@ -11,8 +11,8 @@ leopon_rxfe,exceptions,6
 leopon_rxfe,hold_slack_ns,0.111993
 leopon_rxfe,max_delays_ns,8.474
 leopon_rxfe,period_ns,8.474
-leopon_rxfe,power_mw,23.2785
-leopon_rxfe,setup_slack_ns,0.511573
+leopon_rxfe,power_mw,23.372
+leopon_rxfe,setup_slack_ns,0.510144
 leopon_rxfe,synth_cells,34932
 leopon_rxfe,timed_endpoints,28493
-leopon_rxfe,wire_length_um,2.56302e+06
+leopon_rxfe,wire_length_um,2.56424e+06
