@@ -37,8 +37,9 @@ Parasitics views at their corners
 Release 1.0's three SPEF views were one nominal extraction, so flat timing
 of the slow view gave +0.552 ns of setup against sign-off's +0.512 ns. The
 first fix scaled the capacitance of the router's own extraction by 1.12 and
-0.88 (views-1). It missed by far: +0.427 ns at the slow corner against the
-+0.510 ns that sign-off read on the same layout. Two causes were found:
+0.88 (views-1, on decap-1's layout). It missed by far: +0.427 ns at the
+slow corner against the +0.512 ns that sign-off read on the same layout.
+Two causes were found:
 
 * The router's extractor gives 3.4 % more capacitance than the extractor that
   sign-off runs, with the same rules, on the same layout: 392.1 pF against
