@@ -187,3 +187,76 @@ Second review
      - Playback reads at most one sample per slot from the end of SIG until
        the guard-interval mode arrives.
      - ``test=gi``: 200-slot stall at the last SIG sample
+
+Rearm change
+------------
+
+The wait after an end or abort and its ECO plan (specification, Detection
+and Rearm ECO) were reviewed before the RTL patch, from the requirements,
+the specification and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The start of the wait was defined three ways (two sample periods after
+       the end, 30 cycles before it, step 8 against the end's cycle), with no
+       cycle named for the end. A plateau running at ``fft_end``, one sample
+       below the threshold 5 cycles later, then a new plateau: one reading
+       detects it, another does not.
+     - high
+     - One rule: the end or abort happens in one named cycle (``fft_end``,
+       the last word of a completed window, or the ``fft_abort`` pulse); a
+       strobe in or after it counts as after, one 30 or more cycles before as
+       in the packet, in between either. Step 8 and its latency are stated,
+       and REARM and BUSY come from one busy state.
+     - ``test=rearm``: ends and aborts with strobes inside the tolerance
+       window accept either outcome and check that one occurred
+   * - E2
+     - "The wait starts at every end or abort, also when the plateau fell
+       during the packet, and then ends at the first sample after it" read as
+       ending the wait at once, so a tone that starts in the data and lasts
+       past ``fft_end`` detects again.
+     - medium
+     - Reworded: the wait ends at the first sample after the end only when
+       ``above`` is false there.
+     - ``test=rearm``: tone lasting over several aborts and one ``fft_end``,
+       one detection only
+   * - E3
+     - The plan left no sites for hold buffers or antenna diodes and did no
+       slew, fanout or setup repair. The new flop's reset and scan enable, or
+       the busy net, could reach a fanout of 9, and the STATUS[3] input runs
+       some 400 um from the combiner.
+     - high
+     - Reset, scan enable and clock join nets with fewer than 8 pins. The
+       copied gates are sized and buffered with the release 1.1 cells held,
+       every new cell takes decap and fill sites, and hold and antenna repair
+       place their cells the same way and route again before the final fill.
+     - the ECO's sign-off run (slew, capacitance, fanout, hold at both
+       corners in both modes) and ``make eco-checks`` (scan shift)
+   * - E4
+     - The budgets gave no numbers, could not be counted before the run, and
+       left out the clock leaf, scan enable, reset and chain nets. Rerouted
+       nets move old paths too, which the setup budget did not cover.
+     - high
+     - The plan stage counts every figure before routing, on the figures'
+       own terms (nets added, removed and changed, router neighbours
+       included), and the setup and hold budgets apply to every path.
+     - the ECO's sign-off goals (``cells_added``, ``cells_removed``,
+       ``cells_moved``, ``nets_rerouted``) and its timing check
+   * - E5
+     - Structural cone signatures flag registers that synthesis merely
+       restructured, and copy the whole comparator, twice.
+     - medium
+     - Registers whose structure differs are compared as functions on random
+       values, nets whose function release 1.1 already has are reused, and
+       the RTL gives ``above`` and ``rearm`` one shared term, so 11 gates and
+       2 inverters are copied and the comparator is not.
+     - ``make eco-plan`` (3 changed registers, 11 copied gates), the
+       command's ``equiv`` and ``rtl`` checks and ``make eco-equivalence``

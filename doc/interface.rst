@@ -141,7 +141,9 @@ Registers
      - RO
      - [0] SWEEP (clear sweep running), [1] BUSY (packet in progress),
        [2] CORE_RESET (the early copy of the core reset is asserted, seen only
-       by a read accepted in the cycle before the port closes)
+       by a read accepted in the cycle before the port closes),
+       [3] REARM (detection waits for the plateau to fall after a packet end
+       or abort)
      - 0
    * - 0x010
      - DGAIN
@@ -220,6 +222,22 @@ two stations with equal ``AID[9:0]``             each evicts the other; a restor
                                                  returns the other's data
 detection while a packet is in progress          none: detection is disarmed until the end or
                                                  abort
+plateau still above the threshold at the end or  no detection: REARM is set as BUSY falls, and
+abort                                            detection waits for a sample below the threshold
+first sample below the threshold after the end   ends the wait: REARM falls within 30 cycles of
+or abort                                         its strobe, and a plateau from the next sample
+                                                 on detects after ``PLATEAU`` samples
+end or abort during a wait                       never happens: a wait has no packet; ``fft_end``
+                                                 is ignored and the wait goes on
+core reset during a wait                         the wait ends: REARM is 0, detection is armed
+                                                 as after every core reset
+``DETECT_EN`` cleared and set during a wait      the wait goes on; a detection needs the wait
+                                                 over and ``DETECT_EN`` set
+``PLATEAU`` written during a wait                the wait goes on; the new value counts for the
+                                                 first plateau after it
+``FLUSH`` or a clear sweep during a wait         the wait goes on; the sweep runs as usual
+sample whose strobe comes less than 30 cycles    free: it counts as in the packet, or as the
+before an end or abort                           first sample of the wait
 ``fft_end`` and a guard-interval strobe together the end wins
 ``fft_end`` with no packet in progress           ignored
 ``fft_gi_valid`` for a symbol already begun      takes effect from the next symbol
