@@ -171,7 +171,7 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
-	scan-shift reset-sim
+	scan-shift reset-sim eco-signoff-bench
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The
@@ -181,10 +181,21 @@ OWN_CHECKS := check-floorplan check-macros $(if $(wildcard tools/checks.mk),scan
 STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,floorplan.sha place.sha cts.sha grt.sha \
 	route.sha eco.sha)
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence
+# Both configurations are judged: release 1.1's layout, rebuilt from its
+# frozen sources, and the rearm ECO on it. The release checks (views and
+# figures) take the ECO's layout, the one handed over.
+ECO_OWN_CHECKS := eco-checks eco-check-macros eco-cones-fault
+ECO_LAYOUT_VARS = FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
+	$(addprefix -o ,$(STAMPS) $(ECO_STAMPS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v \
+	$(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/inputs.sha $(KIT_DIR)/inputs.sha)
+LAYOUT_CHECKS :=
+
+signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence $(ECO_FINAL_DIR)/$(TOP).gds eco-equivalence
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS)) $$check || status=1; done; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS) $(ECO_STAMPS)) $$check || status=1; done; \
+	for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) $$check || status=1; done; \
 	exit $$status
 
 # Clock, supply and scan figures of the hand-off views for the integration
@@ -271,7 +282,7 @@ signoff: SIGNOFF_FLAGS += $(if $(RECORD),--record)
 # the same layout.
 RELEASE_CHECKS := views views-fault integration-figures integration-figures-fault decap-figures decap-figures-fault
 release: SIGNOFF_FLAGS += --release
-release: OWN_CHECKS += $(RELEASE_CHECKS)
+release: LAYOUT_CHECKS += $(RELEASE_CHECKS)
 release: signoff
 
 ifneq ($(filter release,$(MAKECMDGOALS)),)
@@ -280,10 +291,105 @@ $(error the release run compares its figures with the record: write it with make
 endif
 endif
 
+# Release 1.2: the rearm ECO on the routed release 1.1 layout. The patch
+# applies to a copy of the sources, whose design file names the copy, and
+# the ECO's results stay in a build folder of their own.
+ECO_NAME := rearm
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CONFIG := signoff/leopon_rxfe_$(ECO_NAME).toml
+ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco_$(ECO_NAME).tcl
+ECO_CONES := $(ECO_DIR)/cones.tcl
+STDCELL_SLOW_LIBERTY = $$(grep -h /sg13g2_stdcell_slow $(KIT_DIR)/lib_slow.txt)
+
+.PHONY: eco-src eco-synth eco-plan eco eco-gds eco-equivalence eco-check-macros eco-checks eco-signoff eco-views
+
+$(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json FORCE
+	$(call stamp)
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
+	sed -i -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tb/#"$(ECO_SRC)/tb/#g' $@
+	@echo "$(ECO_PATCH) applied to a copy in $(ECO_SRC)"
+
+eco-src: $(ECO_SRC)/design.json
+
+# synthesis of the patched copy, by the release 1.1 synthesis rule
+$(ECO_DIR)/synth.sha: $(ECO_SRC)/design.json FORCE
+	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/$(TOP).v
+	@sha256sum $(ECO_SYNTH_DIR)/$(TOP).v | sed 's# .*##' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-synth: $(ECO_DIR)/synth.sha
+
+# registers whose next state the patch changes, and their cones
+$(ECO_CONES): $(ECO_DIR)/synth.sha $(SYNTH_DIR)/$(TOP).v scripts/eco_cones.tcl $(KIT_DIR)/macros.txt
+	tclsh scripts/eco_cones.tcl $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(KIT_DIR)/lef.txt $(STDCELL_SLOW_LIBERTY) $@.tmp \
+		> $(ECO_DIR)/cones.log 2>&1 || { tail -n 20 $(ECO_DIR)/cones.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -h '^eco_cones:' $(ECO_DIR)/cones.log
+
+$(ECO_PNR_DIR)/eco.sha: $(PNR_DIR)/8_eco.def $(ECO_CONES) $(ECO_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp)
+
+eco-plan: $(ECO_DIR)/plan/plan.txt
+
+eco: $(ECO_FINAL_DIR)/$(TOP).def
+
+$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_PNR_DIR)/9_$(ECO_NAME).def
+	@mkdir -p $(@D)
+	cp $(ECO_PNR_DIR)/9_$(ECO_NAME).def $@
+	cp $(ECO_PNR_DIR)/9_$(ECO_NAME).v $(ECO_FINAL_DIR)/$(TOP).v
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)/macros.txt
+	klayout -b -r scripts/merge_gds.py -rd def=$< -rd lefs=$(KIT_DIR)/lef.txt -rd layouts=$(KIT_DIR)/gds.txt \
+		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(ECO_FINAL_DIR)/merge_gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_FINAL_DIR)/merge_gds.log; exit 1; }
+	@grep -h '^merge_gds:' $(ECO_FINAL_DIR)/merge_gds.log
+
+eco-gds: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# The cone script must refuse two equal netlists, and a new netlist that
+# has lost a register.
+eco-cones-fault: $(ECO_DIR)/synth.sha $(SYNTH_DIR)/$(TOP).v scripts/eco_cones.tcl
+	@mkdir -p $(FAULT_DIR)
+	! tclsh scripts/eco_cones.tcl $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(KIT_DIR)/lef.txt $(STDCELL_SLOW_LIBERTY) \
+		$(FAULT_DIR)/cones_same.tcl
+	awk '/^  sg13g2_dfrbpq_1 .u_combiner.metric_young/ { skip = 1 } skip && /\);/ { skip = 0; next } !skip' \
+		$(ECO_SYNTH_DIR)/$(TOP).v > $(FAULT_DIR)/lost_register.v
+	@! cmp -s $(ECO_SYNTH_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v
+	! tclsh scripts/eco_cones.tcl $(SYNTH_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v $(KIT_DIR)/lef.txt $(STDCELL_SLOW_LIBERTY) \
+		$(FAULT_DIR)/cones_lost.tcl
+	@echo "eco_cones failed on both bad inputs, as it must"
+
+# the release 1.1 job checks on the ECO's netlist, DEF and GDS
+eco-check-macros: $(ECO_FINAL_DIR)/$(TOP).gds
+	tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_FINAL_DIR)/$(TOP).v \
+		--def $(ECO_FINAL_DIR)/$(TOP).def --gds $(ECO_FINAL_DIR)/$(TOP).gds
+
+# scan shift through the ECO's chains and the reset run on its netlist
+eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
+		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v DESIGN_JSON=$(ECO_SRC)/design.json scan-shift reset-sim
+
+ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
+
+eco-signoff-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
+
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
+include tools/eco.mk
 -include tools/views.mk
 -include tools/checks.mk
 -include tools/sim.mk
