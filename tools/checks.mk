@@ -6,6 +6,7 @@ SCAN_NETLIST ?= $(if $(wildcard $(FINAL_DIR)/$(TOP).v),$(FINAL_DIR)/$(TOP).v,$(P
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.tsv
 SCAN_CHAIN_COUNT = 8
 RESET_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+RESET_BENCH ?= tb/reset_sim_tb.sv
 
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -80,12 +81,12 @@ scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv scripts/sca
 	@echo "scan shift failed on both broken chains, as it must"
 
 # control outputs known after the minimum resets, on the RTL and the netlist
-reset-sim: $(RTL_FILES) $(RESET_NETLIST) tb/reset_sim_tb.sv
+reset-sim: $(RTL_FILES) $(RESET_NETLIST) $(RESET_BENCH)
 	@rm -rf $(RESET_DIR)/pass && mkdir -p $(RESET_DIR)/pass
 	cp $(RESET_NETLIST) $(RESET_DIR)/pass/netlist.v
 	@sha256sum $(RESET_DIR)/pass/netlist.v
-	$(call checks_sim,$(RTL_FILES) tb/reset_sim_tb.sv --top reset_sim_tb,$(RESET_DIR)/pass/rtl.log)
-	$(call checks_sim,$(RESET_DIR)/pass/netlist.v tb/reset_sim_tb.sv --top reset_sim_tb,$(RESET_DIR)/pass/netlist.log)
+	$(call checks_sim,$(RTL_FILES) $(RESET_BENCH) --top reset_sim_tb,$(RESET_DIR)/pass/rtl.log)
+	$(call checks_sim,$(RESET_DIR)/pass/netlist.v $(RESET_BENCH) --top reset_sim_tb,$(RESET_DIR)/pass/netlist.log)
 	@status=0; for run in rtl netlist; do \
 	  log=$(RESET_DIR)/pass/$$run.log; \
 	  if $(call checks_passed,$$log,RESET SIM PASS); then verdict=pass; else verdict=FAIL; status=1; fi; \
@@ -95,11 +96,11 @@ reset-sim: $(RTL_FILES) $(RESET_NETLIST) tb/reset_sim_tb.sv
 
 # With neither reset asserted the control outputs stay unknown, which both
 # runs must report.
-reset-sim-fault: $(RTL_FILES) $(RESET_NETLIST) tb/reset_sim_tb.sv
+reset-sim-fault: $(RTL_FILES) $(RESET_NETLIST) $(RESET_BENCH)
 	@rm -rf $(RESET_DIR)/fault && mkdir -p $(RESET_DIR)/fault
 	cp $(RESET_NETLIST) $(RESET_DIR)/fault/netlist.v
-	$(call checks_sim,$(RTL_FILES) tb/reset_sim_tb.sv --top reset_sim_tb +core_reset_cycles=0 +axi_reset_cycles=0,$(RESET_DIR)/fault/rtl.log)
-	$(call checks_sim,$(RESET_DIR)/fault/netlist.v tb/reset_sim_tb.sv --top reset_sim_tb +core_reset_cycles=0 +axi_reset_cycles=0,$(RESET_DIR)/fault/netlist.log)
+	$(call checks_sim,$(RTL_FILES) $(RESET_BENCH) --top reset_sim_tb +core_reset_cycles=0 +axi_reset_cycles=0,$(RESET_DIR)/fault/rtl.log)
+	$(call checks_sim,$(RESET_DIR)/fault/netlist.v $(RESET_BENCH) --top reset_sim_tb +core_reset_cycles=0 +axi_reset_cycles=0,$(RESET_DIR)/fault/netlist.log)
 	@status=0; for run in rtl netlist; do \
 	  log=$(RESET_DIR)/fault/$$run.log; \
 	  echo "$$run:"; grep -m 3 '^cycle' $$log; grep -E 'unknown control output values' $$log; \
