@@ -374,11 +374,13 @@ eco-check-macros: $(ECO_FINAL_DIR)/$(TOP).gds
 	tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_FINAL_DIR)/$(TOP).v \
 		--def $(ECO_FINAL_DIR)/$(TOP).def --gds $(ECO_FINAL_DIR)/$(TOP).gds
 
-# scan shift through the ECO's chains and the reset run on its netlist
+# scan shift through the ECO's chains and the reset run on its routed
+# netlist, with the patched reset bench, which leaves scan_out out
 eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
-		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v DESIGN_JSON=$(ECO_SRC)/design.json scan-shift reset-sim
+		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
+		scan-shift reset-sim reset-sim-fault
 
 ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
 

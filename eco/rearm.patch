@@ -119,6 +119,25 @@
  
    always_comb begin
      case (read_address)
+--- a/tb/reset_sim_tb.sv
++++ b/tb/reset_sim_tb.sv
+@@ -139,6 +139,8 @@
+   endfunction
+ 
+   // outputs change on rising edges, so they are sampled in mid-cycle
++  // scan_out is left out: in the scan netlist it shows the last flop of each chain, which may
++  // hold data without a reset, and the scan shift run tests the chains
+   always @(negedge core_clk) begin
+     if (checking) begin
+       cycle++;
+@@ -157,7 +159,6 @@
+       known("axi_rvalid", 1, axi_rvalid);
+       known("axi_rresp", 2, axi_rresp);
+       known("dfe_gain", 24, dfe_gain);
+-      known("scan_out", 8, scan_out);
+     end
+   end
+ 
 --- a/tb/rxfe_model.sv
 +++ b/tb/rxfe_model.sv
 @@ -73,7 +73,16 @@
@@ -203,7 +222,15 @@
            sample_agc_step = 1;
            for (int a = 0; a < 4; a++) gain[a] = sample_agc_gain[a];
          end
-@@ -461,7 +495,7 @@
+@@ -454,14 +488,14 @@
+       int p;
+       longint rssi;
+       if (packets == MAX_PACKETS) begin
++        if (errors == 0) $display("ERROR model: more than %0d packets in one run", MAX_PACKETS);
+         errors++;
+-        $display("ERROR model: more than %0d packets in one run", MAX_PACKETS);
+         return;
+       end
        p = packets;
        packets++;
        input_packet = p;
@@ -236,9 +263,9 @@
        return 1;
      endfunction
  
-+    // A sample whose strobe came less than 30 cycles before the end or abort may also
-+    // have been the first of the wait, so the earliest such sample below the threshold
-+    // is kept until the bench sees which reading the design took.
++    // A sample that came less than 30 cycles before the end or abort may also be the
++    // first of the wait. The earliest such sample below the threshold is kept until
++    // the bench has read which way the design took it.
      function void finish(int p);
        pk_active[p] = 0;
 -      armed = 1;
@@ -268,7 +295,15 @@
      // fft_end; returns 0 when ignored
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
-@@ -225,6 +225,7 @@
+@@ -102,6 +102,7 @@
+   localparam int END_NONE = 2;
+   localparam int END_AFTER_BURST = 3;
+   localparam int END_WITH_GI = 4;
++  localparam int END_AFTER_WINDOWS = 5;
+ 
+   rxfe_model model;
+ 
+@@ -225,6 +226,7 @@
    int tx_length[MAX_TX];
    bit tx_detected[MAX_TX];
    bit tx_aid_sent[MAX_TX];
@@ -276,7 +311,7 @@
  
    real noise_sigma;
  
-@@ -262,6 +263,7 @@
+@@ -262,6 +264,7 @@
      tx_length[t] = 0;
      tx_detected[t] = 0;
      tx_aid_sent[t] = 0;
@@ -284,7 +319,7 @@
      return t;
    endfunction
  
-@@ -323,7 +325,10 @@
+@@ -323,7 +326,10 @@
  
    function automatic void packet_value(int t, int m, output real re, output real im);
      int u;
@@ -296,7 +331,7 @@
        re = stf_re[m % 64];
        im = stf_im[m % 64];
      end else if (m < 1280) begin
-@@ -551,6 +556,7 @@
+@@ -551,6 +557,7 @@
    int pk_matched[MAX_PACKETS];
    int pk_lost[MAX_PACKETS];
    bit pk_overflow_missed[MAX_PACKETS];
@@ -304,7 +339,7 @@
  
    // detection and restore
  
-@@ -694,6 +700,15 @@
+@@ -694,6 +701,16 @@
    longint accept_history_cycle[4];
    int accept_history_bank[4];
  
@@ -316,11 +351,20 @@
 +  int port_detects;
 +  int saved_detect;
 +  int window_outcomes[2];
++  int timeout_slots;
 +
    // model events
  
    function automatic int next_position(int p);
-@@ -823,6 +838,7 @@
+@@ -729,6 +746,7 @@
+     if (dec_p == p && dec_sig_cycle >= 0 && !dec_gi_done && !dec_end_done && dec_sig_slots >= 319) begin
+       kind = 3;
+       timeouts++;
++      timeout_slots = dec_sig_slots;
+       if (dec_sig_slots > 321) fail($sformatf("timeout abort %0d slots after SIG left the framer", dec_sig_slots));
+     end else if (lag >= 511) begin
+       kind = 2;
+@@ -823,6 +841,7 @@
        pk_matched[p] = 0;
        pk_lost[p] = 0;
        pk_overflow_missed[p] = 0;
@@ -328,7 +372,7 @@
        for (t = 0; t < tx_count; t++)
          if (tx_start[t] >= 0 && detect_abs >= tx_start[t] && detect_abs < tx_start[t] + (tx_burst[t] ? tx_stf[t] : 1280)) begin
            pk_tx[p] = t;
-@@ -912,6 +928,7 @@
+@@ -912,6 +931,7 @@
      end
  
      // detection strobe
@@ -336,7 +380,7 @@
      if (mac_detect === 1'b1) begin
        if (!detect_pending) begin
          fail("mac_detect without a detection in the model");
-@@ -1156,6 +1173,9 @@
+@@ -1156,6 +1176,9 @@
      if (busy) value |= 2;
      if (detect_pending || cyc - last_stop_cycle < 64 || (ctx_cycle >= 0 && cyc - ctx_cycle < 64)) mask &= ~2;
      if (!core_sync[1] || core_rst_n !== 1'b1 || core_was_reset) mask &= ~4;
@@ -346,7 +390,15 @@
    endfunction
  
    // reads and writes in every cycle that the port allows
-@@ -1266,6 +1286,10 @@
+@@ -1244,6 +1267,7 @@
+           END_NORMAL: end_drive = (model.pk_symbol[p] >= 4 + tx_symbols[dec_tx]);
+           END_SIG_FAIL: end_drive = (dec_sig_cycle >= 0 && dec_sig_slots >= tx_end_delay[dec_tx]);
+           END_AFTER_BURST: end_drive = (abs_index >= tx_start[dec_tx] + tx_stf[dec_tx] + tx_end_delay[dec_tx]);
++          END_AFTER_WINDOWS: end_drive = (model.pk_symbol[p] >= tx_end_delay[dec_tx] && model.pk_offset[p] == 0);
+           default: ;
+         endcase
+       end
+@@ -1266,6 +1290,10 @@
        end_drive = 1;
        stray_end = 0;
      end
@@ -357,7 +409,7 @@
  
      // scheduled accepts around a restore
      if (plan_accept_cycle == cyc) begin
-@@ -1362,7 +1386,7 @@
+@@ -1362,7 +1390,7 @@
    function automatic void plan_from_prediction();
      longint predicted;
      if (!plan_armed || !detect_latency_known) return;
@@ -366,7 +418,7 @@
      predicted = next_strobe + detect_latency;
      if (plan_accept_offset > -100) plan_accept_cycle = predicted + plan_accept_offset;
      if (plan_extra_offset > -100) plan_extra_cycle = predicted + plan_extra_offset;
-@@ -1451,6 +1475,14 @@
+@@ -1451,6 +1479,14 @@
          next_strobe = cyc + group_gaps[group_pos];
          group_pos = (group_pos + 1) % 4;
          if (group_pos == 0) new_group();
@@ -381,7 +433,7 @@
        end
      end
      reset_strobe_now = reset_strobes && !live && (core_sync[CORE_STAGES-2] || random_below(2) == 0);
-@@ -1643,7 +1675,8 @@
+@@ -1643,7 +1679,8 @@
          lost += missing;
        end
      end
@@ -391,11 +443,17 @@
        fail("no fft_data word was compared");
      if (restores == 0 && test_name != "axi") fail("no restore was checked");
  
-@@ -2319,6 +2352,376 @@
+@@ -2319,6 +2356,407 @@
      check_counters();
    endtask
  
 +  // the wait after an end or abort
++
++  // the checks of this run are printed past the report limit
++  function automatic void rearm_fail(string text);
++    errors++;
++    $display("[%0d] ERROR %s", cyc, text);
++  endfunction
 +
 +  function automatic int tone_burst(int gap, int length, real frequency);
 +    int t;
@@ -405,6 +463,20 @@
 +    return t;
 +  endfunction
 +
++  // The decoder ends the packet in the guard after the first SIG window, so that no
++  // window is left to complete and the final word has had its deadline.
++  function automatic void end_after_windows(int t);
++    tx_end_mode[t] = END_AFTER_WINDOWS;
++    tx_end_delay[t] = 3;
++  endfunction
++
++  task automatic settle();
++    wait_idle(40000);
++    if (model.input_packet >= 0 && model.pk_active[model.input_packet] || detect_pending || model.due_packet() >= 0
++        || has_pending(1))
++      rearm_fail($sformatf("packet %0d did not finish", model.packets - 1));
++  endtask
++
 +  task automatic wait_samples(int count);
 +    int target, waited;
 +    target = model.n + count;
@@ -413,7 +485,7 @@
 +      @(posedge core_clk);
 +      waited++;
 +    end
-+    if (model.n < target) fail($sformatf("bench: %0d samples did not arrive", count));
++    if (model.n < target) rearm_fail($sformatf("bench: %0d samples did not arrive", count));
 +  endtask
 +
 +  // mac_detect seen and the restore result passed
@@ -424,7 +496,7 @@
 +      @(posedge core_clk);
 +      waited++;
 +    end
-+    if (port_detects <= detects_before) fail($sformatf("%s: no detection", where));
++    if (port_detects <= detects_before) rearm_fail($sformatf("%s: no detection", where));
 +  endtask
 +
 +  task automatic wait_rearm(string where);
@@ -434,15 +506,15 @@
 +      @(posedge core_clk);
 +      waited++;
 +    end
-+    if (!model.rearm()) fail($sformatf("bench: %s: the packet did not end", where));
++    if (!model.rearm()) rearm_fail($sformatf("bench: %s: the packet did not end", where));
 +  endtask
 +
 +  task automatic expect_status(bit busy, bit rearm, string where);
 +    int data;
-+    if (model.rearm() !== rearm) fail($sformatf("bench: the model gives REARM %0b %s", model.rearm(), where));
++    if (model.rearm() !== rearm) rearm_fail($sformatf("bench: the model gives REARM %0b %s", model.rearm(), where));
 +    axi_read(ADDR_STATUS, data);
 +    if (data[1] !== busy || data[3] !== rearm)
-+      fail($sformatf("STATUS %h %s: BUSY %0b and REARM %0b expected", data, where, busy, rearm));
++      rearm_fail($sformatf("STATUS %h %s: BUSY %0b and REARM %0b expected", data, where, busy, rearm));
 +  endtask
 +
 +  task automatic read_counter(int address, output int value);
@@ -453,14 +525,14 @@
 +  task automatic expect_counter(int address, int expected, string name);
 +    int value;
 +    read_counter(address, value);
-+    if (value != (expected & 16'hFFFF)) fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
++    if (value != (expected & 16'hFFFF)) rearm_fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
 +  endtask
 +
 +  // a register write that takes effect from sample first on
 +  task automatic write_at_sample(int address, int data, output int first);
 +    axi_write(address, data, 4'hF, 1);
 +    first = model.n;
-+    if (!dfe_write_pending) fail("bench: a sample arrived before the write took effect");
++    if (!dfe_write_pending) rearm_fail("bench: a sample arrived before the write took effect");
 +  endtask
 +
 +  // THRESHOLD at 127 makes the comparison false for exactly one sample; the DFE then
@@ -471,7 +543,7 @@
 +    hold_after_strobe = 1;
 +    end_lead = lead;
 +    wait_samples(1);
-+    if (model.last_below != below) fail($sformatf("bench: sample %0d was not below the threshold", below));
++    if (model.last_below != below) rearm_fail($sformatf("bench: sample %0d was not below the threshold", below));
 +  endtask
 +
 +  task automatic threshold_back();
@@ -484,15 +556,15 @@
 +    wait_restored(detects_before, where);
 +    p = model.packets - 1;
 +    if (port_detects != detects_before + 1)
-+      fail($sformatf("%s: %0d detections at mac_detect, expected 1", where, port_detects - detects_before));
-+    if (model.pk_d[p] != sample) fail($sformatf("%s: detection at sample %0d, expected %0d", where, model.pk_d[p], sample));
++      rearm_fail($sformatf("%s: %0d detections at mac_detect, expected 1", where, port_detects - detects_before));
++    if (model.pk_d[p] != sample) rearm_fail($sformatf("%s: detection at sample %0d, expected %0d", where, model.pk_d[p], sample));
 +    else $display("[%0d] %s: detection at sample %0d", cyc, where, sample);
 +  endtask
 +
 +  task automatic expect_words(string where);
 +    int p;
 +    p = model.packets - 1;
-+    if (p < 0 || pk_matched[p] < 256) fail($sformatf("%s: no whole window compared", where));
++    if (p < 0 || pk_matched[p] < 256) rearm_fail($sformatf("%s: no whole window compared", where));
 +  endtask
 +
 +  function automatic int plateau_length();
@@ -512,7 +584,7 @@
 +    wait_samples(400);
 +    expect_status(1, 0, "while the tone's packet is in progress");
 +    wait_rearm("tone");
-+    if (timeouts != 1) fail($sformatf("tone: %0d timeout aborts, expected 1", timeouts));
++    if (timeouts != 1) rearm_fail($sformatf("tone: %0d timeout aborts, expected 1", timeouts));
 +    wait_samples(300);
 +    expect_status(0, 1, "on the tone after the deadline abort");
 +    stray_end = 1;
@@ -525,13 +597,13 @@
 +    expect_counter(ADDR_CNT_TMO, aborts + 1, "CNT_TMO after the tone");
 +    expect_counter(ADDR_CNT_END, ends, "CNT_END after the tone");
 +    if (port_detects != detects_before + 1)
-+      fail($sformatf("tone: %0d detections at mac_detect, expected 1", port_detects - detects_before));
++      rearm_fail($sformatf("tone: %0d detections at mac_detect, expected 1", port_detects - detects_before));
 +
 +    t = tone_burst(250, 3000, -90000.0);
-+    tx_end_delay[t] = 1300 - 3000;
++    end_after_windows(t);
 +    wait_restored(detects_before + 1, "second tone");
 +    wait_rearm("second tone");
-+    wait_samples(1000);
++    wait_samples(800);
 +    expect_status(0, 1, "on the second tone after its fft_end");
 +    wait_gap_start(t + 1);
 +    wait_samples(150);
@@ -539,8 +611,8 @@
 +    expect_counter(ADDR_CNT_DET, detections + 2, "CNT_DET after the second tone");
 +    expect_counter(ADDR_CNT_END, ends + 1, "CNT_END after the second tone");
 +    if (port_detects != detects_before + 2)
-+      fail($sformatf("second tone: %0d detections at mac_detect, expected 1", port_detects - detects_before - 1));
-+    wait_idle();
++      rearm_fail($sformatf("second tone: %0d detections at mac_detect, expected 1", port_detects - detects_before - 1));
++    settle();
 +  endtask
 +
 +  // a plateau still up at fft_end
@@ -551,16 +623,16 @@
 +    tx_end_delay[t] = 700 - 1800;
 +    wait_restored(detects_before, "plateau");
 +    wait_rearm("plateau");
-+    tx_end_delay[t] = 400;
++    end_after_windows(t);
 +    wait_samples(150);
 +    expect_status(0, 1, "on the plateau after fft_end");
-+    if (port_detects != detects_before + 1) fail("plateau: detected again after fft_end");
++    if (port_detects != detects_before + 1) rearm_fail("plateau: detected again after fft_end");
 +    threshold_up(below, -1);
 +    threshold_back();
 +    wait_samples(10);
 +    expect_status(0, 0, "after one sample below the threshold");
 +    expect_detection_at(detects_before + 1, below + plateau_length(), "plateau after one sample below the threshold");
-+    wait_idle();
++    settle();
 +    expect_words("plateau after one sample below the threshold");
 +
 +    // a new STF straight after the one that was up at fft_end
@@ -568,19 +640,19 @@
 +    t = add_burst(300, 1000, -700.0, -1);
 +    tx_end_delay[t] = 600 - 1000;
 +    second = add_burst(0, 1000, 900.0, -1);
-+    tx_end_delay[second] = 300;
++    end_after_windows(second);
 +    wait_restored(detects_before, "first STF");
 +    wait_rearm("first STF");
 +    wait_samples(100);
 +    expect_status(0, 1, "on the first STF after fft_end");
 +    wait_restored(detects_before + 1, "new STF");
 +    p = model.packets - 1;
-+    if (port_detects != detects_before + 2) fail("new STF: more than one detection after the first STF");
-+    if (pk_tx[p] != second) fail($sformatf("new STF: detection at sample %0d is not on the new STF", model.pk_d[p]));
++    if (port_detects != detects_before + 2) rearm_fail("new STF: more than one detection after the first STF");
++    if (pk_tx[p] != second) rearm_fail($sformatf("new STF: detection at sample %0d is not on the new STF", model.pk_d[p]));
 +    if (model.pk_d[p] - pk_restart[p] != plateau_length())
-+      fail($sformatf("new STF: detection %0d samples after the plateau restarted", model.pk_d[p] - pk_restart[p]));
++      rearm_fail($sformatf("new STF: detection %0d samples after the plateau restarted", model.pk_d[p] - pk_restart[p]));
 +    else $display("[%0d] new STF: plateau restarted after sample %0d, detection at sample %0d", cyc, pk_restart[p], model.pk_d[p]);
-+    wait_idle();
++    settle();
 +    expect_words("new STF");
 +  endtask
 +
@@ -591,7 +663,7 @@
 +    tx_end_delay[t] = 700 - 3000;
 +    wait_restored(detects_before, "tone before the core reset");
 +    wait_rearm("tone before the core reset");
-+    tx_end_delay[t] = 200;
++    end_after_windows(t);
 +    wait_samples(200);
 +    expect_status(0, 1, "before the core reset");
 +    detects_before = port_detects;
@@ -601,7 +673,7 @@
 +    expect_status(0, 0, "after the core reset in the wait");
 +    // the plateau counts from sample 128, the first full window after the reset
 +    expect_detection_at(detects_before, 127 + plateau_length(), "tone after the core reset");
-+    wait_idle();
++    settle();
 +    expect_words("tone after the core reset");
 +  endtask
 +
@@ -612,18 +684,18 @@
 +    tx_end_delay[t] = 700 - 3500;
 +    wait_restored(detects_before, "tone for DETECT_EN");
 +    wait_rearm("tone for DETECT_EN");
-+    tx_end_delay[t] = 300;
++    end_after_windows(t);
 +    write_at_sample(ADDR_CTRL, 32'h2, first);
 +    wait_samples(60);
 +    expect_status(0, 1, "with DETECT_EN cleared in the wait");
 +    write_at_sample(ADDR_CTRL, 32'h3, first);
 +    wait_samples(100);
 +    expect_status(0, 1, "with DETECT_EN set again in the wait");
-+    if (port_detects != detects_before + 1) fail("DETECT_EN: detection in the wait after DETECT_EN was set");
++    if (port_detects != detects_before + 1) rearm_fail("DETECT_EN: detection in the wait after DETECT_EN was set");
 +    threshold_up(below, -1);
 +    threshold_back();
 +    expect_detection_at(detects_before + 1, below + plateau_length(), "DETECT_EN set in the wait");
-+    wait_idle();
++    settle();
 +    expect_words("DETECT_EN set in the wait");
 +
 +    // the wait ends while DETECT_EN is clear, and the plateau detects once it is set
@@ -632,7 +704,7 @@
 +    tx_end_delay[t] = 700 - 3000;
 +    wait_restored(detects_before, "second tone for DETECT_EN");
 +    wait_rearm("second tone for DETECT_EN");
-+    tx_end_delay[t] = 300;
++    end_after_windows(t);
 +    write_at_sample(ADDR_CTRL, 32'h2, first);
 +    wait_samples(20);
 +    threshold_up(below, -1);
@@ -641,7 +713,7 @@
 +    expect_status(0, 0, "after the wait ended with DETECT_EN clear");
 +    write_at_sample(ADDR_CTRL, 32'h3, first);
 +    expect_detection_at(detects_before + 1, first, "DETECT_EN set after the wait");
-+    wait_idle();
++    settle();
 +    expect_words("DETECT_EN set after the wait");
 +  endtask
 +
@@ -651,23 +723,26 @@
 +    int data;
 +    bit ended;
 +    axi_read(ADDR_STATUS, data);
-+    if (data[1] !== 1'b0) fail($sformatf("%s: STATUS %h, still busy", name, data));
-+    if (data[3] !== 1'b0 && data[3] !== 1'b1) fail($sformatf("%s: STATUS.REARM unknown", name));
++    if (data[1] !== 1'b0) rearm_fail($sformatf("%s: STATUS %h, still busy", name, data));
++    if (data[3] !== 1'b0 && data[3] !== 1'b1) rearm_fail($sformatf("%s: STATUS.REARM unknown", name));
 +    ended = (data[3] === 1'b0);
 +    if (model.wait_early >= 0) begin
 +      model.resolve_wait(ended);
 +      window_outcomes[ended]++;
-+      $display("[%0d] %s: sample %0d counted %s", cyc, name, below, ended ? "as the first of the wait" : "in the packet");
++      if (ended) $display("[%0d] %s: sample %0d counted as the first of the wait", cyc, name, below);
++      else $display("[%0d] %s: sample %0d counted in the packet", cyc, name, below);
 +    end else if (data[3] !== model.rearm()) begin
-+      fail($sformatf("%s: STATUS.REARM %b, expected %b for sample %0d", name, data[3], model.rearm(), below));
++      rearm_fail($sformatf("%s: STATUS.REARM %b, expected %b for sample %0d", name, data[3], model.rearm(), below));
 +    end
 +    threshold_back();
 +    wait_samples(plateau_length() + 4);
 +    if (model.waiting) begin
-+      if (port_detects != detects_before) fail($sformatf("%s: detection although sample %0d counted in the packet", name, below));
++      if (port_detects != detects_before) rearm_fail($sformatf("%s: detection although sample %0d counted in the packet", name, below));
 +      expect_status(0, 1, {"with the plateau up after ", name});
 +    end else begin
 +      expect_detection_at(detects_before, below + plateau_length(), {"plateau after ", name});
++      settle();
++      expect_words({"plateau after ", name});
 +    end
 +  endtask
 +
@@ -678,24 +753,33 @@
 +    for (int i = 0; i < 6; i++) begin
 +      detects_before = port_detects;
 +      t = tone_burst(250, 700, 30000.0 + 7000.0 * i);
-+      tx_end_delay[t] = 700;
++      end_after_windows(t);
 +      wait_restored(detects_before, "tone for the window");
 +      wait_samples(100);
 +      threshold_up(below, leads[i]);
 +      wait_cycles(leads[i] + 50);
 +      window_outcome($sformatf("fft_end %0d cycles after the strobe", leads[i]), below, detects_before + 1);
-+      wait_idle();
-+      expect_words("tone for the window");
++      settle();
 +    end
 +
-+    // the deadline abort comes at a strobe, so that sample is always inside the window
++    // The deadline abort comes at a strobe, so that sample is always inside the window.
++    // Its slot count is taken from an earlier timeout of the run, because the bench
++    // accepts the abort at 319 to 321 slots.
++    if (timeout_slots < 0) begin
++      aborts = timeouts;
++      t = tone_burst(250, 2700, 20000.0);
++      tx_end_mode[t] = END_NONE;
++      wait_rearm("tone for the deadline");
++      if (timeouts == aborts) rearm_fail("window: no deadline abort");
++      settle();
++    end
 +    detects_before = port_detects;
 +    aborts = timeouts;
 +    t = tone_burst(250, 2900, -30000.0);
 +    tx_end_mode[t] = END_NONE;
 +    wait_restored(detects_before, "tone for the abort");
 +    waited = 0;
-+    while (waited < 200000 && !(dec_p >= 0 && dec_sig_cycle >= 0 && dec_sig_slots >= 319)) begin
++    while (waited < 200000 && !(dec_p >= 0 && dec_sig_cycle >= 0 && dec_sig_slots >= timeout_slots - 1)) begin
 +      @(posedge core_clk);
 +      waited++;
 +    end
@@ -705,15 +789,14 @@
 +      @(posedge core_clk);
 +      waited++;
 +    end
-+    if (timeouts == aborts) fail("window: no deadline abort at the sample after 319 slots");
++    if (timeouts == aborts) rearm_fail($sformatf("window: no deadline abort at slot %0d", timeout_slots));
 +    wait_cycles(40);
-+    tx_end_mode[t] = END_AFTER_BURST;
-+    tx_end_delay[t] = 700;
++    end_after_windows(t);
 +    window_outcome("the deadline abort", below, detects_before + 1);
-+    wait_idle();
++    settle();
 +    $display("window: %0d samples counted in the packet, %0d as the first of the wait", window_outcomes[0],
 +             window_outcomes[1]);
-+    if (window_outcomes[0] + window_outcomes[1] != 6) fail("window: not every end or abort met its sample in the window");
++    if (window_outcomes[0] + window_outcomes[1] != 6) rearm_fail("window: not every end or abort met its sample in the window");
 +  endtask
 +
 +  task automatic rearm_settings();
@@ -723,29 +806,29 @@
 +    tx_end_delay[t] = 700 - 2500;
 +    wait_restored(detects_before, "tone for PLATEAU");
 +    wait_rearm("tone for PLATEAU");
-+    tx_end_delay[t] = 300;
++    end_after_windows(t);
 +    plateau_before = model.reg_detect;
 +    write_at_sample(ADDR_DETECT, (plateau_before & ~32'hFF00) | (20 << 8), first);
 +    wait_samples(60);
 +    expect_status(0, 1, "after PLATEAU was written in the wait");
 +    axi_write(ADDR_CMD, 32'h1);
 +    axi_read(ADDR_STATUS, data);
-+    if (data[0] !== 1'b1 || data[3] !== 1'b1) fail($sformatf("STATUS %h during a sweep in the wait: SWEEP and REARM expected", data));
++    if (data[0] !== 1'b1 || data[3] !== 1'b1) rearm_fail($sformatf("STATUS %h during a sweep in the wait: SWEEP and REARM expected", data));
 +    wait_samples(60);
 +    expect_status(0, 1, "after a clear sweep in the wait");
-+    if (port_detects != detects_before + 1) fail("PLATEAU: detection in the wait");
++    if (port_detects != detects_before + 1) rearm_fail("PLATEAU: detection in the wait");
 +    threshold_up(below, -1);
 +    threshold_back();
 +    expect_detection_at(detects_before + 1, below + 20, "PLATEAU of 20 written in the wait");
 +    write_at_sample(ADDR_DETECT, plateau_before, first);
-+    wait_idle();
++    settle();
 +    expect_words("PLATEAU of 20 written in the wait");
 +  endtask
 +
 +  task automatic test_rearm();
 +    string part;
 +    void'($value$plusargs("part=%s", rearm_parts));
-+    cycle_limit = 2000000;
++    cycle_limit = 1000000;
 +    configure_common();
 +    expect_all_detected = 1;
 +    for (int i = 0; i < rearm_parts.len(); i++) begin
@@ -758,7 +841,7 @@
 +        "d": rearm_enable();
 +        "e": rearm_window();
 +        "f": rearm_settings();
-+        default: fail({"unknown part ", part});
++        default: rearm_fail({"unknown part ", part});
 +      endcase
 +    end
 +    check_counters();
@@ -768,7 +851,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2330,6 +2733,7 @@
+@@ -2330,6 +2768,7 @@
        "stress14": test_stress14();
        "axi": test_axi();
        "ctxcases": test_ctxcases();
@@ -776,7 +859,7 @@
        default: fail({"unknown test ", test_name});
      endcase
    endtask
-@@ -2511,6 +2915,13 @@
+@@ -2511,6 +2950,14 @@
        accept_history_cycle[i] = -100;
        accept_history_bank[i] = 0;
      end
@@ -787,6 +870,7 @@
 +    port_detects = 0;
 +    saved_detect = 0;
 +    window_outcomes = '{0, 0};
++    timeout_slots = -1;
  
      started = 1;
      wait_cycles(12);
