@@ -26,6 +26,22 @@ ROUTED_PICTURE := runs/$(TOP)_route.png
 
 export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
+# Release 1.2: the rearm ECO on the routed release 1.1 layout. The patch
+# applies to a copy of the sources, whose design file names the copy, and
+# the ECO's results stay in a build folder of their own.
+ECO_NAME := rearm
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CONFIG := signoff/leopon_rxfe_$(ECO_NAME).toml
+REARM_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco_$(ECO_NAME).tcl
+ECO_CONES := $(ECO_DIR)/cones.tcl
+STDCELL_SLOW_LIBERTY = $$(grep -h /sg13g2_stdcell_slow $(KIT_DIR)/lib_slow.txt)
+
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture equivalence check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
 	integration-figures integration-figures-fault decap-figures decap-figures-fault clean FORCE
@@ -185,6 +201,7 @@ STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,
 # frozen sources, and the rearm ECO on it. The release checks (views and
 # figures) take the ECO's layout, the one handed over.
 ECO_OWN_CHECKS := eco-checks eco-check-macros eco-cones-fault
+ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
 ECO_LAYOUT_VARS = FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
 	$(addprefix -o ,$(STAMPS) $(ECO_STAMPS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v \
 	$(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/inputs.sha $(KIT_DIR)/inputs.sha)
@@ -291,21 +308,6 @@ $(error the release run compares its figures with the record: write it with make
 endif
 endif
 
-# Release 1.2: the rearm ECO on the routed release 1.1 layout. The patch
-# applies to a copy of the sources, whose design file names the copy, and
-# the ECO's results stay in a build folder of their own.
-ECO_NAME := rearm
-ECO_DIR := build/eco/$(ECO_NAME)
-ECO_PATCH := eco/$(ECO_NAME).patch
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_CONFIG := signoff/leopon_rxfe_$(ECO_NAME).toml
-ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco_$(ECO_NAME).tcl
-ECO_CONES := $(ECO_DIR)/cones.tcl
-STDCELL_SLOW_LIBERTY = $$(grep -h /sg13g2_stdcell_slow $(KIT_DIR)/lib_slow.txt)
 
 .PHONY: eco-src eco-synth eco-plan eco eco-gds eco-equivalence eco-check-macros eco-checks eco-signoff eco-views
 
@@ -336,7 +338,7 @@ $(ECO_CONES): $(ECO_DIR)/synth.sha $(SYNTH_DIR)/$(TOP).v scripts/eco_cones.tcl $
 	@mv $@.tmp $@
 	@grep -h '^eco_cones:' $(ECO_DIR)/cones.log
 
-$(ECO_PNR_DIR)/eco.sha: $(PNR_DIR)/8_eco.def $(ECO_CONES) $(ECO_SCRIPTS) $(SDC_FILE) FORCE
+$(ECO_PNR_DIR)/eco.sha: $(PNR_DIR)/8_eco.def $(ECO_CONES) $(REARM_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
 eco-plan: $(ECO_DIR)/plan/plan.txt
@@ -382,7 +384,6 @@ eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
 		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
 		scan-shift reset-sim reset-sim-fault
 
-ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
 
 eco-signoff-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
