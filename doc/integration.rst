@@ -18,8 +18,8 @@ Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
-``make integration-figures`` in the release run of release 1.1 (release-4 in
-the run records), which reads the hand-off views of that run: the scan
+``make integration-figures`` on the views of release 1.2, the rearm ECO's
+layout (views-5 in the run records), which reads the hand-off views: the scan
 netlist, the SPEF of each corner and the block's constraints, one timer
 session for each corner and mode. The summary it writes is kept in the run
 records as ``runs/integration_figures.txt``, and the decap figures of
@@ -39,13 +39,13 @@ compared with these figures.
 ====== ========== ============ ===== ======= ======= =======
 corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
-slow   core_clk   flops        4485  2.699   2.606   2.804
-slow   core_clk   SRAM clocks  16    2.667   2.609   2.746
+slow   core_clk   flops        4486  2.703   2.606   2.805
+slow   core_clk   SRAM clocks  16    2.671   2.627   2.746
 slow   axi_clk    flops        129   2.664   2.596   2.673
-typ    core_clk   flops        4485  1.683   1.616   1.745
-typ    core_clk   SRAM clocks  16    1.657   1.633   1.726
+typ    core_clk   flops        4486  1.685   1.616   1.760
+typ    core_clk   SRAM clocks  16    1.659   1.636   1.726
 typ    axi_clk    flops        129   1.658   1.600   1.665
-fast   core_clk   flops        4485  1.123   1.075   1.170
+fast   core_clk   flops        4486  1.125   1.075   1.185
 fast   core_clk   SRAM clocks  16    1.104   1.088   1.163
 fast   axi_clk    flops        129   1.104   1.061   1.110
 ====== ========== ============ ===== ======= ======= =======
@@ -68,16 +68,16 @@ and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.159           0.632           4.508           0.641           -0.641 to +0.632
-slow   shift 32.685          0.632           2.217           0.641           -0.641 to +0.632
-typ    func  3.850           0.369           5.911           0.377           -0.377 to +0.369
-typ    shift 35.376          0.369           4.591           0.377           -0.377 to +0.369
-fast   func  5.397           0.223           6.709           0.228           -0.228 to +0.223
-fast   shift 36.923          0.223           5.899           0.228           -0.228 to +0.223
+slow   func  1.159           0.632           4.511           0.644           -0.644 to +0.632
+slow   shift 32.685          0.632           2.217           0.644           -0.644 to +0.632
+typ    func  3.850           0.369           5.913           0.376           -0.376 to +0.369
+typ    shift 35.376          0.369           4.590           0.376           -0.376 to +0.369
+fast   func  5.397           0.222           6.710           0.227           -0.227 to +0.222
+fast   shift 36.923          0.222           5.899           0.227           -0.227 to +0.222
 ====== ===== =============== =============== =============== =============== ===================
 
-Over all corners and modes d may lie between -0.228 and +0.223 ns, so the
-chip may leave at most 0.223 ns of skew between the two roots, either way, on
+Over all corners and modes d may lie between -0.227 and +0.222 ns, so the
+chip may leave at most 0.222 ns of skew between the two roots, either way, on
 top of the uncertainty that the block already assumes. Hold sets the bound in
 both directions, at the fast corner: from the threshold register
 (``u_regs.threshold_field``) to ``u_combiner.factor_b`` (axi to core) and
@@ -85,18 +85,18 @@ from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
 to axi).
 
 The same sessions give the worst slack of each mode, which agrees within
-1 ps with sign-off's on the same layout (decap-2 and record-4) at every
+1 ps with sign-off's on the same layout (record-5 and rel-eco-1) at every
 corner and mode:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
 ====== ===== ================= =================
-slow   func  +0.510            +0.331
-slow   shift +1.267            +0.331
-typ    func  +1.761            +0.195
-typ    shift +4.025            +0.195
-fast   func  +2.102            +0.112
-fast   shift +5.576            +0.112
+slow   func  +0.477            +0.316
+slow   shift +1.264            +0.316
+typ    func  +1.759            +0.195
+typ    shift +4.023            +0.195
+fast   func  +2.101            +0.112
+fast   shift +5.575            +0.112
 ====== ===== ================= =================
 
 Each SPEF view carries its corner's capacitance (1.12, 1.0 and 0.88 times
@@ -167,9 +167,14 @@ chains.
 ===== ====== ===========
 chain flops  clock
 ===== ====== ===========
-0-6   640    ``core_clk``
+0-5   640    ``core_clk``
+6     641    ``core_clk``
 7     127    ``axi_clk``
 ===== ====== ===========
+
+Release 1.2 adds ``u_combiner.rearm`` to chain 6, after
+``u_nco.restore_wait[0]``, so that chain is one flop longer than in release
+1.1.
 
 No chain changes clock, so none has a lockup latch, and the shift clock must
 reach both clock ports together, within the window of d above.
@@ -220,24 +225,26 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release 1.1 (record-4) the block's
-drop is 2.38 mV (0.20 %) on ``VDD`` and 0.64 mV on ``VSS``, with the grid fed
+own drop above the block adds to it. In release 1.2 (record-5) the block's
+drop reads 2.38 mV (0.20 %) on ``VDD`` and 0.64 mV on ``VSS``, of which up to
+1.3 mV on ``VDD`` is an artefact of the analysis (see the rearm ECO's run
+record), with the grid fed
 over all its TopMetal1 stripes, so the figure holds only where the chip's
 TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end to end
 and carries about 0.65 mA, so straps at both ends of each stripe add about
-1.2 mV. The block takes 23.37 mW at the typical corner in the testbench's
+1.2 mV. The block takes 23.40 mW at the typical corner in the testbench's
 workload run, the decap cells' leakage included.
 
 The block holds its own decoupling in every gap of four or more sites, sized
-in the specification (Power). From ``make decap-figures`` in release-4:
+in the specification (Power). From ``make decap-figures`` on the ECO's layout:
 
 =========== ============================ ============ ============ ============
 figure      cells                        slow         typical      fast
 =========== ============================ ============ ============ ============
-capacitance 96,120 ``sg13g2_decap_8``,   3.39 nF      3.56 nF      3.70 nF
-            8,272 ``sg13g2_decap_4``
+capacitance 96,094 ``sg13g2_decap_8``,   3.39 nF      3.56 nF      3.70 nF
+            8,276 ``sg13g2_decap_4``
             (1.28 mm2)
-leakage     the same cells               19.8 uW      79.3 uW      294.5 uW
+leakage     the same cells               19.8 uW      79.3 uW      294.4 uW
 =========== ============================ ============ ============ ============
 
 The capacitance is an AC analysis of the kit's cell netlists at each corner's

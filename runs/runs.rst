@@ -58,6 +58,16 @@ release-4 clone of 10efc67 (release       release (PASS)   +0.510   0.000    +0.
           empty build
 record-4  release-4's build, ``make       sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
           signoff RECORD=1``                                                                     rules too)
+eco-dev   rearm ECO script on the draft   ECO (routed)     +0.28    0.000    +0.092   n/a        0 router     n/a
+          and final RTL, working build    to +0.48                 to +0.113
+          (several, before the budgets)
+record-5  ECO configuration, working      sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+          build of 398924c, ``--record``
+rel-eco-1 the same with ``--release``     sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2
+views-5   hand-off views of the ECO's     views (PASS)     +0.477   n/a      +0.112   n/a        n/a          n/a
+          layout, same build
+release-5 clone of 46c8379, ``make        stopped at the   n/a      n/a      n/a      n/a        n/a          n/a
+          release``                       sign-off rule
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -66,4 +76,6 @@ Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
 ``signoff_release.rst`` (release-1), ``signoff_release2.rst`` (release-2,
 record-2 and release-3, release 1.0) and ``signoff_release11.rst`` (decap-1,
 decap-2, release-4 and record-4, release 1.1, with ``integration_figures.txt``
-and ``decap_figures.txt`` from release-4).
+and ``decap_figures.txt`` from release-4), ``eco_rearm.rst`` (eco-dev,
+record-5, rel-eco-1, views-5 and release-5, release 1.2, with
+``integration_figures.txt`` and ``decap_figures.txt`` now from views-5).

@@ -1,0 +1,177 @@
+Rearm ECO runs
+==============
+
+Release 1.2 makes the wait after an end or abort (specification, Detection)
+as a functional ECO on the routed release 1.1 database. This record covers
+the plan, the development and ECO runs, the release run and the static drop
+finding carried over from release 1.1.
+
+Base
+----
+
+The flow rebuilds the release 1.1 layout from the frozen sources. Its final
+DEF in the working build and in release-5's fresh build has the MD5 sum
+d5ad9e5d8e719f298689576269bb3b72, that of release 1.1's release run.
+
+Plan
+----
+
+The cone script compared the synthesized patched netlist with release
+1.1's. 3,100 registers differ in structure, because synthesis restructures
+logic far from the change, and all of them but three have the same function
+on 65,536 random values::
+
+    eco_cones: 3100 registers restructured by synthesis with the same function on 65536 random values
+    eco_cones: 3 registers changed (1 new), 269 nets in their cones, 223 of them found in leopon_rxfe.v (27 inverted), 11 gates to copy
+    eco_cones: register u_combiner.rearm new
+    eco_cones: register u_combiner.above changed
+    eco_cones: register u_regs.axi_rdata[3] changed
+
+A first draft of the RTL, which masked the comparison inside the ``above``
+assignment, gave 156 gates to copy, the whole threshold comparator among
+them, and the plan's setup slack to ``rearm`` was -5.0 ns at the slow
+corner (a ripple comparator of unsized gates scattered over the combiner).
+The RTL was then written with one shared term for ``above`` and ``rearm``
+(the value that ``above`` takes without the wait, which is release 1.1's
+next state of ``above``), and the cones shrank to 11 gates and 2 inverters.
+
+``make eco-plan`` makes the edit, the repair and the placement, and stops
+before routing. Its figures became the budgets of the specification (Rearm
+ECO, Budgets) and the goals of the ECO's configuration::
+
+    cone_cells 13
+    new_registers 1
+    swept_gates 8
+    repair_cells 8
+    cells_added 22
+    cells_removed 8
+    cells_moved 0
+    fill_cells_added 69
+    fill_cells_removed 51
+    nets_added 22
+    nets_removed 8
+    nets_touched_kept 20
+    nets_neighbours 432
+    nets_rerouted_bound 482
+
+Development runs
+----------------
+
+The ECO script was developed in runs on the working build (eco-dev) before
+the budgets were written down, first on the draft RTL and then on the final
+one. What they found shaped the method, and the record keeps it:
+
+* The draft's copied comparator missed setup by 5 ns in the plan, which led
+  to the shared term above.
+* With the new register placed at the centre of all its pins, its data path
+  ran 450 um across the combiner and setup at the slow corner fell to
+  +0.28 ns in the flow's extraction (release 1.1: +0.54 ns). Weighting the
+  gates that drive a new cell four times, and putting the register beside
+  its D driver, gave +0.46 to +0.48 ns.
+* Joined after the nearest chain flop on another clock leaf, the new flop's
+  scan input had +0.092 ns of hold at the fast corner, under the 0.1 ns
+  margin, and hold repair found no room in rows full of decap. The chain
+  now takes a flop on the new flop's own leaf, and hold stays +0.113 ns.
+* Filler cells that the refill placed where a removed decap cell had stood
+  took its name, which read as a resized release 1.1 cell. The refill now
+  has a prefix of its own.
+* A net and an instance of one name (``eco_rearm_0``) stopped the sign-off
+  command's netlist reader. Nets now take ``eco_rearm_net``.
+* The router ripped up 11 untouched nets next to the new cells for pin
+  access, so the sign-off figure ``nets_rerouted`` was 61 where the nets
+  whose pins changed numbered 50. Marking every routed net special during
+  the route kept all of them, but shut in 10 pins of the new cells
+  (DRT-0073). The script now holds every net but those with a pin on a cell
+  within 4 um of a new cell, and the plan counts those as the router's
+  neighbours.
+
+Sign-off of the ECO
+-------------------
+
+record-5 ran the sign-off command on the ECO's configuration in the working
+build of 398924c, with ``--record`` (37 minutes on 6 threads), and rel-eco-1
+the same with ``--release`` (29 minutes)::
+
+    PASS  frozen       9 of 9 items passed, 140 s
+            note: placement: frozen.except allows 8 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 229 s
+    SIGNOFF PASS leopon_rxfe_rearm: 31 passed; not applicable: rebuilt, levels, record
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS leopon_rxfe_rearm: 32 passed; not applicable: rebuilt, levels
+
+The frozen check counts 22 cells added, 8 removed, none resized or moved
+and 60 nets rerouted (22 new, 8 removed, 30 changed, of which 10 are pin
+neighbours that the router ripped up). The mutants of the patched RTL gave
+30 of 30 and 19 of 20; the survivor is look-back mutant 93, the one that
+release 1.1 already lists (testbench README). The ECO's own fault, the patch
+without the re-arm condition, fails ``bench:run/test=rearm,seed=1``.
+
+=============================== ====================== ======================
+figure                          release 1.1 (record-4) release 1.2 (record-5)
+=============================== ====================== ======================
+setup, slow, func / shift       +0.510 / +1.267 ns     +0.477 / +1.264 ns
+setup, typ / fast, func         +1.761 / +2.102 ns     +1.759 / +2.101 ns
+hold, fast, func / shift        +0.112 / +0.112 ns     +0.112 / +0.112 ns
+hold, slow, func / shift        +0.331 / +0.331 ns     +0.316 / +0.316 ns
+power (typical)                 23.372 mW              23.402 mW
+IR drop VDD / VSS               2.38 / 0.64 mV         2.38 / 0.64 mV
+DRC markers (862 rules)         0                      0
+wire length                     2,564,238 um           2,568,479 um
+vias                            329,297                329,489
+cell area                       679,622 um2            679,816 um2
+=============================== ====================== ======================
+
+Setup at the slow corner lost 33 ps on the path from the combiner's step
+count through the comparator into ``rearm``, inside the 0.1 ns budget. The
+routed wire grew by 4.2 mm, mostly the busy and ``rearm`` nets, which now
+reach the register file's read path 400 um away.
+
+views-5 built the hand-off views from the ECO's layout on the same build
+(``make views`` with the ECO's folders): every view check passed, every view
+fault was caught, and the views' flat slacks equal sign-off's within 1 ps.
+The integration and decap figures in ``runs/`` come from this run. The ECO's
+own checks passed on the same build: ``make eco-equivalence`` (EQUIVALENT),
+``make eco-checks`` (scan shift through chains of 640 flops, chain 6 641,
+and 127; reset run on RTL and routed netlist, and its fault),
+``make eco-check-macros`` and ``make eco-cones-fault``.
+
+release-5, ``make release`` in a fresh clone of 46c8379, stopped at once:
+the sign-off rule named the ECO's GDS before the Makefile defined the ECO's
+folders, so the target read ``/leopon_rxfe.gds``. 398924c defines them
+first. A full release run on 398924c was not started, since it would not
+have finished in the session; that run is the open item of release 1.2.
+
+Static drop finding
+-------------------
+
+The worst static drop on ``VDD`` doubled from release 1.0 (1.09 mV) to
+release 1.1 (2.38 mV), with a 1.6 mV step over 5 um of the rail at
+y = 487.62 um. Read for the finding: the ``SPECIALNETS`` of both routed
+DEFs (identical), the cells along the rail from x = 990 to 1070 um in both,
+the sign-off voltage and current files of both releases, and the cells'
+supply pin shapes in the kit's LEF. The grid is not at fault. The rail is one
+unbroken 0.44 um Metal1 wire from x = 996.96 to 1401.6 um, fed by a full via
+stack at x = 1054.86 um, and nothing on the grid differs between the
+releases.
+
+The analysis is. It merges the rail with every cell's supply pin shapes,
+cuts the result into vertical strips and joins two nodes of a strip with one
+resistor whose width is the strip's width. A ``sg13g2_decap_8`` finger that
+ends at x = 1037.125 um and a ``sg13g2_nand2_1`` finger that starts at
+x = 1037.12 um, on the two sides of the rail, leave a strip 5 nm wide and
+3.27 um tall, which becomes 0.135 ohm x 1.415 um / 0.005 um = 38.2 ohm in
+series with the rail. The current file holds that resistor, and its 34.8 uA
+give 1.34 mV, the step in the voltage file (1.342 mV); the copper there has
+about 0.0015 ohm. A 10 nm strip between two logic cells' fingers at
+x = 1033.03 um adds 0.25 mV in both releases. A check outside the project
+ran the sign-off command's own drop script on a copy of the release 1.1
+database with the decap cells replaced by fill cells of the same width:
+the worst drop fell to 1.09 mV, release 1.0's figure. The real drop at this
+point is therefore about 0.85 mV, and the figure of 2.38 mV is an artefact
+of the analysis, within the 3 % limit either way. No change to the grid is
+needed for the next full layout. How many such strips carry current
+elsewhere was estimated roughly only (over 2,000 of more than 10 ohm on
+``VDD`` in release 1.1, 400 in release 1.0).
