@@ -103,6 +103,9 @@ $(PNR_DIR)/route.sha: $(PNR_DIR)/6_grt.def $(ROUTE_SCRIPTS) $(SDC_FILE) FORCE
 
 route: $(PNR_DIR)/7_route.def
 
+# In the release checks' sub-make, PNR_DIR and FINAL_DIR name the ECO's
+# folders, whose routed and final files only the ECO's own rules make.
+ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
 # repair on the routed database
 $(PNR_DIR)/eco.sha: $(PNR_DIR)/7_route.def $(ECO_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
@@ -123,6 +126,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)
 		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(FINAL_DIR)/merge_gds.log 2>&1 \
 		|| { tail -n 20 $(FINAL_DIR)/merge_gds.log; exit 1; }
 	@grep -h '^merge_gds:' $(FINAL_DIR)/merge_gds.log
+endif
 
 gds: $(FINAL_DIR)/$(TOP).gds
 
