@@ -158,7 +158,23 @@
      int gain[4];
      int freq;
      int aid_count;
-@@ -263,7 +272,14 @@
+@@ -131,6 +140,7 @@
+     bit pk_active[MAX_PACKETS];
+     bit pk_stopped[MAX_PACKETS];
+     bit pk_finish_window[MAX_PACKETS];
++    bit pk_ending[MAX_PACKETS];
+     int pk_end_kind[MAX_PACKETS];
+     int pk_symbol[MAX_PACKETS];
+     int pk_symbol_start[MAX_PACKETS];
+@@ -157,6 +167,7 @@
+     logic [95:0] word_data;
+     int word_position;
+     int word_packet;
++    bit word_ended;
+ 
+     int sine_table[256];
+     int arc_table[14];
+@@ -263,7 +274,14 @@
        corr_sum_im = 0;
        power_sum = 0;
        count = 0;
@@ -174,7 +190,7 @@
        freq = 0;
        aid_count = 1023;
        aid_count_unsure = 0;
-@@ -372,7 +388,7 @@
+@@ -372,7 +390,7 @@
        int slot, slot64, slot128;
        longint cr, ci, pp, level;
        bit above;
@@ -183,7 +199,7 @@
  
        sample_detect = 0;
        sample_agc_step = 0;
-@@ -425,9 +441,27 @@
+@@ -425,9 +443,27 @@
        pp = power_sum >> 9;
        above = (n >= 128) && (64 * (cr * cr + ci * ci) > threshold * pp * pp);
        count = above ? ((count < 255) ? count + 1 : 255) : 0;
@@ -213,7 +229,7 @@
          sample_detect = 1;
          detect();
        end
-@@ -440,7 +474,7 @@
+@@ -440,7 +476,7 @@
            if (level > agc_high) sample_agc_gain[a] = (gain[a] > 0) ? gain[a] - 1 : 0;
            else if (level < agc_low) sample_agc_gain[a] = (gain[a] < 63) ? gain[a] + 1 : 63;
          end
@@ -222,7 +238,7 @@
            sample_agc_step = 1;
            for (int a = 0; a < 4; a++) gain[a] = sample_agc_gain[a];
          end
-@@ -454,14 +488,14 @@
+@@ -454,14 +490,14 @@
        int p;
        longint rssi;
        if (packets == MAX_PACKETS) begin
@@ -239,7 +255,15 @@
        cnt_det++;
        pk_d[p] = n;
        pk_p0[p] = (n - offset > 0) ? n - offset : 0;
-@@ -593,7 +627,7 @@
+@@ -482,6 +518,7 @@
+       pk_active[p] = 1;
+       pk_stopped[p] = 0;
+       pk_finish_window[p] = 0;
++      pk_ending[p] = 0;
+       pk_end_kind[p] = 0;
+       pk_symbol[p] = 0;
+       pk_symbol_start[p] = 0;
+@@ -593,7 +630,7 @@
        end
      endfunction
  
@@ -248,24 +272,56 @@
      function void forget();
        int p;
        p = input_packet;
-@@ -602,7 +636,9 @@
+@@ -602,7 +639,10 @@
        pk_active[p] = 0;
        pk_stopped[p] = 1;
        pk_finish_window[p] = 0;
 -      armed = 1;
++      pk_ending[p] = 0;
 +      idle = 1;
 +      waiting = 0;
 +      wait_early = -1;
      endfunction
  
      // the NCO register takes the initial word
-@@ -782,9 +818,32 @@
+@@ -707,6 +747,7 @@
+       bit match;
+       p = due_packet();
+       word_packet = p;
++      word_ended = 0;
+       if (p < 0) begin
+         word_position = -1;
+         return 0;
+@@ -740,6 +781,12 @@
+         pk_offset[p] = 0;
+         if (pk_symbol[p] == 2) pk_symbol_start[p] = 1280;
+         if (pk_finish_window[p]) pk_finish_window[p] = 0;
++        if (pk_ending[p]) begin
++          pk_ending[p] = 0;
++          cnt_end++;
++          finish(p);
++          word_ended = 1;
++        end
+       end
+       return match;
+     endfunction
+@@ -769,7 +816,7 @@
+       int p, symbol, s;
+       bit between;
+       p = input_packet;
+-      if (p < 0 || !pk_active[p]) return 0;
++      if (p < 0 || !pk_active[p] || pk_ending[p]) return 0;
+       framer_symbol(p, symbol, between);
+       s = pk_strobes[p];
+       if (s == MAX_STROBES) return 1;
+@@ -782,22 +829,50 @@
        return 1;
      endfunction
  
-+    // A sample that came less than 30 cycles before the end or abort may also be the
-+    // first of the wait. The earliest such sample below the threshold is kept until
-+    // the bench has read which way the design took it.
++    // The end or abort happens in the current cycle, so a strobe of this cycle comes after it.
++    // A sample that came less than 30 cycles before it may also be the first of the wait. The
++    // earliest such sample below the threshold is kept until the bench has read which way the
++    // design took it.
      function void finish(int p);
        pk_active[p] = 0;
 -      armed = 1;
@@ -292,7 +348,36 @@
 +      return idle && waiting;
      endfunction
  
-     // fft_end; returns 0 when ignored
+-    // fft_end; returns 0 when ignored
++    // fft_end; returns 0 when ignored. Inside a window the packet ends only in the cycle
++    // in which the window's last word is taken (consume), and stays busy until then.
+     function bit end_strobe();
+       int p;
+       p = input_packet;
+-      if (p < 0 || !pk_active[p]) return 0;
++      if (p < 0 || !pk_active[p] || pk_ending[p]) return 0;
+       pk_stopped[p] = 1;
+       pk_finish_window[p] = (pk_offset[p] != 0);
++      pk_ending[p] = pk_finish_window[p];
+       pk_end_kind[p] = 1;
+-      cnt_end++;
+       if (pk_final_ready[p] && pk_symbol[p] >= 2) freq = pk_final[p];
+-      finish(p);
++      if (!pk_ending[p]) begin
++        cnt_end++;
++        finish(p);
++      end
+       return 1;
+     endfunction
+ 
+@@ -808,6 +883,7 @@
+       if (p < 0 || !pk_active[p]) return 0;
+       pk_stopped[p] = 1;
+       pk_finish_window[p] = 0;
++      pk_ending[p] = 0;
+       pk_end_kind[p] = kind;
+       if (kind == 2) cnt_ovf++;
+       else cnt_tmo++;
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
 @@ -102,6 +102,7 @@
@@ -331,7 +416,27 @@
        re = stf_re[m % 64];
        im = stf_im[m % 64];
      end else if (m < 1280) begin
-@@ -551,6 +557,7 @@
+@@ -445,7 +451,6 @@
+   localparam int TAG_REFERENCE = 1;
+   localparam int TAG_FINAL = 2;
+   localparam int TAG_OPTIONAL = 3;
+-  localparam int TAG_EITHER = 4;
+   localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
+ 
+   logic [23:0] expected_value[2];
+@@ -516,11 +521,6 @@
+     forced = -1;
+     for (int i = 0; i < pend_count[s]; i++)
+       if (pend_by[s][i] <= cyc) forced = i;
+-    if (forced >= 0 && pend_tag[s][forced] == TAG_EITHER && observed === expected_value[s] && forced == pend_count[s] - 1) begin
+-      for (int a = 0; a < 4; a++) model.gain[a] = int'(expected_value[s][6 * a +: 6]);
+-      pend_count[s] = 0;
+-      forced = -1;
+-    end
+     if (forced >= 0) commit(s, forced);
+     if (observed === expected_value[s]) return;
+     found = -1;
+@@ -551,6 +551,7 @@
    int pk_matched[MAX_PACKETS];
    int pk_lost[MAX_PACKETS];
    bit pk_overflow_missed[MAX_PACKETS];
@@ -339,7 +444,7 @@
  
    // detection and restore
  
-@@ -694,6 +701,16 @@
+@@ -694,6 +695,20 @@
    longint accept_history_cycle[4];
    int accept_history_bank[4];
  
@@ -352,11 +457,15 @@
 +  int saved_detect;
 +  int window_outcomes[2];
 +  int timeout_slots;
++  longint window_end_cycle;
++  longint first_strobe_after_end;
++  int agc_steps;
++  int agc_held_in_window;
 +
    // model events
  
    function automatic int next_position(int p);
-@@ -729,6 +746,7 @@
+@@ -729,6 +744,7 @@
      if (dec_p == p && dec_sig_cycle >= 0 && !dec_gi_done && !dec_end_done && dec_sig_slots >= 319) begin
        kind = 3;
        timeouts++;
@@ -364,7 +473,16 @@
        if (dec_sig_slots > 321) fail($sformatf("timeout abort %0d slots after SIG left the framer", dec_sig_slots));
      end else if (lag >= 511) begin
        kind = 2;
-@@ -823,6 +841,7 @@
+@@ -745,7 +761,7 @@
+ 
+   // the step that a busy AGC sample skipped, accepted when the end follows it closely
+   function automatic void agc_either_way();
+-    if (REARM_BEFORE && model.agc_en && cyc - agc_sample_cycle <= REARM && agc_sample_busy)
++    if (REARM_BEFORE && model.agc_en && cyc - agc_sample_cycle < REARM && agc_sample_busy)
+       add_pending(0, pack_gains(model.sample_agc_gain), cyc, NEVER, 0, TAG_OPTIONAL);
+   endfunction
+ 
+@@ -823,6 +839,7 @@
        pk_matched[p] = 0;
        pk_lost[p] = 0;
        pk_overflow_missed[p] = 0;
@@ -372,7 +490,41 @@
        for (t = 0; t < tx_count; t++)
          if (tx_start[t] >= 0 && detect_abs >= tx_start[t] && detect_abs < tx_start[t] + (tx_burst[t] ? tx_stf[t] : 1280)) begin
            pk_tx[p] = t;
-@@ -912,6 +931,7 @@
+@@ -833,11 +850,14 @@
+       agc_sample_cycle = cyc;
+       agc_sample_busy = !model.sample_agc_step;
+     end
+-    // an end or abort reaches the detection and the AGC within two sample periods
+-    if (model.sample_agc_step && pack_gains(model.gain) !== previous_gains)
+-      add_pending(0, pack_gains(model.gain), cyc + 1, NEVER, 2, (cyc - last_stop_cycle <= REARM) ? TAG_EITHER : TAG_PLAIN);
+-    if (model.sample_detect && cyc - last_stop_cycle <= REARM)
+-      $display("[%0d] note: detection within two sample periods of an end; the sample may differ by one", cyc);
++    if (model.sample_agc_step && pack_gains(model.gain) !== previous_gains) begin
++      add_pending(0, pack_gains(model.gain), cyc + 1, NEVER, 2, TAG_PLAIN);
++      agc_steps++;
++    end
++    if ((model.n - 1) % 64 == 63 && !model.sample_agc_step && model.input_packet >= 0
++        && model.pk_ending[model.input_packet] && pack_gains(model.sample_agc_gain) !== pack_gains(model.gain))
++      agc_held_in_window++;
++    if (window_end_cycle >= 0 && first_strobe_after_end < 0) first_strobe_after_end = cyc;
+   endfunction
+ 
+   function automatic void word_event();
+@@ -847,6 +867,13 @@
+     p = model.word_packet;
+     k = model.word_position;
+     words++;
++    if (model.word_ended) begin
++      agc_either_way();
++      last_stop_cycle = cyc;
++      window_end_cycle = cyc;
++      first_strobe_after_end = -1;
++      $display("[%0d] packet %0d ended with the last word of its window, after sample %0d", cyc, p, model.n - 1);
++    end
+     if (p < 0) begin
+       fail($sformatf("fft word %h with no packet due", fft_data));
+       lost++;
+@@ -912,6 +939,7 @@
      end
  
      // detection strobe
@@ -380,7 +532,7 @@
      if (mac_detect === 1'b1) begin
        if (!detect_pending) begin
          fail("mac_detect without a detection in the model");
-@@ -1156,6 +1176,9 @@
+@@ -1156,6 +1184,9 @@
      if (busy) value |= 2;
      if (detect_pending || cyc - last_stop_cycle < 64 || (ctx_cycle >= 0 && cyc - ctx_cycle < 64)) mask &= ~2;
      if (!core_sync[1] || core_rst_n !== 1'b1 || core_was_reset) mask &= ~4;
@@ -390,7 +542,7 @@
    endfunction
  
    // reads and writes in every cycle that the port allows
-@@ -1244,6 +1267,7 @@
+@@ -1244,6 +1275,7 @@
            END_NORMAL: end_drive = (model.pk_symbol[p] >= 4 + tx_symbols[dec_tx]);
            END_SIG_FAIL: end_drive = (dec_sig_cycle >= 0 && dec_sig_slots >= tx_end_delay[dec_tx]);
            END_AFTER_BURST: end_drive = (abs_index >= tx_start[dec_tx] + tx_stf[dec_tx] + tx_end_delay[dec_tx]);
@@ -398,7 +550,7 @@
            default: ;
          endcase
        end
-@@ -1266,6 +1290,10 @@
+@@ -1266,6 +1298,10 @@
        end_drive = 1;
        stray_end = 0;
      end
@@ -409,7 +561,39 @@
  
      // scheduled accepts around a restore
      if (plan_accept_cycle == cyc) begin
-@@ -1362,7 +1390,7 @@
+@@ -1317,6 +1353,17 @@
+ 
+     if (live && aid_drive) model.aid_load(aid_value_drive);
+ 
++    // a strobe in the cycle of the end comes after it
++    if (live && end_drive && model.end_strobe()) begin
++      if (model.pk_ending[model.input_packet]) begin
++        $display("[%0d] fft_end after sample %0d, inside a window", cyc, model.n - 1);
++      end else begin
++        agc_either_way();
++        $display("[%0d] fft_end after sample %0d", cyc, model.n - 1);
++      end
++      stop_stream();
++    end
++
+     if (strobe_now && live) sample_event();
+ 
+     if (live) model.buffer_step();
+@@ -1338,13 +1385,6 @@
+       end
+     end
+     if (live && gi_drive) void'(model.gi_strobe(gi_short_drive, gi_symbol_drive));
+-    if (live && end_drive) begin
+-      if (model.input_packet >= 0 && model.pk_active[model.input_packet]) agc_either_way();
+-      if (model.end_strobe()) begin
+-        $display("[%0d] fft_end after sample %0d", cyc, model.n - 1);
+-        stop_stream();
+-      end
+-    end
+ 
+     prev_valid = (fft_valid === 1'b1);
+     prev_ready = ready_drive;
+@@ -1362,7 +1402,7 @@
    function automatic void plan_from_prediction();
      longint predicted;
      if (!plan_armed || !detect_latency_known) return;
@@ -418,7 +602,7 @@
      predicted = next_strobe + detect_latency;
      if (plan_accept_offset > -100) plan_accept_cycle = predicted + plan_accept_offset;
      if (plan_extra_offset > -100) plan_extra_cycle = predicted + plan_extra_offset;
-@@ -1451,6 +1479,14 @@
+@@ -1451,6 +1491,14 @@
          next_strobe = cyc + group_gaps[group_pos];
          group_pos = (group_pos + 1) % 4;
          if (group_pos == 0) new_group();
@@ -433,17 +617,17 @@
        end
      end
      reset_strobe_now = reset_strobes && !live && (core_sync[CORE_STAGES-2] || random_below(2) == 0);
-@@ -1643,7 +1679,8 @@
+@@ -1643,7 +1691,8 @@
          lost += missing;
        end
      end
 -    if (words == 0 && test_name != "axi" && test_name != "restore" && test_name != "ctxcases" && test_name != "resets")
 +    if (words == 0 && test_name != "axi" && test_name != "restore" && test_name != "ctxcases" && test_name != "resets"
-+        && !(test_name == "rearm" && rearm_parts != "abcdef"))
++        && !(test_name == "rearm" && rearm_parts != "abcdefgh"))
        fail("no fft_data word was compared");
      if (restores == 0 && test_name != "axi") fail("no restore was checked");
  
-@@ -2319,6 +2356,407 @@
+@@ -2319,6 +2368,580 @@
      check_counters();
    endtask
  
@@ -511,6 +695,9 @@
 +
 +  task automatic expect_status(bit busy, bit rearm, string where);
 +    int data;
++    bit model_busy;
++    model_busy = model.input_packet >= 0 && model.pk_active[model.input_packet];
++    if (model_busy !== busy) rearm_fail($sformatf("bench: the model gives BUSY %0b %s", model_busy, where));
 +    if (model.rearm() !== rearm) rearm_fail($sformatf("bench: the model gives REARM %0b %s", model.rearm(), where));
 +    axi_read(ADDR_STATUS, data);
 +    if (data[1] !== busy || data[3] !== rearm)
@@ -796,7 +983,8 @@
 +    settle();
 +    $display("window: %0d samples counted in the packet, %0d as the first of the wait", window_outcomes[0],
 +             window_outcomes[1]);
-+    if (window_outcomes[0] + window_outcomes[1] != 6) rearm_fail("window: not every end or abort met its sample in the window");
++    // the strobe in the cycle of fft_end comes after the end, so five of the six are left open
++    if (window_outcomes[0] + window_outcomes[1] != 5) rearm_fail("window: not every end or abort met its sample in the window");
 +  endtask
 +
 +  task automatic rearm_settings();
@@ -825,6 +1013,173 @@
 +    expect_words("PLATEAU of 20 written in the wait");
 +  endtask
 +
++  // fft_end inside a window
++
++  longint status_cycle[$];
++  bit status_busy[$];
++  bit status_rearm[$];
++
++  // fft_end inside symbol 2's window, with fft_ready then held low for 120 slots
++  task automatic end_inside(int p, output longint end_cycle);
++    int waited;
++    waited = 0;
++    while (waited < 100000 && !(model.pk_symbol[p] == 2 && model.pk_offset[p] >= 100)) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    window_end_cycle = -1;
++    end_at = cyc + 1;
++    end_cycle = cyc + 1;
++    sink_stall_slots = 120;
++    wait_cycles(4);
++    if (!model.pk_ending[p]) rearm_fail($sformatf("bench: packet %0d was not ended inside a window", p));
++  endtask
++
++  // STATUS read back to back until some cycles after the window's last word
++  task automatic poll_status(int after_end);
++    int data, reads;
++    status_cycle.delete();
++    status_busy.delete();
++    status_rearm.delete();
++    reads = 0;
++    while (reads < 5000 && !(window_end_cycle >= 0 && cyc > window_end_cycle + after_end)) begin
++      axi_read(ADDR_STATUS, data);
++      status_cycle.push_back(rd_handshake);
++      status_busy.push_back(data[1]);
++      status_rearm.push_back(data[3]);
++      reads++;
++    end
++    if (window_end_cycle < 0) rearm_fail("bench: the window open at fft_end was never completed");
++  endtask
++
++  // BUSY must hold until the last word is taken and REARM must take over from it. A read
++  // within 30 cycles of either change may show the old value.
++  task automatic check_status_around(string where, longint end_cycle, bit plateau_up);
++    string faults[5];
++    int fault_count[5];
++    longint fault_first[5];
++    longint c, wait_over;
++    int kind, busy_late, rearm_after;
++    faults = '{"BUSY and REARM both high", "BUSY low before the window's last word", "BUSY high after the window's last word",
++               "BUSY and REARM both low with the plateau up", "REARM high after the wait ended"};
++    fault_count = '{0, 0, 0, 0, 0};
++    busy_late = 0;
++    rearm_after = 0;
++    wait_over = first_strobe_after_end + REARM;
++    foreach (status_cycle[i]) begin
++      c = status_cycle[i];
++      kind = -1;
++      if (status_busy[i] && status_rearm[i]) kind = 0;
++      else if (c <= window_end_cycle - REARM && !status_busy[i]) kind = 1;
++      else if (c >= window_end_cycle + REARM && status_busy[i]) kind = 2;
++      else if (plateau_up && !status_busy[i] && !status_rearm[i]) kind = 3;
++      else if (!plateau_up && c >= wait_over + REARM && status_rearm[i]) kind = 4;
++      if (kind >= 0) begin
++        if (fault_count[kind] == 0) fault_first[kind] = c;
++        fault_count[kind]++;
++      end
++      if (status_busy[i] && c >= end_cycle + 64 && c <= window_end_cycle - REARM) busy_late++;
++      if (status_rearm[i] && c >= window_end_cycle + REARM) rearm_after++;
++    end
++    $display("[%0d] %s: fft_end at cycle %0d, last word at cycle %0d, %0d reads of BUSY high between them", cyc, where,
++             end_cycle, window_end_cycle, busy_late);
++    for (int k = 0; k < 5; k++)
++      if (fault_count[k] > 0)
++        rearm_fail($sformatf("%s: %s in %0d of %0d STATUS reads, the first at cycle %0d", where, faults[k], fault_count[k],
++                             status_cycle.size(), fault_first[k]));
++    if (busy_late == 0) rearm_fail($sformatf("%s: BUSY was not read while the window completed", where));
++    if (plateau_up && rearm_after == 0) rearm_fail($sformatf("%s: REARM was not read high after the window", where));
++  endtask
++
++  // the AGC steps that the window held, and a step again after it
++  task automatic expect_agc(string where, int held_before, int steps_before);
++    if (agc_held_in_window == held_before)
++      rearm_fail($sformatf("%s: no AGC sample with a step to make fell inside the window", where));
++    if (agc_steps == steps_before) rearm_fail($sformatf("%s: the AGC did not step after the window", where));
++    $display("[%0d] %s: %0d AGC steps held inside the window, %0d made after it", cyc, where,
++             agc_held_in_window - held_before, agc_steps - steps_before);
++  endtask
++
++  // AGC_HIGH 0 and AGC_LOW 1: a tone steps the gains down and noise steps them up
++  task automatic agc_both_ways(output int agc_before);
++    int first;
++    agc_before = model.reg_agc;
++    write_at_sample(ADDR_AGC, 32'h0001, first);
++  endtask
++
++  // a tone whose plateau is still up when the window completes
++  task automatic rearm_inside_up();
++    int t, p, detects_before, below, first, agc_before, held_before, steps_before;
++    longint end_cycle, below_cycle;
++    agc_both_ways(agc_before);
++    detects_before = port_detects;
++    t = tone_burst(300, 3200, 70000.0);
++    tx_end_mode[t] = END_NONE;
++    wait_restored(detects_before, "tone ended inside a window");
++    p = model.packets - 1;
++    held_before = agc_held_in_window;
++    end_inside(p, end_cycle);
++    wait_cycles(100);
++    expect_status(1, 0, "while the window after fft_end completes");
++    threshold_up(below, -1);
++    below_cycle = last_strobe;
++    wait_cycles(60);
++    threshold_back();
++    expect_status(1, 0, "after a sample below the threshold inside the window");
++    steps_before = agc_steps;
++    poll_status(300);
++    if (window_end_cycle - below_cycle < REARM)
++      rearm_fail("bench: the sample below the threshold came less than 30 cycles before the window's last word");
++    check_status_around("plateau up", end_cycle, 1);
++    end_after_windows(t);
++    wait_samples(150);
++    expect_status(0, 1, "on the plateau after the window completed");
++    if (port_detects != detects_before + 1) rearm_fail("plateau up: detected again on the running plateau");
++    expect_agc("plateau up", held_before, steps_before);
++    threshold_up(below, -1);
++    threshold_back();
++    wait_samples(10);
++    expect_status(0, 0, "after one sample below the threshold");
++    expect_detection_at(detects_before + 1, below + plateau_length(), "plateau after the window completed");
++    settle();
++    expect_words("plateau after the window completed");
++    write_at_sample(ADDR_AGC, agc_before, first);
++  endtask
++
++  // a tone that has fallen long before the end, then a new STF
++  task automatic rearm_inside_fallen();
++    int t, second, p, detects_before, first, agc_before, held_before, steps_before;
++    longint end_cycle;
++    agc_both_ways(agc_before);
++    detects_before = port_detects;
++    t = tone_burst(300, 600, -50000.0);
++    tx_end_mode[t] = END_NONE;
++    wait_restored(detects_before, "short tone ended inside a window");
++    p = model.packets - 1;
++    held_before = agc_held_in_window;
++    end_inside(p, end_cycle);
++    wait_cycles(100);
++    expect_status(1, 0, "while the window after fft_end completes, plateau fallen");
++    steps_before = agc_steps;
++    poll_status(300);
++    check_status_around("plateau fallen", end_cycle, 0);
++    wait_samples(150);
++    expect_status(0, 0, "after the window completed, plateau fallen");
++    expect_agc("plateau fallen", held_before, steps_before);
++    second = add_burst(200, 1000, 900.0, -1);
++    end_after_windows(second);
++    wait_restored(detects_before + 1, "new STF after the window completed");
++    p = model.packets - 1;
++    if (port_detects != detects_before + 2) rearm_fail("new STF: not one detection after the window completed");
++    if (pk_tx[p] != second) rearm_fail($sformatf("new STF: detection at sample %0d is not on the new STF", model.pk_d[p]));
++    if (model.pk_d[p] - pk_restart[p] != plateau_length())
++      rearm_fail($sformatf("new STF: detection %0d samples after the plateau restarted", model.pk_d[p] - pk_restart[p]));
++    else $display("[%0d] new STF: plateau restarted after sample %0d, detection at sample %0d", cyc, pk_restart[p], model.pk_d[p]);
++    settle();
++    expect_words("new STF after the window completed");
++    write_at_sample(ADDR_AGC, agc_before, first);
++  endtask
++
 +  task automatic test_rearm();
 +    string part;
 +    void'($value$plusargs("part=%s", rearm_parts));
@@ -841,6 +1196,8 @@
 +        "d": rearm_enable();
 +        "e": rearm_window();
 +        "f": rearm_settings();
++        "g": rearm_inside_up();
++        "h": rearm_inside_fallen();
 +        default: rearm_fail({"unknown part ", part});
 +      endcase
 +    end
@@ -851,7 +1208,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2330,6 +2768,7 @@
+@@ -2330,6 +2953,7 @@
        "stress14": test_stress14();
        "axi": test_axi();
        "ctxcases": test_ctxcases();
@@ -859,11 +1216,11 @@
        default: fail({"unknown test ", test_name});
      endcase
    endtask
-@@ -2511,6 +2950,14 @@
+@@ -2511,6 +3135,18 @@
        accept_history_cycle[i] = -100;
        accept_history_bank[i] = 0;
      end
-+    rearm_parts = "abcdef";
++    rearm_parts = "abcdefgh";
 +    end_at = -1;
 +    end_lead = -1;
 +    hold_after_strobe = 0;
@@ -871,6 +1228,10 @@
 +    saved_detect = 0;
 +    window_outcomes = '{0, 0};
 +    timeout_slots = -1;
++    window_end_cycle = -1;
++    first_strobe_after_end = -1;
++    agc_steps = 0;
++    agc_held_in_window = 0;
  
      started = 1;
      wait_cycles(12);
