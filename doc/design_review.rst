@@ -217,7 +217,9 @@ the specification and the plan alone.
        in the packet, in between either. Step 8 and its latency are stated,
        and REARM and BUSY come from one busy state.
      - ``test=rearm``: ends and aborts with strobes inside the tolerance
-       window accept either outcome and check that one occurred
+       window accept either outcome and check that one occurred; parts g and
+       h end a packet inside a window and check BUSY, REARM and the AGC up to
+       the window's last word
    * - E2
      - "The wait starts at every end or abort, also when the plateau fell
        during the packet, and then ends at the first sample after it" read as

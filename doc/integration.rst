@@ -19,7 +19,7 @@ own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
 ``make integration-figures`` on the views of release 1.2, the rearm ECO's
-layout (views-5 in the run records), which reads the hand-off views: the scan
+layout (views-5 and release-8 in the run records, with equal figures), which reads the hand-off views: the scan
 netlist, the SPEF of each corner and the block's constraints, one timer
 session for each corner and mode. The summary it writes is kept in the run
 records as ``runs/integration_figures.txt``, and the decap figures of
@@ -85,7 +85,7 @@ from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
 to axi).
 
 The same sessions give the worst slack of each mode, which agrees within
-1 ps with sign-off's on the same layout (record-5 and rel-eco-1) at every
+1 ps with sign-off's on the same layout (release-8) at every
 corner and mode:
 
 ====== ===== ================= =================
@@ -225,8 +225,8 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release 1.2 (record-5) the block's
-drop reads 2.38 mV (0.20 %) on ``VDD`` and 0.64 mV on ``VSS``, of which up to
+own drop above the block adds to it. In release 1.2 (release-8) the block's
+drop reads 2.38 mV (0.20 %) on ``VDD`` and 0.67 mV on ``VSS``, of which up to
 1.3 mV on ``VDD`` is an artefact of the analysis (see the rearm ECO's run
 record), with the grid fed
 over all its TopMetal1 stripes, so the figure holds only where the chip's

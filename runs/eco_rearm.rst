@@ -3,15 +3,18 @@ Rearm ECO runs
 
 Release 1.2 makes the wait after an end or abort (specification, Detection)
 as a functional ECO on the routed release 1.1 database. This record covers
-the plan, the development and ECO runs, the release run and the static drop
+the plan, the development and ECO runs, the release runs and the static drop
 finding carried over from release 1.1.
 
 Base
 ----
 
 The flow rebuilds the release 1.1 layout from the frozen sources. Its final
-DEF in the working build and in release-5's fresh build has the MD5 sum
-d5ad9e5d8e719f298689576269bb3b72, that of release 1.1's release run.
+DEF in the working build and in the fresh builds of release-5 to release-8
+has the MD5 sum d5ad9e5d8e719f298689576269bb3b72, that of release 1.1's
+release run. The ECO's final DEF has the MD5 sum
+1e0b296dd1f13004a02af263a97edf58 in the working build and in release-6 to
+release-8.
 
 Plan
 ----
@@ -112,12 +115,12 @@ without the re-arm condition, fails ``bench:run/test=rearm,seed=1``.
 =============================== ====================== ======================
 figure                          release 1.1 (record-4) release 1.2 (record-5)
 =============================== ====================== ======================
-setup, slow, func / shift       +0.510 / +1.267 ns     +0.477 / +1.264 ns
+setup, slow, func / shift       +0.510 / +1.267 ns     +0.477 / +1.263 ns
 setup, typ / fast, func         +1.761 / +2.102 ns     +1.759 / +2.101 ns
 hold, fast, func / shift        +0.112 / +0.112 ns     +0.112 / +0.112 ns
 hold, slow, func / shift        +0.331 / +0.331 ns     +0.316 / +0.316 ns
 power (typical)                 23.372 mW              23.402 mW
-IR drop VDD / VSS               2.38 / 0.64 mV         2.38 / 0.64 mV
+IR drop VDD / VSS               2.38 / 0.64 mV         2.38 / 0.67 mV
 DRC markers (862 rules)         0                      0
 wire length                     2,564,238 um           2,568,479 um
 vias                            329,297                329,489
@@ -140,11 +143,51 @@ own checks passed on the same build: ``make eco-equivalence`` (EQUIVALENT),
 and 127; reset run on RTL and routed netlist, and its fault),
 ``make eco-check-macros`` and ``make eco-cones-fault``.
 
-release-5, ``make release`` in a fresh clone of 46c8379, stopped at once:
-the sign-off rule named the ECO's GDS before the Makefile defined the ECO's
-folders, so the target read ``/leopon_rxfe.gds``. 398924c defines them
-first. A full release run on 398924c was not started, since it would not
-have finished in the session; that run is the open item of release 1.2.
+Release runs
+------------
+
+Each release run was ``make release THREADS=8`` in a fresh clone beside the
+locked files, with an empty build folder and an empty HOME.
+
+========= ======== ============================================== ========
+run       commit   result                                         time
+========= ======== ============================================== ========
+release-5 46c8379  stopped at the sign-off rule                   n/a
+release-6 8e1164b  exit 0, SIGNOFF PASS on both configurations    48 min
+release-7 4e6898a  exit 0, SIGNOFF PASS on both configurations    46 min
+release-8 b17bba9  exit 0, SIGNOFF PASS on both configurations    61 min
+========= ======== ============================================== ========
+
+release-5 stopped at once: the sign-off rule named the ECO's GDS before the
+Makefile defined the ECO's folders, so the target read ``/leopon_rxfe.gds``.
+398924c defines them first.
+
+release-6 passed every part of the release, but make warned six times per
+layout check that the base's repair, final DEF and GDS rules were overridden.
+The release checks run in a sub-make whose layout folders name the ECO's, so
+those base rules named the ECO's targets. Make took the ECO's rules, which
+come later, so nothing was built wrongly. 4e6898a keeps the base rules out of
+that sub-make, and release-7 ran without the warnings.
+
+b17bba9 changed only the ECO's testbench (parts g and h of ``rearm``, a
+packet that ends inside a window, testbench README), so release-8 rebuilt
+both layouts to the same DEFs and ran both configurations again::
+
+    SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 97 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS leopon_rxfe_rearm: 32 passed; not applicable: rebuilt, levels
+
+The base rebuild took 1.2 minutes and the ECO stage 1.4 minutes, from the
+patch to the GDS. The ECO's bench checks took 307 s in release-8 against
+72 s in release-6, with the two new parts and a busier machine, and its
+mutants 26 minutes. The ECO's coverage rose from 99.43 % to 99.59 % of lines
+and from 98.02 % to 98.21 % of branches. The timing, size, layout, power and
+bench figures, goals, faults, mutants (30 of 30 and 19 of 20, survivor 93),
+integration figures and decap figures were equal in all three passing runs. record-6, ``make signoff
+RECORD=1`` in release-8's build, renewed ``runs/signoff.csv`` for both
+configurations.
 
 Static drop finding
 -------------------

@@ -68,6 +68,16 @@ views-5   hand-off views of the ECO's     views (PASS)     +0.477   n/a      +0.
           layout, same build
 release-5 clone of 46c8379, ``make        stopped at the   n/a      n/a      n/a      n/a        n/a          n/a
           release``                       sign-off rule
+release-6 clone of 8e1164b beside the      release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+          locked files, empty build,
+          ``make release``
+release-7 clone of 4e6898a (make's        release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+          overridden-rule warnings gone)
+release-8 clone of b17bba9 (release       release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+          1.2, bench with ends inside a
+          window), empty build
+record-6  release-8's build, ``make       sign-off (PASS)  +0.477   0.000    +0.112   n/a        0 (extra     679,816 um2, 56.9 %
+          signoff RECORD=1``                                                                     rules too)
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -77,5 +87,6 @@ Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
 record-2 and release-3, release 1.0) and ``signoff_release11.rst`` (decap-1,
 decap-2, release-4 and record-4, release 1.1, with ``integration_figures.txt``
 and ``decap_figures.txt`` from release-4), ``eco_rearm.rst`` (eco-dev,
-record-5, rel-eco-1, views-5 and release-5, release 1.2, with
-``integration_figures.txt`` and ``decap_figures.txt`` now from views-5).
+record-5, rel-eco-1, views-5, release-5 to release-8 and record-6, release
+1.2, with ``integration_figures.txt`` and ``decap_figures.txt`` from views-5,
+which release-8 repeated exactly).
