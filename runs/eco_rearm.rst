@@ -185,9 +185,17 @@ patch to the GDS. The ECO's bench checks took 307 s in release-8 against
 mutants 26 minutes. The ECO's coverage rose from 99.43 % to 99.59 % of lines
 and from 98.02 % to 98.21 % of branches. The timing, size, layout, power and
 bench figures, goals, faults, mutants (30 of 30 and 19 of 20, survivor 93),
-integration figures and decap figures were equal in all three passing runs. record-6, ``make signoff
-RECORD=1`` in release-8's build, renewed ``runs/signoff.csv`` for both
-configurations.
+integration figures and decap figures were equal in all three passing runs.
+
+record-6, ``make signoff RECORD=1`` in release-8's build, passed on both
+configurations with the kit's extra DRC rules (862 rules, 0 markers) in
+76 minutes::
+
+    SIGNOFF PASS leopon_rxfe: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS leopon_rxfe_rearm: 31 passed; not applicable: rebuilt, levels, record
+
+It renewed ``runs/signoff.csv`` for both configurations, and the file it
+wrote was byte-identical to the committed one.
 
 Static drop finding
 -------------------
