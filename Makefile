@@ -313,7 +313,7 @@ endif
 endif
 
 
-.PHONY: eco-src eco-synth eco-plan eco eco-gds eco-equivalence eco-check-macros eco-checks eco-signoff eco-views
+.PHONY: eco-src eco-synth eco-plan eco eco-gds eco-picture eco-equivalence eco-check-macros eco-checks eco-signoff eco-views
 
 $(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json FORCE
 	$(call stamp)
@@ -361,6 +361,16 @@ $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(
 	@grep -h '^merge_gds:' $(ECO_FINAL_DIR)/merge_gds.log
 
 eco-gds: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# the README's picture of the ECO's routed layout
+ECO_PICTURE := runs/$(TOP)_$(ECO_NAME)_route.png
+
+$(ECO_PICTURE): $(ECO_FINAL_DIR)/$(TOP).def flow/picture.tcl
+	@mkdir -p $(ECO_FINAL_DIR)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1
+	@test -s $@
+
+eco-picture: $(ECO_PICTURE)
 
 # The cone script must refuse two equal netlists, and a new netlist that
 # has lost a register.

@@ -137,7 +137,8 @@ views-5 built the hand-off views from the ECO's layout on the same build
 fault was caught, and the views' flat slacks equal sign-off's within 1 ps.
 The integration and decap figures in ``runs/`` come from this run, and
 ``runs/leopon_rxfe_rearm_route.png`` is the ECO's routed layout drawn by
-``flow/picture.tcl`` from the same final DEF. The ECO's
+``flow/picture.tcl`` from the same final DEF (``make eco-picture``, which
+drew it byte-identical from release-8's final DEF). The ECO's
 own checks passed on the same build: ``make eco-equivalence`` (EQUIVALENT),
 ``make eco-checks`` (scan shift through chains of 640 flops, chain 6 641,
 and 127; reset run on RTL and routed netlist, and its fault),
