@@ -62,19 +62,26 @@ $(PNR_DIR)/8_eco.def: $(PNR_DIR)/eco.sha
 	@grep -h -E '^(eco|8_eco.*):' $(PNR_DIR)/eco.log
 
 # The reference, written beside the netlist from the same sources, and the
-# placed netlist lose the scan outputs, and scan_en is held low. eqcheck
-# refuses paths through links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one level down.
-EQ_DIR = $(realpath $(BUILD))/equivalence
+# placed or routed netlist lose the scan outputs, and scan_en is held low.
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
+define equivalence_run
+rm -rf $2
+mkdir -p $2/in
+cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $2/in/
+tclsh tools/eq_netlist.tcl $1 $2/in/net.v scan_out
+cp -r $(SYNTH_DIR)/stages $2/in/stages
+cp tools/eqcheck.yaml $2/job.yaml
+echo "liberty_files: [$$(sed "s/.*/'&'/" $(KIT_DIR)/lib_slow.txt | paste -sd, -)]" >> $2/job.yaml
+cd $2 && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+@tail -n 1 $2/run.log
+@test "$$(cat $2/exit_code)" = 0 || { echo "equivalence not proved (exit $$(cat $2/exit_code)): see $2/run.log"; exit 1; }
+endef
+
 $(BUILD)/equivalence/pass: $(PNR_DIR)/4_place.def $(SYNTH_DIR)/$(TOP).v tools/eqcheck.yaml tools/eq_netlist.tcl
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQ_DIR)/in/
-	tclsh tools/eq_netlist.tcl $(PNR_DIR)/4_place.v $(EQ_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
-	echo "liberty_files: [$$(sed "s/.*/'&'/" $(KIT_DIR)/lib_slow.txt | paste -sd, -)]" >> $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
-	@tail -n 1 $(EQ_DIR)/run.log
-	@test "$$(cat $(EQ_DIR)/exit_code)" = 0 || { echo "equivalence not proved (exit $$(cat $(EQ_DIR)/exit_code))"; exit 1; }
+	$(call equivalence_run,$(PNR_DIR)/4_place.v,$(realpath $(BUILD))/equivalence)
+	touch $@
+
+$(BUILD)/equivalence_routed/pass: $(FINAL_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v tools/eqcheck.yaml tools/eq_netlist.tcl
+	$(call equivalence_run,$(FINAL_DIR)/$(TOP).v,$(realpath $(BUILD))/equivalence_routed)
 	touch $@

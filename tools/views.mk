@@ -8,7 +8,7 @@ VIEW_MODES = func shift
 VIEWS_DATABASE ?= $(if $(shell test $(PNR_DIR)/8_eco.odb -nt $(FINAL_DIR)/$(TOP).def && echo newer),$(PNR_DIR)/8_eco.odb,$(FINAL_DIR)/$(TOP).def)
 
 VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc) _spares.tsv)
 VIEW_SCRIPTS = flow/settings.tcl flow/common.tcl
 
 # Each session keeps its run-time Liberty copies in the views' own folder,
@@ -21,6 +21,10 @@ VIEW_CHECK_RUN = sta -no_init -no_splash -exit flow/views_check.tcl
 views: $(VIEWS_DIR)/checked
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_spares.tsv: $(SPARE_MAP)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -74,6 +78,8 @@ SPEF_WITHOUT_NET = awk '/^\*D_NET / { inside = 1; block = "" } \
 	inside && /^\*END/ { if (load && !done) done = 1; else printf "%s", block; inside = 0; load = 0; next } \
 	!inside { print }'
 
+SPARE_MAP_RENAMED = awk -F'\t' -v OFS='\t' 'NR == 2 { $$8 = $$8 "_moved" } { print }'
+
 define view_fault
 rm -rf $(VIEWS_FAULT_DIR)/$1 && mkdir -p $(VIEWS_FAULT_DIR)/$1
 ln -s $(abspath $(VIEWS)) $(VIEWS_FAULT_DIR)/$1/
@@ -88,10 +94,11 @@ views-fault: $(VIEWS_DIR)/checked
 	$(call view_fault,lef,.lef,$(LEF_WITHOUT_PIN),layout)
 	$(call view_fault,spef,_typ.spef,$(SPEF_WITHOUT_NET),typ)
 	$(call view_fault,missing,_shift.sdc,,shift)
+	$(call view_fault,spares,_spares.tsv,$(SPARE_MAP_RENAMED),layout)
 	rm -rf $(VIEWS_FAULT_DIR)/corners && mkdir -p $(VIEWS_FAULT_DIR)/corners
 	ln -s $(abspath $(VIEWS)) $(VIEWS_FAULT_DIR)/corners/
 	ln -sf $(abspath $(VIEWS_DIR)/$(TOP)_typ.spef) $(VIEWS_FAULT_DIR)/corners/$(TOP)_slow.spef
 	ln -sf $(abspath $(VIEWS_DIR)/$(TOP)_typ.spef) $(VIEWS_FAULT_DIR)/corners/$(TOP)_fast.spef
 	! VIEWS_DIR=$(VIEWS_FAULT_DIR)/corners VIEW_CHECK=layout $(VIEW_CHECK_RUN) > $(VIEWS_FAULT_DIR)/corners.log 2>&1
 	@grep -h -E '^(FAIL|Error)' $(VIEWS_FAULT_DIR)/corners.log
-	@echo "the view checks failed on all five bad views, as they must"
+	@echo "the view checks failed on all six bad views, as they must"
