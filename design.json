@@ -66,7 +66,8 @@
       "+test=cfo +seed=1",
       "+test=stress14 +seed=1",
       "+test=axi +seed=1",
-      "+test=ctxcases +seed=1"
+      "+test=ctxcases +seed=1",
+      "+test=rearm +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

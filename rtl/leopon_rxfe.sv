@@ -101,6 +101,7 @@ module leopon_rxfe
   // combiner
   logic                                 detect;
   logic                                 busy;
+  logic                                 detect_waiting;
   logic [INDEX_WIDTH-1:0]               packet_start;
   logic [RSSI_WIDTH-1:0]                packet_rssi;
   logic [TIMING_WIDTH-1:0]              packet_timing;
@@ -353,6 +354,7 @@ module leopon_rxfe
     .packet_done    (packet_done),
     .detect         (detect),
     .busy           (busy),
+    .detect_waiting (detect_waiting),
     .packet_start   (packet_start),
     .packet_rssi    (packet_rssi),
     .packet_timing  (packet_timing),
@@ -523,6 +525,7 @@ module leopon_rxfe
     .end_event          (packet_end),
     .sweep_busy         (sweep_busy),
     .packet_busy        (busy),
+    .detect_waiting     (detect_waiting),
     .detect_enable      (detect_enable),
     .agc_enable         (agc_enable),
     .digital_gain       (digital_gain),

@@ -28,6 +28,7 @@ module rxfe_combiner
 
   output logic                                  detect,
   output logic                                  busy,
+  output logic                                  detect_waiting,
   output logic [INDEX_WIDTH-1:0]                packet_start,
   output logic [RSSI_WIDTH-1:0]                 packet_rssi,
   output logic [TIMING_WIDTH-1:0]               packet_timing,
@@ -171,6 +172,9 @@ module rxfe_combiner
   logic [14:0]        power_square_high;
   logic [31:0]        correlation_square;
   logic [METRIC_WIDTH-1:0] power_bound;
+  logic               comparison;
+  logic               held_above;
+  logic               rearm;
   logic               above;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,12 +217,32 @@ module rxfe_combiner
     end
   end
 
+  assign comparison = metric_full && ({correlation_square, 6'd0} > power_bound);
+  assign held_above = (step == 4'd8) ? comparison : above;
+
+  // The plateau is held at 0 through a packet and after it until one sample falls below the
+  // threshold, so that a plateau that outlasts its packet cannot detect again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rearm <= 1'b0;
+      above <= 1'b0;
+    end else begin
+      if (busy) begin
+        rearm <= 1'b1;
+      end else if (step == 4'd8 && !held_above) begin
+        rearm <= 1'b0;
+      end
+      above <= held_above && !(step == 4'd8 && (busy || rearm));
+    end
+  end
+
+  assign detect_waiting = rearm && !busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_square_high <= '0;
       correlation_square <= '0;
       power_bound <= '0;
-      above <= 1'b0;
     end else begin
       case (step)
         4'd3: begin
@@ -235,9 +259,6 @@ module rxfe_combiner
         end
         4'd7: begin
           correlation_square <= correlation_square + product;
-        end
-        4'd8: begin
-          above <= metric_full && ({correlation_square, 6'd0} > power_bound);
         end
         default: begin
         end

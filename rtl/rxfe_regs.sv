@@ -34,6 +34,7 @@ module rxfe_regs
   input  logic                                    end_event,
   input  logic                                    sweep_busy,
   input  logic                                    packet_busy,
+  input  logic                                    detect_waiting,
 
   output logic                                    detect_enable,
   output logic                                    agc_enable,
@@ -240,7 +241,7 @@ module rxfe_regs
 
   // read data, sampled at acceptance
   // core domain values are read straight, because axi_clk is core_clk divided with aligned edges.
-  assign status_word = {29'd0, !core_early_reset_n, packet_busy, sweep_busy};
+  assign status_word = {28'd0, detect_waiting, !core_early_reset_n, packet_busy, sweep_busy};
 
   always_comb begin
     case (read_address)

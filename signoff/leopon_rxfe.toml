@@ -67,3 +67,10 @@ patch = "tests/faults/slow_restore.patch"
 # aimed at the workload run, which prints the latency figures and fails on
 # either bank above 7 cycles.
 fails = "bench:run/test=workload,seed=1"
+
+# The RTL without the wait after an end or abort must fail the run that
+# checks it.
+[[fault]]
+name = "rearm_dropped"
+patch = "tests/faults/rearm_dropped.patch"
+fails = "bench:run/test=rearm,seed=1"

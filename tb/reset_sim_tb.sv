@@ -139,6 +139,8 @@ module reset_sim_tb;
   endfunction
 
   // outputs change on rising edges, so they are sampled in mid-cycle
+  // scan_out is left out: in the scan netlist it shows the last flop of each chain, which may
+  // hold data without a reset, and the scan shift run tests the chains
   always @(negedge core_clk) begin
     if (checking) begin
       cycle++;
@@ -157,7 +159,6 @@ module reset_sim_tb;
       known("axi_rvalid", 1, axi_rvalid);
       known("axi_rresp", 2, axi_rresp);
       known("dfe_gain", 24, dfe_gain);
-      known("scan_out", 8, scan_out);
     end
   end
 

@@ -73,7 +73,16 @@ package rxfe_model_pkg;
     longint corr_re[4], corr_im[4], power[4];
     longint corr_sum_re, corr_sum_im, power_sum;
     int count;
-    bit armed;
+    bit idle;
+    int last_below;
+
+    // wait after an end or abort for a sample below the threshold
+    bit waiting;
+    int wait_early;
+    longint wait_over_at;
+    int recent_n[2];
+    bit recent_above[2];
+    longint recent_cycle[2];
     int gain[4];
     int freq;
     int aid_count;
@@ -131,6 +140,7 @@ package rxfe_model_pkg;
     bit pk_active[MAX_PACKETS];
     bit pk_stopped[MAX_PACKETS];
     bit pk_finish_window[MAX_PACKETS];
+    bit pk_ending[MAX_PACKETS];
     int pk_end_kind[MAX_PACKETS];
     int pk_symbol[MAX_PACKETS];
     int pk_symbol_start[MAX_PACKETS];
@@ -157,6 +167,7 @@ package rxfe_model_pkg;
     logic [95:0] word_data;
     int word_position;
     int word_packet;
+    bit word_ended;
 
     int sine_table[256];
     int arc_table[14];
@@ -263,7 +274,14 @@ package rxfe_model_pkg;
       corr_sum_im = 0;
       power_sum = 0;
       count = 0;
-      armed = 1;
+      idle = 1;
+      last_below = -1;
+      waiting = 0;
+      wait_early = -1;
+      wait_over_at = -1000;
+      recent_n = '{-1, -1};
+      recent_above = '{1, 1};
+      recent_cycle = '{-1000, -1000};
       freq = 0;
       aid_count = 1023;
       aid_count_unsure = 0;
@@ -372,7 +390,7 @@ package rxfe_model_pkg;
       int slot, slot64, slot128;
       longint cr, ci, pp, level;
       bit above;
-      bit was_armed;
+      bit was_idle;
 
       sample_detect = 0;
       sample_agc_step = 0;
@@ -425,9 +443,27 @@ package rxfe_model_pkg;
       pp = power_sum >> 9;
       above = (n >= 128) && (64 * (cr * cr + ci * ci) > threshold * pp * pp);
       count = above ? ((count < 255) ? count + 1 : 255) : 0;
+      if (!above) last_below = n;
+      recent_n[1] = recent_n[0];
+      recent_above[1] = recent_above[0];
+      recent_cycle[1] = recent_cycle[0];
+      recent_n[0] = n;
+      recent_above[0] = above;
+      recent_cycle[0] = now;
 
-      was_armed = armed;
-      if (armed && detect_en && count >= ((plateau == 0) ? 1 : plateau)) begin
+      if (waiting && !above) begin
+        waiting = 0;
+        wait_early = -1;
+        wait_over_at = now;
+      end else if (waiting && wait_early >= 0 && idle && detect_en && count >= ((plateau == 0) ? 1 : plateau)) begin
+        // the design detects here only if the wait ended at the earlier sample
+        errors++;
+        $display("ERROR model: sample %0d detects only if sample %0d ended the wait, which was not resolved", n, wait_early);
+        wait_early = -1;
+      end
+
+      was_idle = idle;
+      if (idle && !waiting && detect_en && count >= ((plateau == 0) ? 1 : plateau)) begin
         sample_detect = 1;
         detect();
       end
@@ -440,7 +476,7 @@ package rxfe_model_pkg;
           if (level > agc_high) sample_agc_gain[a] = (gain[a] > 0) ? gain[a] - 1 : 0;
           else if (level < agc_low) sample_agc_gain[a] = (gain[a] < 63) ? gain[a] + 1 : 63;
         end
-        if (agc_en && was_armed && !sample_detect) begin
+        if (agc_en && was_idle && !sample_detect) begin
           sample_agc_step = 1;
           for (int a = 0; a < 4; a++) gain[a] = sample_agc_gain[a];
         end
@@ -454,14 +490,14 @@ package rxfe_model_pkg;
       int p;
       longint rssi;
       if (packets == MAX_PACKETS) begin
+        if (errors == 0) $display("ERROR model: more than %0d packets in one run", MAX_PACKETS);
         errors++;
-        $display("ERROR model: more than %0d packets in one run", MAX_PACKETS);
         return;
       end
       p = packets;
       packets++;
       input_packet = p;
-      armed = 0;
+      idle = 0;
       cnt_det++;
       pk_d[p] = n;
       pk_p0[p] = (n - offset > 0) ? n - offset : 0;
@@ -482,6 +518,7 @@ package rxfe_model_pkg;
       pk_active[p] = 1;
       pk_stopped[p] = 0;
       pk_finish_window[p] = 0;
+      pk_ending[p] = 0;
       pk_end_kind[p] = 0;
       pk_symbol[p] = 0;
       pk_symbol_start[p] = 0;
@@ -593,7 +630,7 @@ package rxfe_model_pkg;
       end
     endfunction
 
-    // a detection that the design never showed: no words, receiver armed again
+    // a detection that the design never showed: no words, receiver idle and armed again
     function void forget();
       int p;
       p = input_packet;
@@ -602,7 +639,10 @@ package rxfe_model_pkg;
       pk_active[p] = 0;
       pk_stopped[p] = 1;
       pk_finish_window[p] = 0;
-      armed = 1;
+      pk_ending[p] = 0;
+      idle = 1;
+      waiting = 0;
+      wait_early = -1;
     endfunction
 
     // the NCO register takes the initial word
@@ -707,6 +747,7 @@ package rxfe_model_pkg;
       bit match;
       p = due_packet();
       word_packet = p;
+      word_ended = 0;
       if (p < 0) begin
         word_position = -1;
         return 0;
@@ -740,6 +781,12 @@ package rxfe_model_pkg;
         pk_offset[p] = 0;
         if (pk_symbol[p] == 2) pk_symbol_start[p] = 1280;
         if (pk_finish_window[p]) pk_finish_window[p] = 0;
+        if (pk_ending[p]) begin
+          pk_ending[p] = 0;
+          cnt_end++;
+          finish(p);
+          word_ended = 1;
+        end
       end
       return match;
     endfunction
@@ -769,7 +816,7 @@ package rxfe_model_pkg;
       int p, symbol, s;
       bit between;
       p = input_packet;
-      if (p < 0 || !pk_active[p]) return 0;
+      if (p < 0 || !pk_active[p] || pk_ending[p]) return 0;
       framer_symbol(p, symbol, between);
       s = pk_strobes[p];
       if (s == MAX_STROBES) return 1;
@@ -782,22 +829,50 @@ package rxfe_model_pkg;
       return 1;
     endfunction
 
+    // The end or abort happens in the current cycle, so a strobe of this cycle comes after it.
+    // A sample that came less than 30 cycles before it may also be the first of the wait. The
+    // earliest such sample below the threshold is kept until the bench has read which way the
+    // design took it.
     function void finish(int p);
       pk_active[p] = 0;
-      armed = 1;
+      idle = 1;
+      waiting = 1;
+      wait_early = -1;
+      for (int i = 1; i >= 0; i--)
+        if (wait_early < 0 && recent_n[i] >= 0 && !recent_above[i] && now - recent_cycle[i] < 30 && recent_n[i] > pk_d[p])
+          wait_early = recent_n[i];
     endfunction
 
-    // fft_end; returns 0 when ignored
+    // the design showed whether the wait ended at the sample before the end or abort
+    function void resolve_wait(bit ended);
+      if (wait_early < 0) return;
+      if (ended) begin
+        waiting = 0;
+        wait_over_at = now;
+      end
+      wait_early = -1;
+    endfunction
+
+    // STATUS.REARM
+    function bit rearm();
+      return idle && waiting;
+    endfunction
+
+    // fft_end; returns 0 when ignored. Inside a window the packet ends only in the cycle
+    // in which the window's last word is taken (consume), and stays busy until then.
     function bit end_strobe();
       int p;
       p = input_packet;
-      if (p < 0 || !pk_active[p]) return 0;
+      if (p < 0 || !pk_active[p] || pk_ending[p]) return 0;
       pk_stopped[p] = 1;
       pk_finish_window[p] = (pk_offset[p] != 0);
+      pk_ending[p] = pk_finish_window[p];
       pk_end_kind[p] = 1;
-      cnt_end++;
       if (pk_final_ready[p] && pk_symbol[p] >= 2) freq = pk_final[p];
-      finish(p);
+      if (!pk_ending[p]) begin
+        cnt_end++;
+        finish(p);
+      end
       return 1;
     endfunction
 
@@ -808,6 +883,7 @@ package rxfe_model_pkg;
       if (p < 0 || !pk_active[p]) return 0;
       pk_stopped[p] = 1;
       pk_finish_window[p] = 0;
+      pk_ending[p] = 0;
       pk_end_kind[p] = kind;
       if (kind == 2) cnt_ovf++;
       else cnt_tmo++;

@@ -102,6 +102,7 @@ module rxfe_bench (
   localparam int END_NONE = 2;
   localparam int END_AFTER_BURST = 3;
   localparam int END_WITH_GI = 4;
+  localparam int END_AFTER_WINDOWS = 5;
 
   rxfe_model model;
 
@@ -225,6 +226,7 @@ module rxfe_bench (
   int tx_length[MAX_TX];
   bit tx_detected[MAX_TX];
   bit tx_aid_sent[MAX_TX];
+  bit tx_tone[MAX_TX];
 
   real noise_sigma;
 
@@ -262,6 +264,7 @@ module rxfe_bench (
     tx_length[t] = 0;
     tx_detected[t] = 0;
     tx_aid_sent[t] = 0;
+    tx_tone[t] = 0;
     return t;
   endfunction
 
@@ -323,7 +326,10 @@ module rxfe_bench (
 
   function automatic void packet_value(int t, int m, output real re, output real im);
     int u;
-    if (m < tx_stf[t] && (tx_burst[t] || m < 640)) begin
+    if (tx_tone[t]) begin
+      re = 1.0;
+      im = 0.0;
+    end else if (m < tx_stf[t] && (tx_burst[t] || m < 640)) begin
       re = stf_re[m % 64];
       im = stf_im[m % 64];
     end else if (m < 1280) begin
@@ -445,7 +451,6 @@ module rxfe_bench (
   localparam int TAG_REFERENCE = 1;
   localparam int TAG_FINAL = 2;
   localparam int TAG_OPTIONAL = 3;
-  localparam int TAG_EITHER = 4;
   localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
 
   logic [23:0] expected_value[2];
@@ -516,11 +521,6 @@ module rxfe_bench (
     forced = -1;
     for (int i = 0; i < pend_count[s]; i++)
       if (pend_by[s][i] <= cyc) forced = i;
-    if (forced >= 0 && pend_tag[s][forced] == TAG_EITHER && observed === expected_value[s] && forced == pend_count[s] - 1) begin
-      for (int a = 0; a < 4; a++) model.gain[a] = int'(expected_value[s][6 * a +: 6]);
-      pend_count[s] = 0;
-      forced = -1;
-    end
     if (forced >= 0) commit(s, forced);
     if (observed === expected_value[s]) return;
     found = -1;
@@ -551,6 +551,7 @@ module rxfe_bench (
   int pk_matched[MAX_PACKETS];
   int pk_lost[MAX_PACKETS];
   bit pk_overflow_missed[MAX_PACKETS];
+  int pk_restart[MAX_PACKETS];
 
   // detection and restore
 
@@ -694,6 +695,20 @@ module rxfe_bench (
   longint accept_history_cycle[4];
   int accept_history_bank[4];
 
+  // rearm run
+  string rearm_parts;
+  longint end_at;
+  int end_lead;
+  bit hold_after_strobe;
+  int port_detects;
+  int saved_detect;
+  int window_outcomes[2];
+  int timeout_slots;
+  longint window_end_cycle;
+  longint first_strobe_after_end;
+  int agc_steps;
+  int agc_held_in_window;
+
   // model events
 
   function automatic int next_position(int p);
@@ -729,6 +744,7 @@ module rxfe_bench (
     if (dec_p == p && dec_sig_cycle >= 0 && !dec_gi_done && !dec_end_done && dec_sig_slots >= 319) begin
       kind = 3;
       timeouts++;
+      timeout_slots = dec_sig_slots;
       if (dec_sig_slots > 321) fail($sformatf("timeout abort %0d slots after SIG left the framer", dec_sig_slots));
     end else if (lag >= 511) begin
       kind = 2;
@@ -745,7 +761,7 @@ module rxfe_bench (
 
   // the step that a busy AGC sample skipped, accepted when the end follows it closely
   function automatic void agc_either_way();
-    if (REARM_BEFORE && model.agc_en && cyc - agc_sample_cycle <= REARM && agc_sample_busy)
+    if (REARM_BEFORE && model.agc_en && cyc - agc_sample_cycle < REARM && agc_sample_busy)
       add_pending(0, pack_gains(model.sample_agc_gain), cyc, NEVER, 0, TAG_OPTIONAL);
   endfunction
 
@@ -823,6 +839,7 @@ module rxfe_bench (
       pk_matched[p] = 0;
       pk_lost[p] = 0;
       pk_overflow_missed[p] = 0;
+      pk_restart[p] = model.last_below;
       for (t = 0; t < tx_count; t++)
         if (tx_start[t] >= 0 && detect_abs >= tx_start[t] && detect_abs < tx_start[t] + (tx_burst[t] ? tx_stf[t] : 1280)) begin
           pk_tx[p] = t;
@@ -833,11 +850,14 @@ module rxfe_bench (
       agc_sample_cycle = cyc;
       agc_sample_busy = !model.sample_agc_step;
     end
-    // an end or abort reaches the detection and the AGC within two sample periods
-    if (model.sample_agc_step && pack_gains(model.gain) !== previous_gains)
-      add_pending(0, pack_gains(model.gain), cyc + 1, NEVER, 2, (cyc - last_stop_cycle <= REARM) ? TAG_EITHER : TAG_PLAIN);
-    if (model.sample_detect && cyc - last_stop_cycle <= REARM)
-      $display("[%0d] note: detection within two sample periods of an end; the sample may differ by one", cyc);
+    if (model.sample_agc_step && pack_gains(model.gain) !== previous_gains) begin
+      add_pending(0, pack_gains(model.gain), cyc + 1, NEVER, 2, TAG_PLAIN);
+      agc_steps++;
+    end
+    if ((model.n - 1) % 64 == 63 && !model.sample_agc_step && model.input_packet >= 0
+        && model.pk_ending[model.input_packet] && pack_gains(model.sample_agc_gain) !== pack_gains(model.gain))
+      agc_held_in_window++;
+    if (window_end_cycle >= 0 && first_strobe_after_end < 0) first_strobe_after_end = cyc;
   endfunction
 
   function automatic void word_event();
@@ -847,6 +867,13 @@ module rxfe_bench (
     p = model.word_packet;
     k = model.word_position;
     words++;
+    if (model.word_ended) begin
+      agc_either_way();
+      last_stop_cycle = cyc;
+      window_end_cycle = cyc;
+      first_strobe_after_end = -1;
+      $display("[%0d] packet %0d ended with the last word of its window, after sample %0d", cyc, p, model.n - 1);
+    end
     if (p < 0) begin
       fail($sformatf("fft word %h with no packet due", fft_data));
       lost++;
@@ -912,6 +939,7 @@ module rxfe_bench (
     end
 
     // detection strobe
+    if (mac_detect === 1'b1) port_detects++;
     if (mac_detect === 1'b1) begin
       if (!detect_pending) begin
         fail("mac_detect without a detection in the model");
@@ -1156,6 +1184,9 @@ module rxfe_bench (
     if (busy) value |= 2;
     if (detect_pending || cyc - last_stop_cycle < 64 || (ctx_cycle >= 0 && cyc - ctx_cycle < 64)) mask &= ~2;
     if (!core_sync[1] || core_rst_n !== 1'b1 || core_was_reset) mask &= ~4;
+    if (model.rearm()) value |= 8;
+    if (cyc - last_stop_cycle < 64 || cyc - model.wait_over_at < 64 || model.wait_early >= 0
+        || !core_sync[1] || core_rst_n !== 1'b1 || core_was_reset) mask &= ~8;
   endfunction
 
   // reads and writes in every cycle that the port allows
@@ -1244,6 +1275,7 @@ module rxfe_bench (
           END_NORMAL: end_drive = (model.pk_symbol[p] >= 4 + tx_symbols[dec_tx]);
           END_SIG_FAIL: end_drive = (dec_sig_cycle >= 0 && dec_sig_slots >= tx_end_delay[dec_tx]);
           END_AFTER_BURST: end_drive = (abs_index >= tx_start[dec_tx] + tx_stf[dec_tx] + tx_end_delay[dec_tx]);
+          END_AFTER_WINDOWS: end_drive = (model.pk_symbol[p] >= tx_end_delay[dec_tx] && model.pk_offset[p] == 0);
           default: ;
         endcase
       end
@@ -1265,6 +1297,10 @@ module rxfe_bench (
     if (stray_end && quiet() && !end_drive) begin
       end_drive = 1;
       stray_end = 0;
+    end
+    if (end_at == cyc) begin
+      end_drive = 1;
+      end_at = -1;
     end
 
     // scheduled accepts around a restore
@@ -1317,6 +1353,17 @@ module rxfe_bench (
 
     if (live && aid_drive) model.aid_load(aid_value_drive);
 
+    // a strobe in the cycle of the end comes after it
+    if (live && end_drive && model.end_strobe()) begin
+      if (model.pk_ending[model.input_packet]) begin
+        $display("[%0d] fft_end after sample %0d, inside a window", cyc, model.n - 1);
+      end else begin
+        agc_either_way();
+        $display("[%0d] fft_end after sample %0d", cyc, model.n - 1);
+      end
+      stop_stream();
+    end
+
     if (strobe_now && live) sample_event();
 
     if (live) model.buffer_step();
@@ -1338,13 +1385,6 @@ module rxfe_bench (
       end
     end
     if (live && gi_drive) void'(model.gi_strobe(gi_short_drive, gi_symbol_drive));
-    if (live && end_drive) begin
-      if (model.input_packet >= 0 && model.pk_active[model.input_packet]) agc_either_way();
-      if (model.end_strobe()) begin
-        $display("[%0d] fft_end after sample %0d", cyc, model.n - 1);
-        stop_stream();
-      end
-    end
 
     prev_valid = (fft_valid === 1'b1);
     prev_ready = ready_drive;
@@ -1362,7 +1402,7 @@ module rxfe_bench (
   function automatic void plan_from_prediction();
     longint predicted;
     if (!plan_armed || !detect_latency_known) return;
-    if (!(model.armed && model.detect_en && model.count == ((model.plateau == 0) ? 1 : model.plateau) - 1)) return;
+    if (!(model.idle && !model.waiting && model.detect_en && model.count == ((model.plateau == 0) ? 1 : model.plateau) - 1)) return;
     predicted = next_strobe + detect_latency;
     if (plan_accept_offset > -100) plan_accept_cycle = predicted + plan_accept_offset;
     if (plan_extra_offset > -100) plan_extra_cycle = predicted + plan_extra_offset;
@@ -1451,6 +1491,14 @@ module rxfe_bench (
         next_strobe = cyc + group_gaps[group_pos];
         group_pos = (group_pos + 1) % 4;
         if (group_pos == 0) new_group();
+        if (end_lead >= 0) begin
+          end_at = cyc + end_lead;
+          end_lead = -1;
+        end
+        if (hold_after_strobe) begin
+          dfe_hold = 1;
+          hold_after_strobe = 0;
+        end
       end
     end
     reset_strobe_now = reset_strobes && !live && (core_sync[CORE_STAGES-2] || random_below(2) == 0);
@@ -1643,7 +1691,8 @@ module rxfe_bench (
         lost += missing;
       end
     end
-    if (words == 0 && test_name != "axi" && test_name != "restore" && test_name != "ctxcases" && test_name != "resets")
+    if (words == 0 && test_name != "axi" && test_name != "restore" && test_name != "ctxcases" && test_name != "resets"
+        && !(test_name == "rearm" && rearm_parts != "abcdefgh"))
       fail("no fft_data word was compared");
     if (restores == 0 && test_name != "axi") fail("no restore was checked");
 
@@ -2319,6 +2368,580 @@ module rxfe_bench (
     check_counters();
   endtask
 
+  // the wait after an end or abort
+
+  // the checks of this run are printed past the report limit
+  function automatic void rearm_fail(string text);
+    errors++;
+    $display("[%0d] ERROR %s", cyc, text);
+  endfunction
+
+  function automatic int tone_burst(int gap, int length, real frequency);
+    int t;
+    t = add_burst(gap, length, frequency, -1);
+    tx_tone[t] = 1;
+    for (int a = 0; a < 4; a++) tx_amp[t][a] = 110.0 + 50.0 * a + 20.0 * random_unit();
+    return t;
+  endfunction
+
+  // The decoder ends the packet in the guard after the first SIG window, so that no
+  // window is left to complete and the final word has had its deadline.
+  function automatic void end_after_windows(int t);
+    tx_end_mode[t] = END_AFTER_WINDOWS;
+    tx_end_delay[t] = 3;
+  endfunction
+
+  task automatic settle();
+    wait_idle(40000);
+    if (model.input_packet >= 0 && model.pk_active[model.input_packet] || detect_pending || model.due_packet() >= 0
+        || has_pending(1))
+      rearm_fail($sformatf("packet %0d did not finish", model.packets - 1));
+  endtask
+
+  task automatic wait_samples(int count);
+    int target, waited;
+    target = model.n + count;
+    waited = 0;
+    while (model.n < target && waited < 20 * count + 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.n < target) rearm_fail($sformatf("bench: %0d samples did not arrive", count));
+  endtask
+
+  // mac_detect seen and the restore result passed
+  task automatic wait_restored(int detects_before, string where);
+    int waited;
+    waited = 0;
+    while (waited < 100000 && !(port_detects > detects_before && cyc > ctx_cycle + 2)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (port_detects <= detects_before) rearm_fail($sformatf("%s: no detection", where));
+  endtask
+
+  task automatic wait_rearm(string where);
+    int waited;
+    waited = 0;
+    while (!model.rearm() && waited < 200000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!model.rearm()) rearm_fail($sformatf("bench: %s: the packet did not end", where));
+  endtask
+
+  task automatic expect_status(bit busy, bit rearm, string where);
+    int data;
+    bit model_busy;
+    model_busy = model.input_packet >= 0 && model.pk_active[model.input_packet];
+    if (model_busy !== busy) rearm_fail($sformatf("bench: the model gives BUSY %0b %s", model_busy, where));
+    if (model.rearm() !== rearm) rearm_fail($sformatf("bench: the model gives REARM %0b %s", model.rearm(), where));
+    axi_read(ADDR_STATUS, data);
+    if (data[1] !== busy || data[3] !== rearm)
+      rearm_fail($sformatf("STATUS %h %s: BUSY %0b and REARM %0b expected", data, where, busy, rearm));
+  endtask
+
+  task automatic read_counter(int address, output int value);
+    axi_read(address, value);
+    value = value & 16'hFFFF;
+  endtask
+
+  task automatic expect_counter(int address, int expected, string name);
+    int value;
+    read_counter(address, value);
+    if (value != (expected & 16'hFFFF)) rearm_fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  // a register write that takes effect from sample first on
+  task automatic write_at_sample(int address, int data, output int first);
+    axi_write(address, data, 4'hF, 1);
+    first = model.n;
+    if (!dfe_write_pending) rearm_fail("bench: a sample arrived before the write took effect");
+  endtask
+
+  // THRESHOLD at 127 makes the comparison false for exactly one sample; the DFE then
+  // waits until threshold_back, and an end can be placed lead cycles after that strobe
+  task automatic threshold_up(output int below, input int lead);
+    saved_detect = model.reg_detect;
+    write_at_sample(ADDR_DETECT, saved_detect | 127, below);
+    hold_after_strobe = 1;
+    end_lead = lead;
+    wait_samples(1);
+    if (model.last_below != below) rearm_fail($sformatf("bench: sample %0d was not below the threshold", below));
+  endtask
+
+  task automatic threshold_back();
+    axi_write(ADDR_DETECT, saved_detect, 4'hF, 1);
+    dfe_hold = 0;
+  endtask
+
+  task automatic expect_detection_at(int detects_before, int sample, string where);
+    int p;
+    wait_restored(detects_before, where);
+    p = model.packets - 1;
+    if (port_detects != detects_before + 1)
+      rearm_fail($sformatf("%s: %0d detections at mac_detect, expected 1", where, port_detects - detects_before));
+    if (model.pk_d[p] != sample) rearm_fail($sformatf("%s: detection at sample %0d, expected %0d", where, model.pk_d[p], sample));
+    else $display("[%0d] %s: detection at sample %0d", cyc, where, sample);
+  endtask
+
+  task automatic expect_words(string where);
+    int p;
+    p = model.packets - 1;
+    if (p < 0 || pk_matched[p] < 256) rearm_fail($sformatf("%s: no whole window compared", where));
+  endtask
+
+  function automatic int plateau_length();
+    return ((model.reg_detect >> 8) & 255) == 0 ? 1 : (model.reg_detect >> 8) & 255;
+  endfunction
+
+  // a tone that outlasts several deadlines, then one that the decoder ends
+  task automatic rearm_tone();
+    int t, detections, aborts, ends, detects_before;
+    read_counter(ADDR_CNT_DET, detections);
+    read_counter(ADDR_CNT_TMO, aborts);
+    read_counter(ADDR_CNT_END, ends);
+    detects_before = port_detects;
+    t = tone_burst(300, 7000, 150000.0);
+    tx_end_mode[t] = END_NONE;
+    wait_restored(detects_before, "tone");
+    wait_samples(400);
+    expect_status(1, 0, "while the tone's packet is in progress");
+    wait_rearm("tone");
+    if (timeouts != 1) rearm_fail($sformatf("tone: %0d timeout aborts, expected 1", timeouts));
+    wait_samples(300);
+    expect_status(0, 1, "on the tone after the deadline abort");
+    stray_end = 1;
+    wait_samples(200);
+    expect_status(0, 1, "on the tone after an fft_end in the wait");
+    wait_gap_start(t + 1);
+    wait_samples(150);
+    expect_status(0, 0, "after the tone");
+    expect_counter(ADDR_CNT_DET, detections + 1, "CNT_DET after the tone");
+    expect_counter(ADDR_CNT_TMO, aborts + 1, "CNT_TMO after the tone");
+    expect_counter(ADDR_CNT_END, ends, "CNT_END after the tone");
+    if (port_detects != detects_before + 1)
+      rearm_fail($sformatf("tone: %0d detections at mac_detect, expected 1", port_detects - detects_before));
+
+    t = tone_burst(250, 3000, -90000.0);
+    end_after_windows(t);
+    wait_restored(detects_before + 1, "second tone");
+    wait_rearm("second tone");
+    wait_samples(800);
+    expect_status(0, 1, "on the second tone after its fft_end");
+    wait_gap_start(t + 1);
+    wait_samples(150);
+    expect_status(0, 0, "after the second tone");
+    expect_counter(ADDR_CNT_DET, detections + 2, "CNT_DET after the second tone");
+    expect_counter(ADDR_CNT_END, ends + 1, "CNT_END after the second tone");
+    if (port_detects != detects_before + 2)
+      rearm_fail($sformatf("second tone: %0d detections at mac_detect, expected 1", port_detects - detects_before - 1));
+    settle();
+  endtask
+
+  // a plateau still up at fft_end
+  task automatic rearm_plateau();
+    int t, second, below, detects_before, p;
+    detects_before = port_detects;
+    t = add_burst(300, 1800, 1200.0, -1);
+    tx_end_delay[t] = 700 - 1800;
+    wait_restored(detects_before, "plateau");
+    wait_rearm("plateau");
+    end_after_windows(t);
+    wait_samples(150);
+    expect_status(0, 1, "on the plateau after fft_end");
+    if (port_detects != detects_before + 1) rearm_fail("plateau: detected again after fft_end");
+    threshold_up(below, -1);
+    threshold_back();
+    wait_samples(10);
+    expect_status(0, 0, "after one sample below the threshold");
+    expect_detection_at(detects_before + 1, below + plateau_length(), "plateau after one sample below the threshold");
+    settle();
+    expect_words("plateau after one sample below the threshold");
+
+    // a new STF straight after the one that was up at fft_end
+    detects_before = port_detects;
+    t = add_burst(300, 1000, -700.0, -1);
+    tx_end_delay[t] = 600 - 1000;
+    second = add_burst(0, 1000, 900.0, -1);
+    end_after_windows(second);
+    wait_restored(detects_before, "first STF");
+    wait_rearm("first STF");
+    wait_samples(100);
+    expect_status(0, 1, "on the first STF after fft_end");
+    wait_restored(detects_before + 1, "new STF");
+    p = model.packets - 1;
+    if (port_detects != detects_before + 2) rearm_fail("new STF: more than one detection after the first STF");
+    if (pk_tx[p] != second) rearm_fail($sformatf("new STF: detection at sample %0d is not on the new STF", model.pk_d[p]));
+    if (model.pk_d[p] - pk_restart[p] != plateau_length())
+      rearm_fail($sformatf("new STF: detection %0d samples after the plateau restarted", model.pk_d[p] - pk_restart[p]));
+    else $display("[%0d] new STF: plateau restarted after sample %0d, detection at sample %0d", cyc, pk_restart[p], model.pk_d[p]);
+    settle();
+    expect_words("new STF");
+  endtask
+
+  task automatic rearm_reset();
+    int t, detects_before, p;
+    detects_before = port_detects;
+    t = tone_burst(300, 3000, 60000.0);
+    tx_end_delay[t] = 700 - 3000;
+    wait_restored(detects_before, "tone before the core reset");
+    wait_rearm("tone before the core reset");
+    end_after_windows(t);
+    wait_samples(200);
+    expect_status(0, 1, "before the core reset");
+    detects_before = port_detects;
+    core_reset_pulse(3 + random_below(4), random_below(2));
+    wait (core_sync[CORE_STAGES-1]);
+    wait_cycles(8);
+    expect_status(0, 0, "after the core reset in the wait");
+    // the plateau counts from sample 128, the first full window after the reset
+    expect_detection_at(detects_before, 127 + plateau_length(), "tone after the core reset");
+    settle();
+    expect_words("tone after the core reset");
+  endtask
+
+  task automatic rearm_enable();
+    int t, detects_before, first, below;
+    detects_before = port_detects;
+    t = tone_burst(300, 3500, -40000.0);
+    tx_end_delay[t] = 700 - 3500;
+    wait_restored(detects_before, "tone for DETECT_EN");
+    wait_rearm("tone for DETECT_EN");
+    end_after_windows(t);
+    write_at_sample(ADDR_CTRL, 32'h2, first);
+    wait_samples(60);
+    expect_status(0, 1, "with DETECT_EN cleared in the wait");
+    write_at_sample(ADDR_CTRL, 32'h3, first);
+    wait_samples(100);
+    expect_status(0, 1, "with DETECT_EN set again in the wait");
+    if (port_detects != detects_before + 1) rearm_fail("DETECT_EN: detection in the wait after DETECT_EN was set");
+    threshold_up(below, -1);
+    threshold_back();
+    expect_detection_at(detects_before + 1, below + plateau_length(), "DETECT_EN set in the wait");
+    settle();
+    expect_words("DETECT_EN set in the wait");
+
+    // the wait ends while DETECT_EN is clear, and the plateau detects once it is set
+    detects_before = port_detects;
+    t = tone_burst(300, 3000, 25000.0);
+    tx_end_delay[t] = 700 - 3000;
+    wait_restored(detects_before, "second tone for DETECT_EN");
+    wait_rearm("second tone for DETECT_EN");
+    end_after_windows(t);
+    write_at_sample(ADDR_CTRL, 32'h2, first);
+    wait_samples(20);
+    threshold_up(below, -1);
+    threshold_back();
+    wait_samples(80);
+    expect_status(0, 0, "after the wait ended with DETECT_EN clear");
+    write_at_sample(ADDR_CTRL, 32'h3, first);
+    expect_detection_at(detects_before + 1, first, "DETECT_EN set after the wait");
+    settle();
+    expect_words("DETECT_EN set after the wait");
+  endtask
+
+  // One sample below the threshold just before the end or abort, and the plateau up after it.
+  // Within 30 cycles either reading is allowed, and REARM shows which one the design took.
+  task automatic window_outcome(string name, int below, int detects_before);
+    int data;
+    bit ended;
+    axi_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b0) rearm_fail($sformatf("%s: STATUS %h, still busy", name, data));
+    if (data[3] !== 1'b0 && data[3] !== 1'b1) rearm_fail($sformatf("%s: STATUS.REARM unknown", name));
+    ended = (data[3] === 1'b0);
+    if (model.wait_early >= 0) begin
+      model.resolve_wait(ended);
+      window_outcomes[ended]++;
+      if (ended) $display("[%0d] %s: sample %0d counted as the first of the wait", cyc, name, below);
+      else $display("[%0d] %s: sample %0d counted in the packet", cyc, name, below);
+    end else if (data[3] !== model.rearm()) begin
+      rearm_fail($sformatf("%s: STATUS.REARM %b, expected %b for sample %0d", name, data[3], model.rearm(), below));
+    end
+    threshold_back();
+    wait_samples(plateau_length() + 4);
+    if (model.waiting) begin
+      if (port_detects != detects_before) rearm_fail($sformatf("%s: detection although sample %0d counted in the packet", name, below));
+      expect_status(0, 1, {"with the plateau up after ", name});
+    end else begin
+      expect_detection_at(detects_before, below + plateau_length(), {"plateau after ", name});
+      settle();
+      expect_words({"plateau after ", name});
+    end
+  endtask
+
+  task automatic rearm_window();
+    int leads[6];
+    int t, detects_before, below, waited, aborts;
+    leads = '{0, 9, 17, 24, 29, 34};
+    for (int i = 0; i < 6; i++) begin
+      detects_before = port_detects;
+      t = tone_burst(250, 700, 30000.0 + 7000.0 * i);
+      end_after_windows(t);
+      wait_restored(detects_before, "tone for the window");
+      wait_samples(100);
+      threshold_up(below, leads[i]);
+      wait_cycles(leads[i] + 50);
+      window_outcome($sformatf("fft_end %0d cycles after the strobe", leads[i]), below, detects_before + 1);
+      settle();
+    end
+
+    // The deadline abort comes at a strobe, so that sample is always inside the window.
+    // Its slot count is taken from an earlier timeout of the run, because the bench
+    // accepts the abort at 319 to 321 slots.
+    if (timeout_slots < 0) begin
+      aborts = timeouts;
+      t = tone_burst(250, 2700, 20000.0);
+      tx_end_mode[t] = END_NONE;
+      wait_rearm("tone for the deadline");
+      if (timeouts == aborts) rearm_fail("window: no deadline abort");
+      settle();
+    end
+    detects_before = port_detects;
+    aborts = timeouts;
+    t = tone_burst(250, 2900, -30000.0);
+    tx_end_mode[t] = END_NONE;
+    wait_restored(detects_before, "tone for the abort");
+    waited = 0;
+    while (waited < 200000 && !(dec_p >= 0 && dec_sig_cycle >= 0 && dec_sig_slots >= timeout_slots - 1)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    threshold_up(below, -1);
+    waited = 0;
+    while (waited < 100 && timeouts == aborts) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (timeouts == aborts) rearm_fail($sformatf("window: no deadline abort at slot %0d", timeout_slots));
+    wait_cycles(40);
+    end_after_windows(t);
+    window_outcome("the deadline abort", below, detects_before + 1);
+    settle();
+    $display("window: %0d samples counted in the packet, %0d as the first of the wait", window_outcomes[0],
+             window_outcomes[1]);
+    // the strobe in the cycle of fft_end comes after the end, so five of the six are left open
+    if (window_outcomes[0] + window_outcomes[1] != 5) rearm_fail("window: not every end or abort met its sample in the window");
+  endtask
+
+  task automatic rearm_settings();
+    int t, detects_before, first, below, data, plateau_before;
+    detects_before = port_detects;
+    t = tone_burst(300, 2500, 45000.0);
+    tx_end_delay[t] = 700 - 2500;
+    wait_restored(detects_before, "tone for PLATEAU");
+    wait_rearm("tone for PLATEAU");
+    end_after_windows(t);
+    plateau_before = model.reg_detect;
+    write_at_sample(ADDR_DETECT, (plateau_before & ~32'hFF00) | (20 << 8), first);
+    wait_samples(60);
+    expect_status(0, 1, "after PLATEAU was written in the wait");
+    axi_write(ADDR_CMD, 32'h1);
+    axi_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1 || data[3] !== 1'b1) rearm_fail($sformatf("STATUS %h during a sweep in the wait: SWEEP and REARM expected", data));
+    wait_samples(60);
+    expect_status(0, 1, "after a clear sweep in the wait");
+    if (port_detects != detects_before + 1) rearm_fail("PLATEAU: detection in the wait");
+    threshold_up(below, -1);
+    threshold_back();
+    expect_detection_at(detects_before + 1, below + 20, "PLATEAU of 20 written in the wait");
+    write_at_sample(ADDR_DETECT, plateau_before, first);
+    settle();
+    expect_words("PLATEAU of 20 written in the wait");
+  endtask
+
+  // fft_end inside a window
+
+  longint status_cycle[$];
+  bit status_busy[$];
+  bit status_rearm[$];
+
+  // fft_end inside symbol 2's window, with fft_ready then held low for 120 slots
+  task automatic end_inside(int p, output longint end_cycle);
+    int waited;
+    waited = 0;
+    while (waited < 100000 && !(model.pk_symbol[p] == 2 && model.pk_offset[p] >= 100)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    window_end_cycle = -1;
+    end_at = cyc + 1;
+    end_cycle = cyc + 1;
+    sink_stall_slots = 120;
+    wait_cycles(4);
+    if (!model.pk_ending[p]) rearm_fail($sformatf("bench: packet %0d was not ended inside a window", p));
+  endtask
+
+  // STATUS read back to back until some cycles after the window's last word
+  task automatic poll_status(int after_end);
+    int data, reads;
+    status_cycle.delete();
+    status_busy.delete();
+    status_rearm.delete();
+    reads = 0;
+    while (reads < 5000 && !(window_end_cycle >= 0 && cyc > window_end_cycle + after_end)) begin
+      axi_read(ADDR_STATUS, data);
+      status_cycle.push_back(rd_handshake);
+      status_busy.push_back(data[1]);
+      status_rearm.push_back(data[3]);
+      reads++;
+    end
+    if (window_end_cycle < 0) rearm_fail("bench: the window open at fft_end was never completed");
+  endtask
+
+  // BUSY must hold until the last word is taken and REARM must take over from it. A read
+  // within 30 cycles of either change may show the old value.
+  task automatic check_status_around(string where, longint end_cycle, bit plateau_up);
+    string faults[5];
+    int fault_count[5];
+    longint fault_first[5];
+    longint c, wait_over;
+    int kind, busy_late, rearm_after;
+    faults = '{"BUSY and REARM both high", "BUSY low before the window's last word", "BUSY high after the window's last word",
+               "BUSY and REARM both low with the plateau up", "REARM high after the wait ended"};
+    fault_count = '{0, 0, 0, 0, 0};
+    busy_late = 0;
+    rearm_after = 0;
+    wait_over = first_strobe_after_end + REARM;
+    foreach (status_cycle[i]) begin
+      c = status_cycle[i];
+      kind = -1;
+      if (status_busy[i] && status_rearm[i]) kind = 0;
+      else if (c <= window_end_cycle - REARM && !status_busy[i]) kind = 1;
+      else if (c >= window_end_cycle + REARM && status_busy[i]) kind = 2;
+      else if (plateau_up && !status_busy[i] && !status_rearm[i]) kind = 3;
+      else if (!plateau_up && c >= wait_over + REARM && status_rearm[i]) kind = 4;
+      if (kind >= 0) begin
+        if (fault_count[kind] == 0) fault_first[kind] = c;
+        fault_count[kind]++;
+      end
+      if (status_busy[i] && c >= end_cycle + 64 && c <= window_end_cycle - REARM) busy_late++;
+      if (status_rearm[i] && c >= window_end_cycle + REARM) rearm_after++;
+    end
+    $display("[%0d] %s: fft_end at cycle %0d, last word at cycle %0d, %0d reads of BUSY high between them", cyc, where,
+             end_cycle, window_end_cycle, busy_late);
+    for (int k = 0; k < 5; k++)
+      if (fault_count[k] > 0)
+        rearm_fail($sformatf("%s: %s in %0d of %0d STATUS reads, the first at cycle %0d", where, faults[k], fault_count[k],
+                             status_cycle.size(), fault_first[k]));
+    if (busy_late == 0) rearm_fail($sformatf("%s: BUSY was not read while the window completed", where));
+    if (plateau_up && rearm_after == 0) rearm_fail($sformatf("%s: REARM was not read high after the window", where));
+  endtask
+
+  // the AGC steps that the window held, and a step again after it
+  task automatic expect_agc(string where, int held_before, int steps_before);
+    if (agc_held_in_window == held_before)
+      rearm_fail($sformatf("%s: no AGC sample with a step to make fell inside the window", where));
+    if (agc_steps == steps_before) rearm_fail($sformatf("%s: the AGC did not step after the window", where));
+    $display("[%0d] %s: %0d AGC steps held inside the window, %0d made after it", cyc, where,
+             agc_held_in_window - held_before, agc_steps - steps_before);
+  endtask
+
+  // AGC_HIGH 0 and AGC_LOW 1: a tone steps the gains down and noise steps them up
+  task automatic agc_both_ways(output int agc_before);
+    int first;
+    agc_before = model.reg_agc;
+    write_at_sample(ADDR_AGC, 32'h0001, first);
+  endtask
+
+  // a tone whose plateau is still up when the window completes
+  task automatic rearm_inside_up();
+    int t, p, detects_before, below, first, agc_before, held_before, steps_before;
+    longint end_cycle, below_cycle;
+    agc_both_ways(agc_before);
+    detects_before = port_detects;
+    t = tone_burst(300, 3200, 70000.0);
+    tx_end_mode[t] = END_NONE;
+    wait_restored(detects_before, "tone ended inside a window");
+    p = model.packets - 1;
+    held_before = agc_held_in_window;
+    end_inside(p, end_cycle);
+    wait_cycles(100);
+    expect_status(1, 0, "while the window after fft_end completes");
+    threshold_up(below, -1);
+    below_cycle = last_strobe;
+    wait_cycles(60);
+    threshold_back();
+    expect_status(1, 0, "after a sample below the threshold inside the window");
+    steps_before = agc_steps;
+    poll_status(300);
+    if (window_end_cycle - below_cycle < REARM)
+      rearm_fail("bench: the sample below the threshold came less than 30 cycles before the window's last word");
+    check_status_around("plateau up", end_cycle, 1);
+    end_after_windows(t);
+    wait_samples(150);
+    expect_status(0, 1, "on the plateau after the window completed");
+    if (port_detects != detects_before + 1) rearm_fail("plateau up: detected again on the running plateau");
+    expect_agc("plateau up", held_before, steps_before);
+    threshold_up(below, -1);
+    threshold_back();
+    wait_samples(10);
+    expect_status(0, 0, "after one sample below the threshold");
+    expect_detection_at(detects_before + 1, below + plateau_length(), "plateau after the window completed");
+    settle();
+    expect_words("plateau after the window completed");
+    write_at_sample(ADDR_AGC, agc_before, first);
+  endtask
+
+  // a tone that has fallen long before the end, then a new STF
+  task automatic rearm_inside_fallen();
+    int t, second, p, detects_before, first, agc_before, held_before, steps_before;
+    longint end_cycle;
+    agc_both_ways(agc_before);
+    detects_before = port_detects;
+    t = tone_burst(300, 600, -50000.0);
+    tx_end_mode[t] = END_NONE;
+    wait_restored(detects_before, "short tone ended inside a window");
+    p = model.packets - 1;
+    held_before = agc_held_in_window;
+    end_inside(p, end_cycle);
+    wait_cycles(100);
+    expect_status(1, 0, "while the window after fft_end completes, plateau fallen");
+    steps_before = agc_steps;
+    poll_status(300);
+    check_status_around("plateau fallen", end_cycle, 0);
+    wait_samples(150);
+    expect_status(0, 0, "after the window completed, plateau fallen");
+    expect_agc("plateau fallen", held_before, steps_before);
+    second = add_burst(200, 1000, 900.0, -1);
+    end_after_windows(second);
+    wait_restored(detects_before + 1, "new STF after the window completed");
+    p = model.packets - 1;
+    if (port_detects != detects_before + 2) rearm_fail("new STF: not one detection after the window completed");
+    if (pk_tx[p] != second) rearm_fail($sformatf("new STF: detection at sample %0d is not on the new STF", model.pk_d[p]));
+    if (model.pk_d[p] - pk_restart[p] != plateau_length())
+      rearm_fail($sformatf("new STF: detection %0d samples after the plateau restarted", model.pk_d[p] - pk_restart[p]));
+    else $display("[%0d] new STF: plateau restarted after sample %0d, detection at sample %0d", cyc, pk_restart[p], model.pk_d[p]);
+    settle();
+    expect_words("new STF after the window completed");
+    write_at_sample(ADDR_AGC, agc_before, first);
+  endtask
+
+  task automatic test_rearm();
+    string part;
+    void'($value$plusargs("part=%s", rearm_parts));
+    cycle_limit = 1000000;
+    configure_common();
+    expect_all_detected = 1;
+    for (int i = 0; i < rearm_parts.len(); i++) begin
+      part = rearm_parts.substr(i, i);
+      $display("[%0d] rearm part %s", cyc, part);
+      case (part)
+        "a": rearm_tone();
+        "b": rearm_plateau();
+        "c": rearm_reset();
+        "d": rearm_enable();
+        "e": rearm_window();
+        "f": rearm_settings();
+        "g": rearm_inside_up();
+        "h": rearm_inside_fallen();
+        default: rearm_fail({"unknown part ", part});
+      endcase
+    end
+    check_counters();
+    axi_check(ADDR_STATUS);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2330,6 +2953,7 @@ module rxfe_bench (
       "stress14": test_stress14();
       "axi": test_axi();
       "ctxcases": test_ctxcases();
+      "rearm": test_rearm();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -2511,6 +3135,18 @@ module rxfe_bench (
       accept_history_cycle[i] = -100;
       accept_history_bank[i] = 0;
     end
+    rearm_parts = "abcdefgh";
+    end_at = -1;
+    end_lead = -1;
+    hold_after_strobe = 0;
+    port_detects = 0;
+    saved_detect = 0;
+    window_outcomes = '{0, 0};
+    timeout_slots = -1;
+    window_end_cycle = -1;
+    first_strobe_after_end = -1;
+    agc_steps = 0;
+    agc_held_in_window = 0;
 
     started = 1;
     wait_cycles(12);
