@@ -16,7 +16,7 @@ RTL_FILES := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files)
 INCLUDE_DIRS := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc)
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl tools/cts_hook.tcl
 GRT_SCRIPTS := flow/settings.tcl flow/common.tcl flow/global_route.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/detail_route.tcl
@@ -26,23 +26,7 @@ ROUTED_PICTURE := runs/$(TOP)_route.png
 
 export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
-# Release 1.2: the rearm ECO on the routed release 1.1 layout. The patch
-# applies to a copy of the sources, whose design file names the copy, and
-# the ECO's results stay in a build folder of their own.
-ECO_NAME := rearm
-ECO_DIR := build/eco/$(ECO_NAME)
-ECO_PATCH := eco/$(ECO_NAME).patch
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_CONFIG := signoff/leopon_rxfe_$(ECO_NAME).toml
-REARM_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco_$(ECO_NAME).tcl
-ECO_CONES := $(ECO_DIR)/cones.tcl
-STDCELL_SLOW_LIBERTY = $$(grep -h /sg13g2_stdcell_slow $(KIT_DIR)/lib_slow.txt)
-
-.PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture equivalence check-macros \
+.PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture spare-map equivalence equivalence-routed check-spares check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
 	integration-figures integration-figures-fault decap-figures decap-figures-fault clean FORCE
 
@@ -103,9 +87,6 @@ $(PNR_DIR)/route.sha: $(PNR_DIR)/6_grt.def $(ROUTE_SCRIPTS) $(SDC_FILE) FORCE
 
 route: $(PNR_DIR)/7_route.def
 
-# In the release checks' sub-make, PNR_DIR and FINAL_DIR name the ECO's
-# folders, whose routed and final files only the ECO's own rules make.
-ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
 # repair on the routed database
 $(PNR_DIR)/eco.sha: $(PNR_DIR)/7_route.def $(ECO_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
@@ -126,14 +107,27 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)
 		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(FINAL_DIR)/merge_gds.log 2>&1 \
 		|| { tail -n 20 $(FINAL_DIR)/merge_gds.log; exit 1; }
 	@grep -h '^merge_gds:' $(FINAL_DIR)/merge_gds.log
-endif
 
 gds: $(FINAL_DIR)/$(TOP).gds
 
-$(ROUTED_PICTURE): $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+# The spare map of the routed layout, a hand-off view: each spare cell with
+# its group, the group's centre and outline, and its place.
+SPARE_MAP := $(FINAL_DIR)/$(TOP)_spares.tsv
+
+$(SPARE_MAP): $(FINAL_DIR)/$(TOP).def scripts/spare_map.tcl scripts/check_common.tcl
+	PLACE_DEF=$< SPARE_MAP=$@.tmp openroad -exit -no_init scripts/spare_map.tcl > $(FINAL_DIR)/spare_map.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(FINAL_DIR)/spare_map.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -h '^spare_map:' $(FINAL_DIR)/spare_map.log
+
+spare-map: $(SPARE_MAP)
+
+# The README's picture is drawn from the GDS, with the spare groups marked.
+$(ROUTED_PICTURE): $(FINAL_DIR)/$(TOP).gds $(SPARE_MAP) scripts/route_picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	@test -s $@
+	$(PYTHON_EXE) scripts/route_picture.py $< $(SPARE_MAP) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ \
+		> $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+	@grep -h '^route_picture:' $(FINAL_DIR)/picture.log
 
 routed-picture: $(ROUTED_PICTURE)
 
@@ -145,6 +139,8 @@ $(PICTURE): $(PNR_DIR)/4_place.def flow/picture.tcl
 picture: $(PICTURE)
 
 equivalence: $(BUILD)/equivalence/pass
+
+equivalence-routed: $(BUILD)/equivalence_routed/pass
 
 # own checks
 check-macros: $(PNR_DIR)/4_place.def
@@ -162,11 +158,24 @@ check-macros-fault: $(SYNTH_DIR)/$(TOP).v
 	! tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(FAULT_DIR)/missing.v
 	@echo "check_macro_release failed on both bad inputs, as it must"
 
+# floorplan, scan and spare checks on the placed layout
 check-floorplan: $(PNR_DIR)/4_place.def
 	openroad -exit -no_init scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|Error)' $(PNR_DIR)/check_floorplan.log; exit 1; }
 	@grep -c '^ok' $(PNR_DIR)/check_floorplan.log | sed 's/$$/ floorplan checks passed/'
+	openroad -exit -no_init scripts/check_spares.tcl > $(PNR_DIR)/check_spares.log 2>&1 || { grep -E '^(FAIL|Error)' $(PNR_DIR)/check_spares.log; exit 1; }
+	@grep -E '^note' $(PNR_DIR)/check_spares.log
+	@grep -c '^ok' $(PNR_DIR)/check_spares.log | sed 's/$$/ spare checks passed/'
 
-# The floorplan check must fail on a placement whose first SRAM is turned over.
+# the spare check on the routed layout
+check-spares: $(FINAL_DIR)/$(TOP).def
+	PLACE_DEF=$(FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/check_spares.tcl > $(FINAL_DIR)/check_spares.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(FINAL_DIR)/check_spares.log; exit 1; }
+	@grep -E '^note' $(FINAL_DIR)/check_spares.log
+	@grep -c '^ok' $(FINAL_DIR)/check_spares.log | sed 's/$$/ spare checks passed/'
+
+# The floorplan check must fail on a placement whose first SRAM is turned
+# over, and the spare check on one without the group that alone serves the
+# most logic cells.
 check-floorplan-fault: $(PNR_DIR)/4_place.def
 	@mkdir -p $(FAULT_DIR)
 	awk '!done && / RM_IHPSG13_2P_512x32_c2_bm_bist .*\) FS \+/ { sub(/\) FS \+/, ") N +"); done = 1 } \
@@ -176,6 +185,13 @@ check-floorplan-fault: $(PNR_DIR)/4_place.def
 	! PLACE_DEF=$(FAULT_DIR)/turned_macro.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULT_DIR)/turned_macro.log 2>&1
 	grep '^FAIL' $(FAULT_DIR)/turned_macro.log
 	@echo "check_floorplan failed on the turned macro, as it must"
+	FAULT_DEF=$(FAULT_DIR)/spare_group_removed.def openroad -exit -no_init scripts/remove_spare_group.tcl \
+		> $(FAULT_DIR)/spare_group_removed.log 2>&1 || { grep -E '^(FAIL|Error)' $(FAULT_DIR)/spare_group_removed.log; exit 1; }
+	@grep '^removed' $(FAULT_DIR)/spare_group_removed.log
+	! PLACE_DEF=$(FAULT_DIR)/spare_group_removed.def openroad -exit -no_init scripts/check_spares.tcl \
+		> $(FAULT_DIR)/spare_check.log 2>&1
+	grep -E '^FAIL .*farthest logic cell' $(FAULT_DIR)/spare_check.log
+	@echo "check_spares failed without the group, as it must"
 
 # sign-off command
 # Coverage joined the bench checks at RTL freeze, and mutants once the bench
@@ -191,32 +207,24 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
-	scan-shift reset-sim eco-signoff-bench
+	scan-shift reset-sim
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The
 # checks are held to the stamps of this build, so that they judge the layout
-# that sign-off judged even if a source changes meanwhile.
-OWN_CHECKS := check-floorplan check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim)
+# that sign-off judged even if a source changes meanwhile. The reset run
+# takes the routed netlist here, and the synthesized one in CI.
+OWN_CHECKS := check-floorplan check-spares check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim)
 STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,floorplan.sha place.sha cts.sha grt.sha \
 	route.sha eco.sha)
-
-# Both configurations are judged: release 1.1's layout, rebuilt from its
-# frozen sources, and the rearm ECO on it. The release checks (views and
-# figures) take the ECO's layout, the one handed over.
-ECO_OWN_CHECKS := eco-checks eco-check-macros eco-cones-fault
-ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
-ECO_LAYOUT_VARS = FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
-	$(addprefix -o ,$(STAMPS) $(ECO_STAMPS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v \
-	$(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/inputs.sha $(KIT_DIR)/inputs.sha)
 LAYOUT_CHECKS :=
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence $(ECO_FINAL_DIR)/$(TOP).gds eco-equivalence
+signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence equivalence-routed
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS) $(ECO_STAMPS)) $$check || status=1; done; \
-	for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) $$check || status=1; done; \
+	for check in $(OWN_CHECKS) $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS)) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v $$check || status=1; \
+	done; \
 	exit $$status
 
 # Clock, supply and scan figures of the hand-off views for the integration
@@ -313,100 +321,10 @@ endif
 endif
 
 
-.PHONY: eco-src eco-synth eco-plan eco eco-gds eco-picture eco-equivalence eco-check-macros eco-checks eco-signoff eco-views
-
-$(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json FORCE
-	$(call stamp)
-
-$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json
-	cp -r rtl tb design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
-	sed -i -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tb/#"$(ECO_SRC)/tb/#g' $@
-	@echo "$(ECO_PATCH) applied to a copy in $(ECO_SRC)"
-
-eco-src: $(ECO_SRC)/design.json
-
-# synthesis of the patched copy, by the release 1.1 synthesis rule
-$(ECO_DIR)/synth.sha: $(ECO_SRC)/design.json FORCE
-	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/$(TOP).v
-	@sha256sum $(ECO_SYNTH_DIR)/$(TOP).v | sed 's# .*##' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-eco-synth: $(ECO_DIR)/synth.sha
-
-# registers whose next state the patch changes, and their cones
-$(ECO_CONES): $(ECO_DIR)/synth.sha $(SYNTH_DIR)/$(TOP).v scripts/eco_cones.tcl $(KIT_DIR)/macros.txt
-	tclsh scripts/eco_cones.tcl $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(KIT_DIR)/lef.txt $(STDCELL_SLOW_LIBERTY) $@.tmp \
-		> $(ECO_DIR)/cones.log 2>&1 || { tail -n 20 $(ECO_DIR)/cones.log; exit 1; }
-	@mv $@.tmp $@
-	@grep -h '^eco_cones:' $(ECO_DIR)/cones.log
-
-$(ECO_PNR_DIR)/eco.sha: $(PNR_DIR)/8_eco.def $(ECO_CONES) $(REARM_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp)
-
-eco-plan: $(ECO_DIR)/plan/plan.txt
-
-eco: $(ECO_FINAL_DIR)/$(TOP).def
-
-$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_PNR_DIR)/9_$(ECO_NAME).def
-	@mkdir -p $(@D)
-	cp $(ECO_PNR_DIR)/9_$(ECO_NAME).def $@
-	cp $(ECO_PNR_DIR)/9_$(ECO_NAME).v $(ECO_FINAL_DIR)/$(TOP).v
-
-$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)/macros.txt
-	klayout -b -r scripts/merge_gds.py -rd def=$< -rd lefs=$(KIT_DIR)/lef.txt -rd layouts=$(KIT_DIR)/gds.txt \
-		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(ECO_FINAL_DIR)/merge_gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_FINAL_DIR)/merge_gds.log; exit 1; }
-	@grep -h '^merge_gds:' $(ECO_FINAL_DIR)/merge_gds.log
-
-eco-gds: $(ECO_FINAL_DIR)/$(TOP).gds
-
-# the README's picture of the ECO's routed layout
-ECO_PICTURE := runs/$(TOP)_$(ECO_NAME)_route.png
-
-$(ECO_PICTURE): $(ECO_FINAL_DIR)/$(TOP).def flow/picture.tcl
-	@mkdir -p $(ECO_FINAL_DIR)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -exit -no_init flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1
-	@test -s $@
-
-eco-picture: $(ECO_PICTURE)
-
-# The cone script must refuse two equal netlists, and a new netlist that
-# has lost a register.
-eco-cones-fault: $(ECO_DIR)/synth.sha $(SYNTH_DIR)/$(TOP).v scripts/eco_cones.tcl
-	@mkdir -p $(FAULT_DIR)
-	! tclsh scripts/eco_cones.tcl $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(KIT_DIR)/lef.txt $(STDCELL_SLOW_LIBERTY) \
-		$(FAULT_DIR)/cones_same.tcl
-	awk '/^  sg13g2_dfrbpq_1 .u_combiner.metric_young/ { skip = 1 } skip && /\);/ { skip = 0; next } !skip' \
-		$(ECO_SYNTH_DIR)/$(TOP).v > $(FAULT_DIR)/lost_register.v
-	@! cmp -s $(ECO_SYNTH_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v
-	! tclsh scripts/eco_cones.tcl $(SYNTH_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v $(KIT_DIR)/lef.txt $(STDCELL_SLOW_LIBERTY) \
-		$(FAULT_DIR)/cones_lost.tcl
-	@echo "eco_cones failed on both bad inputs, as it must"
-
-# the release 1.1 job checks on the ECO's netlist, DEF and GDS
-eco-check-macros: $(ECO_FINAL_DIR)/$(TOP).gds
-	tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_FINAL_DIR)/$(TOP).v \
-		--def $(ECO_FINAL_DIR)/$(TOP).def --gds $(ECO_FINAL_DIR)/$(TOP).gds
-
-# scan shift through the ECO's chains and the reset run on its routed
-# netlist, with the patched reset bench, which leaves scan_out out
-eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
-		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
-		scan-shift reset-sim reset-sim-fault
-
-
-eco-signoff-bench: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
-
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
-include tools/eco.mk
 -include tools/views.mk
 -include tools/checks.mk
 -include tools/sim.mk

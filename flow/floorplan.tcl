@@ -8,8 +8,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core is sized from synthesis: cells, plus the growth of every flop by the
-# scan swap, plus macros, at the target utilization.
+# The area that the synthesized netlist asks for is reported beside the
+# fixed core, so that a change of the RTL shows against the outline.
 set stat [dict create {*}[join [read_lines $synth_dir/$top.stat]]]
 set planned_area [expr {([dict get $stat cell_area_um2] + [dict get $stat flops] * $scan_swap_area_um2
     + [dict get $stat macro_area_um2]) / $target_utilization}]
@@ -20,8 +20,8 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_width [expr {round(sqrt($planned_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($planned_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width $core_width_um
+set core_height $core_height_um
 set core_x0 [expr {ceil($core_margin_um / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin_um / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x0}]
@@ -29,7 +29,7 @@ set die_height [expr {$core_height + 2 * $core_y0}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $planned_area] um2"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f [expr {$core_width * $core_height}]] um2, synthesis asks for [format %.0f $planned_area] um2"
 
 # tracks
 foreach {layer pitch} $track_pitch {

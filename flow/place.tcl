@@ -23,11 +23,12 @@ proc report_timing {name} {
     puts "$name: setup wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns, hold wns [format %.3f [sta::worst_slack -min]] ns"
 }
 
-# global placement, then scan stitching by location
+# global placement, then spare groups and scan stitching by location on the
+# placed cells
 global_placement -density $place_density
-source flow/scan_stitch.tcl
-
 global_placement -timing_driven -density $place_density
+source flow/spares.tcl
+source flow/scan_stitch.tcl
 save_stage 2_global
 report_timing 2_global
 

@@ -1,37 +1,3 @@
-# clock port that reaches a clock pin, through buffers, inverters and clock gates
-proc clock_source {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {$master in $::clock_gate_cells} {
-            set net [[$inst findITerm CLK] getNet]
-            continue
-        }
-        set inputs [lmap iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { set iterm } else continue
-        }]
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
 proc net_of {iterm name} {
     if {[$iterm getNet] eq "NULL"} {
         $iterm connect [odb::dbNet_create $::block $name]

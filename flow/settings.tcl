@@ -1,6 +1,10 @@
 set top leopon_rxfe
 
 # floorplan
+# The outline was fixed at RTL freeze from the first full synthesis, sized
+# as the specification's Floorplan section derives it.
+set core_width_um 2286.24
+set core_height_um 1523.34
 set target_utilization 0.54
 # the scan-swapped netlist must fill the core to within this share, and repair may add this much
 set utilization_tolerance 0.005
@@ -102,6 +106,31 @@ set max_slew_ns 0.8
 # repair_design keeps slews and loads this many percent inside the Liberty limits
 set repair_slew_margin 20
 set repair_cap_margin 20
+
+# spare cells
+# Mix, radius and count are derived in the specification, Spare cells.
+set spare_group_cells {
+    sg13g2_inv_1 2
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_and2_1 1
+    sg13g2_or2_1 1
+    sg13g2_a21o_1 1
+    sg13g2_mux2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_buf_4 1
+    sg13g2_sdfrbpq_1 1
+}
+# groups within the radius of an axi_clk register add a flop of that domain
+set spare_axi_flop sg13g2_sdfrbpq_1
+set spare_radius_um 450.0
+set spare_radius_margin_um 20.0
+set spare_logic_cells_per_group 1000
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_rows 2
+set spare_grid_um 10.0
+set spare_iterations 12
 
 # clock tree
 # sizes derived in the specification, Clocking

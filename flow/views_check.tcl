@@ -175,6 +175,7 @@ switch -- $part {
         foreach mode $modes {
             lappend names ${top}_$mode.sdc
         }
+        lappend names ${top}_spares.tsv
         foreach name $names {
             set path $views_dir/$name
             check {[file isfile $path] && [file size $path] > 0} "$name present, [expr {[file exists $path] ? [file size $path] : 0}] bytes"
@@ -200,6 +201,21 @@ switch -- $part {
         set macros [regexp -all {\mRM_IHPSG13_\w+\s} $netlist]
         check {$scan_flops > 0} "$top.v holds $scan_flops scan flops, $plain_flops other flops and $macros macros"
         check {![regexp {\msg13g2_(fill|decap)_\d} $netlist]} "$top.v holds no decap or fill cells"
+
+        # spare map against the netlist
+        set groups {}
+        set unmatched {}
+        foreach line [lrange [read_lines $views_dir/${top}_spares.tsv] 1 end] {
+            lassign [split $line \t] group - - - - - - instance cell
+            dict incr groups $group
+            if {![regexp "\\m$cell\\s+$instance\\s+\\(" $netlist]} {
+                lappend unmatched $instance
+            }
+        }
+        set listed [regexp -all {\mspare_g\d+_\w+\s+\(} $netlist]
+        check {[dict size $groups] > 0 && ![llength $unmatched]} \
+            "${top}_spares.tsv lists [dict size $groups] groups whose cells the netlist holds [lrange $unmatched 0 3]"
+        check {$listed == [expr [join [list 0 {*}[dict values $groups]] +]]} "$top.v holds $listed spare cells, as many as the map"
         unset netlist
 
         # abstract
