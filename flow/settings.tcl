@@ -110,11 +110,11 @@ set repair_cap_margin 20
 # spare cells
 # Mix, radius and count are derived in the specification, Spare cells.
 set spare_group_cells {
-    sg13g2_inv_1 2
+    sg13g2_inv_1 3
     sg13g2_nand2_1 2
-    sg13g2_nor2_1 2
-    sg13g2_and2_1 1
-    sg13g2_or2_1 1
+    sg13g2_nor2_1 3
+    sg13g2_and2_1 2
+    sg13g2_or2_1 2
     sg13g2_a21o_1 1
     sg13g2_mux2_1 1
     sg13g2_xor2_1 1
@@ -125,7 +125,9 @@ set spare_group_cells {
 set spare_axi_flop sg13g2_sdfrbpq_1
 set spare_radius_um 450.0
 set spare_radius_margin_um 20.0
-set spare_logic_cells_per_group 1000
+# groups that every logic cell must have within the radius
+set spare_cover_groups 2
+set spare_logic_cells_per_group 1500
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 set spare_rows 2

@@ -207,36 +207,52 @@ for {set iteration 0} {$iteration < $spare_iterations} {incr iteration} {
     }
 }
 
-# Groups are added where a logic cell is still beyond the radius, at the free
-# place nearest to the farthest such cell. The margin leaves room for the
-# legalizer's moves.
-proc farthest_uncovered {} {
-    set worst ""
-    set worst_distance [expr {$::spare_radius_um - $::spare_radius_margin_um}]
-    foreach place $::logic {
-        lassign $place x y
-        set nearest inf
-        foreach centre $::centres {
-            set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-            }
-        }
-        if {$nearest > $worst_distance} {
-            set worst $place
-            set worst_distance $nearest
-        }
+# Groups are added where a logic cell still has fewer groups than the
+# cover count within the radius, at the free place nearest to the worst such
+# cell. The margin leaves room for the legalizer's moves. Each cell keeps the
+# distances to its nearest groups, so that a new group updates them only.
+set reach [expr {$spare_radius_um - $spare_radius_margin_um}]
+proc nearest_distances {x y} {
+    set distances {}
+    foreach centre $::centres {
+        lappend distances [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
     }
-    return $worst
+    lrange [lsort -real $distances] 0 [expr {$::spare_cover_groups - 1}]
+}
+set nearest {}
+foreach place $logic {
+    lappend nearest [nearest_distances {*}$place]
 }
 set density_groups [llength $centres]
-while {[set cell [farthest_uncovered]] ne ""} {
-    set place [nearest_place {*}$cell $centres 2]
-    if {$place eq "" || abs([lindex $place 0] - [lindex $cell 0]) + abs([lindex $place 1] - [lindex $cell 1]) \
-            > $spare_radius_um - $spare_radius_margin_um} {
-        fail "the logic cell at $cell has no free place for a spare group within $spare_radius_um um (nearest $place)"
+while 1 {
+    set worst ""
+    set worst_distance $reach
+    set index 0
+    foreach place $logic distances $nearest {
+        set distance [expr {[llength $distances] < $spare_cover_groups ? inf : [lindex $distances end]}]
+        if {$distance > $worst_distance} {
+            set worst $index
+            set worst_distance $distance
+        }
+        incr index
+    }
+    if {$worst eq ""} {
+        break
+    }
+    set cell [lindex $logic $worst]
+    set place [nearest_place {*}$cell $centres 2.5]
+    if {$place eq "" || abs([lindex $place 0] - [lindex $cell 0]) + abs([lindex $place 1] - [lindex $cell 1]) > $reach} {
+        fail "the logic cell at $cell has no free place for a spare group within $reach um (nearest $place)"
     }
     lappend centres $place
+    lassign $place px py
+    set updated {}
+    foreach cell $logic distances $nearest {
+        lassign $cell x y
+        lappend distances [expr {abs($px - $x) + abs($py - $y)}]
+        lappend updated [lrange [lsort -real $distances] 0 [expr {$spare_cover_groups - 1}]]
+    }
+    set nearest $updated
 }
 
 # Groups are numbered from the south-west corner, row by row of 100 um.
@@ -245,7 +261,43 @@ set centres [lsort -real -index 0 [lmap centre $centres {
     list [expr {int($y / 100.0) * 1e5 + $x}] $x $y
 }]]
 
-# nearest register of a domain whose reset pin is driven by logic
+# The net behind buffers that drives a reset pin. The domain's reset is the
+# one that most of its registers share, since the registers without a reset
+# hang on tie cells, some of them behind buffers.
+proc reset_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set reset_votes {}
+dict for {domain entries} $registers {
+    foreach entry $entries {
+        set reset [[lindex $entry 0] findITerm RESET_B]
+        if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+            dict incr reset_votes [list $domain [reset_source [$reset getNet]]]
+        }
+    }
+}
+set domain_resets {}
+foreach {key votes} [lsort -stride 2 -index 1 -integer -decreasing $reset_votes] {
+    lassign $key domain source
+    if {![dict exists $domain_resets $domain]} {
+        dict set domain_resets $domain $source
+    }
+}
+
+# reset and scan enable nets of the nearest register on the domain's reset
 proc domain_nets {domain x y} {
     set best ""
     set best_distance inf
@@ -256,20 +308,14 @@ proc domain_nets {domain x y} {
         if {$reset eq "NULL" || $enable eq "NULL" || [$reset getNet] eq "NULL" || [$enable getNet] eq "NULL"} {
             continue
         }
-        set tied 0
-        foreach iterm [[$reset getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                set tied 1
-            }
-        }
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-        if {!$tied && $distance < $best_distance} {
+        if {$distance < $best_distance && [reset_source [$reset getNet]] eq [dict get $::domain_resets $domain]} {
             set best [list [$reset getNet] [$enable getNet]]
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        fail "no $domain register with a reset net to copy for a spare flop"
+        fail "no $domain register on the domain's reset to copy for a spare flop"
     }
     return $best
 }

@@ -105,22 +105,21 @@ puts "note utilization of logic and macros [format %.2f [expr {100 * ($logic_are
     with the spares [format %.2f [expr {100 * ($logic_area + $spare_area + $macro_area) / $core_area}]] %\
     ([llength $logic] logic cells, spares [format %.2f [expr {100.0 * $spare_count / max(1, [llength $logic])}]] % of them)"
 
-# farthest cell from the nearest group of each type, for types with the
-# same groups once
+# Each cell's distance to the cover-th nearest group of a type, and the
+# farthest such cell. Types with the same groups are measured once.
 proc farthest {cells centres} {
     set worst 0.0
     set worst_place ""
     foreach place $cells {
         lassign $place x y
-        set nearest inf
+        set distances {}
         foreach centre $centres {
-            set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-            }
+            lappend distances [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
         }
-        if {$nearest > $worst} {
-            set worst $nearest
+        set distance [expr {[llength $distances] < $::spare_cover_groups ? inf
+            : [lindex [lsort -real $distances] [expr {$::spare_cover_groups - 1}]]}]
+        if {$distance > $worst} {
+            set worst $distance
             set worst_place $place
         }
     }
@@ -133,16 +132,64 @@ foreach type [dict keys $planned] {
         dict set measured $centres_of_type [farthest $logic $centres_of_type]
     }
     lassign [dict get $measured $centres_of_type] worst place
-    check [expr {[llength $centres_of_type] && $worst <= $spare_radius_um}] \
-        "$type: [llength $centres_of_type] groups, farthest logic cell [format %.1f $worst] um away\
-        (radius $spare_radius_um) at [format {%.0f %.0f} {*}$place]"
+    check [expr {$worst <= $spare_radius_um}] \
+        "$type: [llength $centres_of_type] groups, farthest logic cell from its $spare_cover_groups nearest\
+        [format %.1f $worst] um away (radius $spare_radius_um) at [format {%.0f %.0f} {*}$place]"
 }
 if {[llength $axi_registers]} {
     set centres_of_type [expr {[dict exists $holders flop_axi] ? [dict get $holders flop_axi] : {}}]
     lassign [farthest $axi_registers $centres_of_type] worst place
-    check [expr {[llength $centres_of_type] && $worst <= $spare_radius_um}] \
-        "flop_axi: [llength $centres_of_type] groups, farthest axi_clk register [format %.1f $worst] um away\
-        (radius $spare_radius_um) at [format {%.0f %.0f} {*}$place]"
+    check [expr {$worst <= $spare_radius_um}] \
+        "flop_axi: [llength $centres_of_type] groups, farthest axi_clk register from its $spare_cover_groups nearest\
+        [format %.1f $worst] um away (radius $spare_radius_um) at [format {%.0f %.0f} {*}$place]"
+}
+
+# the reset net that most registers of each domain are on, behind buffers
+set reset_votes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $flop_masters || [string match spare_g* [$inst getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set reset [$inst findITerm RESET_B]
+    if {$clock eq "NULL" || $reset eq "NULL" || [$clock getNet] eq "NULL" || [$reset getNet] eq "NULL"} {
+        continue
+    }
+    set source [lindex [behind_buffers [$reset getNet]] 0]
+    dict incr reset_votes [list [clock_source [$clock getNet]] $source]
+}
+set reset_sources {}
+foreach {key votes} [lsort -stride 2 -index 1 -integer -decreasing $reset_votes] {
+    lassign $key domain source
+    if {![dict exists $reset_sources $domain]} {
+        dict set reset_sources $domain $source
+    }
+}
+foreach domain {core_clk axi_clk} {
+    if {![dict exists $reset_sources $domain]} {
+        dict set reset_sources $domain ""
+    }
+}
+
+# a clock net behind a clock gate
+proc gated {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in $::clock_gate_cells} {
+            return 1
+        }
+        set input [single_input $inst]
+        if {$input eq ""} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
 }
 
 # inputs tied, outputs open, tie fanout
@@ -170,10 +217,13 @@ dict for {group members} $groups {
             set net [$iterm getNet]
             if {[$iterm isInputSignal]} {
                 if {$flop && $pin ne "D"} {
+                    set domain [lindex [split [lindex $member 1] _] 1]_clk
                     if {$net eq "NULL"} {
                         lappend untied "[$inst getName]/$pin open"
-                    } elseif {$pin eq "CLK" && [clock_source $net] ne "[lindex [split [lindex $member 1] _] 1]_clk"} {
-                        lappend untied "[$inst getName]/CLK on [clock_source $net]"
+                    } elseif {$pin eq "CLK" && ([clock_source $net] ne $domain || [gated $net])} {
+                        lappend untied "[$inst getName]/CLK on [clock_source $net][expr {[gated $net] ? ", gated" : ""}]"
+                    } elseif {$pin eq "RESET_B" && [lindex [behind_buffers $net] 0] ne [dict get $reset_sources $domain]} {
+                        lappend untied "[$inst getName]/RESET_B not on the $domain reset"
                     }
                     continue
                 }
@@ -187,7 +237,8 @@ dict for {group members} $groups {
         }
     }
 }
-check [expr {![llength $untied]}] "every spare input is tied, and every spare flop clocked from its domain's port [lrange $untied 0 3]"
+check [expr {![llength $untied]}] \
+    "every spare input is tied, and every spare flop on its domain's free-running clock and reset [lrange $untied 0 3]"
 check [expr {![llength $loaded]}] "every spare gate output is open [lrange $loaded 0 3]"
 check [expr {![llength $crowded]}] "every spare tie cell within the fanout of $spare_tie_fanout [lrange $crowded 0 3]"
 

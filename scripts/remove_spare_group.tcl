@@ -1,7 +1,8 @@
 source scripts/check_common.tcl
 
-# The group that alone serves the most logic cells is removed, so that the
-# spare check has cells beyond its radius to find.
+# The group whose removal leaves the most logic cells with fewer groups than
+# the cover count within the radius is removed, so that the spare check has
+# such cells to find.
 set groups {}
 foreach inst [$block getInsts] {
     if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
@@ -35,12 +36,14 @@ foreach inst [$block getInsts] {
             lappend near $group
         }
     }
-    if {[llength $near] == 1} {
-        dict incr alone [lindex $near 0]
+    if {[llength $near] <= $spare_cover_groups} {
+        foreach group $near {
+            dict incr alone $group
+        }
     }
 }
 if {![dict size $alone]} {
-    puts "FAIL no spare group serves a logic cell alone, so none can be removed to fault the check"
+    puts "FAIL no spare group is needed by a logic cell, so none can be removed to fault the check"
     exit 1
 }
 set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $alone] 0]
@@ -57,4 +60,4 @@ foreach net $nets {
     odb::dbNet_destroy $net
 }
 write_def $env(FAULT_DEF)
-puts "removed spare group $chosen, the only group within $spare_radius_um um of [dict get $alone $chosen] logic cells"
+puts "removed spare group $chosen, one of at most $spare_cover_groups groups within $spare_radius_um um of [dict get $alone $chosen] logic cells"
