@@ -191,9 +191,13 @@ Second review
 Rearm change
 ------------
 
-The wait after an end or abort and its ECO plan (specification, Detection
-and Rearm ECO) were reviewed before the RTL patch, from the requirements,
-the specification and the plan alone.
+The wait after an end or abort and its ECO plan (specification, Detection,
+and the method now kept in the rearm ECO's run record) were reviewed before
+the RTL patch, from the requirements, the specification and the plan alone.
+The ECO's own covers (its plan stage, configuration and equivalence target)
+build from release 1.2's commit; from release 2.0 the change is part of the
+RTL, and the testbench's ``test=rearm`` and the fault ``rearm_dropped`` of
+the main configuration cover it.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +266,77 @@ the specification and the plan alone.
        2 inverters are copied and the comparator is not.
      - ``make eco-plan`` (3 changed registers, 11 copied gates), the
        command's ``equiv`` and ``rtl`` checks and ``make eco-equivalence``
+
+Spare cells
+-----------
+
+The spare plan of release 2.0 (specification, Spare cells) was reviewed
+from the requirements and the specification alone, after the first spare
+placement had run. The review stopped at five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The radius of 450 um was derived from the fix's own endpoint. A tap at
+       that distance puts 78 fF on a size-1 driver, which slows every path
+       through the tapped net by about 0.54 ns and gives a slew of about
+       1.1 ns, above the flow's 0.8 ns target. A net on a path with +0.51 ns
+       could not be tapped there.
+     - high
+     - The derivation now counts the tapped net's paths (0.75 ns with the
+       slow edge) and the fix's own path (1.3 ns), and a fix is judged by
+       the worst path through every net it taps. The radius stays, since the
+       excluded channels need 380 um; the slew above 0.8 ns beyond 330 um is
+       stated, and lies under the Liberty limit.
+     - slack of every gate output and data endpoint in spares-6's routed layout
+       (99.8 % and 90.6 % above the two costs); no fix was built, so no
+       tap at the radius was timed
+   * - S2
+     - The rearm example needs 6 NOR and 6 inverters, three groups of the
+       first mix, but the rule promised one group in reach. In the middle of
+       the STF and LTF 0 channel only the 70 um at each end are in reach.
+     - medium
+     - Every logic cell now has two groups within the radius, and the mix
+       holds 3 inverters, 3 NOR, 2 NAND, 2 AND and 2 OR, so two groups build
+       the example. Groups rose from 51 to 59.
+     - the spare check (second nearest group of each type) in CI and on the
+       routed layout; ``check-floorplan-fault`` removes the group that most
+       cells need
+   * - S3
+     - A spare flop took the reset of the nearest register of its domain,
+       which can be a register without reset whose pin hangs on a tie cell
+       behind buffers. The spare check, once it looked at resets, found
+       spare flops with ``RESET_B`` on a tie-high net behind a buffer.
+     - medium
+     - The flow takes the reset that most registers of the domain share
+       (behind buffers), and the spare check fails a spare flop off it.
+     - the spare check (free-running clock and reset of the domain); the
+       reset run on the routed netlist
+   * - S4
+     - The plan let a fix move a spare flop's clock to any leaf with a free
+       pin, which could put a ``core_clk`` flop with a core reset and a
+       ``core_clk`` chain link on an ``axi_clk`` leaf, or on a gated one.
+     - medium
+     - Moves are allowed only to free-running leaves of the flop's own
+       domain; an ``axi_clk`` register beyond the two in reach needs a base
+       layer change. The spare check fails a spare flop behind a clock gate
+       or on another domain's clock.
+     - the spare check; the floorplan and scan check (one clock per chain)
+   * - S5
+     - The spares' 0.33 points of area (first mix) took the routed growth
+       over the 3 points that the floorplan allows, and their area comes out
+       of the decap.
+     - low
+     - The growth with the spares is stated (54.05 % after the swap, 56.10 %
+       placed, 57.36 % routed); the 3 points are held on the placed layout,
+       where the check applies them. The decap total is restated from the
+       release 2.0 layout.
+     - the floorplan check's placed utilization; the decap figures of the
+       release run

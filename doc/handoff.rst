@@ -46,6 +46,10 @@ Views
      - constraints of each mode
      - ``write_sdc`` after reading the block's constraints with
        ``SIGNOFF_MODE`` set to the mode and ``clock_tree_built`` set
+   * - ``leopon_rxfe_spares.tsv``
+     - spare map: each spare cell with its group, the group's centre and
+       outline, its cell, place and orientation (specification, Spare cells)
+     - ``scripts/spare_map.tcl`` on the final DEF, copied
 
 Corners
 -------
@@ -172,11 +176,16 @@ ports as the reference.
      - read by the timer against the netlist without a warning, both clocks
        present and propagated, ``scan_en`` and ``test_mode`` held at the
        mode's values
+   * - spare map
+     - at least one group, every spare cell that it lists present in the
+       netlist with the same cell, and as many spare cells in the netlist as
+       in the map
 
 ``make views-fault`` shows that the checks fail on a timing model cut off
 halfway, an abstract without the pin ``dfe_i[0]``, parasitics without one
-loaded net, the typical parasitics in place of all three corners' and a
-missing ``shift`` constraints file. Each bad view is placed
+loaded net, the typical parasitics in place of all three corners', a
+missing ``shift`` constraints file and a spare map whose first cell has
+another name. Each bad view is placed
 among links to the good ones in ``build/views/work/fault/``.
 
 The checks do not judge the content of the views against sign-off. The
@@ -184,6 +193,23 @@ models are not compared with flat timing of the block, the SPEF values are
 not compared with the sign-off extraction (only the flat slacks of the
 integration figures are set beside sign-off's), and the abstract's shapes
 are not compared with the GDS. DRC and LVS of the GDS belong to sign-off.
+
+Metal-only changes
+------------------
+
+A later logic change is made in the metal and via masks alone from the spare
+map. For each new gate or register the change takes a spare of that cell from
+a group within the spare radius of the logic it joins (450 um, measured as x
+plus y distance between centres), removes the tie of each input that it
+uses and connects the input to its new net, and connects the output, which
+is open. A spare flop is already on its domain's clock tree, reset and scan
+chain, so only its data input and output change. The change is then routed
+incrementally on the routed database, with the wires of every untouched net
+held, and checked like the full layout. Spares that a change uses are no
+longer spares, so the spare map of the changed layout lists fewer cells. The
+spare map holds no timing: the delay that a wire to a group adds is derived
+in the specification (Spare cells), and each change is timed on its own
+layout.
 
 Rebuilding
 ----------

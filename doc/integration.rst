@@ -18,8 +18,8 @@ Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
-``make integration-figures`` on the views of release 1.2, the rearm ECO's
-layout (views-5 and release-8 in the run records, with equal figures), which reads the hand-off views: the scan
+``make integration-figures`` on the views of release 2.0 (record-7's
+layout in the run records), which reads the hand-off views: the scan
 netlist, the SPEF of each corner and the block's constraints, one timer
 session for each corner and mode. The summary it writes is kept in the run
 records as ``runs/integration_figures.txt``, and the decap figures of
@@ -39,20 +39,20 @@ compared with these figures.
 ====== ========== ============ ===== ======= ======= =======
 corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
-slow   core_clk   flops        4486  2.703   2.606   2.805
-slow   core_clk   SRAM clocks  16    2.671   2.627   2.746
-slow   axi_clk    flops        129   2.664   2.596   2.673
-typ    core_clk   flops        4486  1.685   1.616   1.760
-typ    core_clk   SRAM clocks  16    1.659   1.636   1.726
-typ    axi_clk    flops        129   1.658   1.600   1.665
-fast   core_clk   flops        4486  1.125   1.075   1.185
-fast   core_clk   SRAM clocks  16    1.104   1.088   1.163
-fast   axi_clk    flops        129   1.104   1.061   1.110
+slow   core_clk   flops        4545  2.676   2.562   2.801
+slow   core_clk   SRAM clocks  16    2.627   2.567   2.675
+slow   axi_clk    flops        140   2.678   2.590   2.698
+typ    core_clk   flops        4545  1.660   1.577   1.745
+typ    core_clk   SRAM clocks  16    1.618   1.580   1.652
+typ    axi_clk    flops        140   1.675   1.601   1.693
+fast   core_clk   flops        4545  1.100   1.040   1.162
+fast   core_clk   SRAM clocks  16    1.067   1.042   1.088
+fast   axi_clk    flops        140   1.123   1.065   1.139
 ====== ========== ============ ===== ======= ======= =======
 
 The two trees are balanced inside the block: the mean arrivals of
-``core_clk`` and ``axi_clk`` differ by 35 ps at the slow corner, 25 ps at
-typical and 19 ps at fast.
+``core_clk`` and ``axi_clk`` differ by 2 ps at the slow corner, 15 ps at
+typical and 23 ps at fast. The flop counts include the spare flops.
 
 Skew between the clock roots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -68,16 +68,16 @@ and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.159           0.632           4.511           0.644           -0.644 to +0.632
-slow   shift 32.685          0.632           2.217           0.644           -0.644 to +0.632
-typ    func  3.850           0.369           5.913           0.376           -0.376 to +0.369
-typ    shift 35.376          0.369           4.590           0.376           -0.376 to +0.369
-fast   func  5.397           0.222           6.710           0.227           -0.227 to +0.222
-fast   shift 36.923          0.222           5.899           0.227           -0.227 to +0.222
+slow   func  1.341           0.550           5.000           0.659           -0.659 to +0.550
+slow   shift 32.867          0.550           2.338           0.659           -0.659 to +0.550
+typ    func  3.918           0.348           6.247           0.369           -0.369 to +0.348
+typ    shift 35.444          0.348           4.703           0.369           -0.369 to +0.348
+fast   func  5.404           0.237           6.948           0.207           -0.207 to +0.237
+fast   shift 36.930          0.237           6.009           0.207           -0.207 to +0.237
 ====== ===== =============== =============== =============== =============== ===================
 
-Over all corners and modes d may lie between -0.227 and +0.222 ns, so the
-chip may leave at most 0.222 ns of skew between the two roots, either way, on
+Over all corners and modes d may lie between -0.207 and +0.237 ns, so the
+chip may leave at most 0.207 ns of skew between the two roots, either way, on
 top of the uncertainty that the block already assumes. Hold sets the bound in
 both directions, at the fast corner: from the threshold register
 (``u_regs.threshold_field``) to ``u_combiner.factor_b`` (axi to core) and
@@ -85,18 +85,18 @@ from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
 to axi).
 
 The same sessions give the worst slack of each mode, which agrees within
-1 ps with sign-off's on the same layout (release-8) at every
+1 ps with sign-off's on the same layout (record-7) at every
 corner and mode:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
 ====== ===== ================= =================
-slow   func  +0.477            +0.316
-slow   shift +1.264            +0.316
-typ    func  +1.759            +0.195
-typ    shift +4.023            +0.195
-fast   func  +2.101            +0.112
-fast   shift +5.575            +0.112
+slow   func  +0.676            +0.341
+slow   shift +1.080            +0.341
+typ    func  +1.763            +0.183
+typ    shift +3.912            +0.183
+fast   func  +2.099            +0.110
+fast   shift +5.516            +0.110
 ====== ===== ================= =================
 
 Each SPEF view carries its corner's capacitance (1.12, 1.0 and 0.88 times
@@ -167,14 +167,20 @@ chains.
 ===== ====== ===========
 chain flops  clock
 ===== ====== ===========
-0-5   640    ``core_clk``
-6     641    ``core_clk``
-7     127    ``axi_clk``
+0     648    ``core_clk``
+1     649    ``core_clk``
+2     648    ``core_clk``
+3     649    ``core_clk``
+4     648    ``core_clk``
+5     649    ``core_clk``
+6     649    ``core_clk``
+7     138    ``axi_clk``
 ===== ====== ===========
 
-Release 1.2 adds ``u_combiner.rearm`` to chain 6, after
-``u_nco.restore_wait[0]``, so that chain is one flop longer than in release
-1.1.
+The chains include the spare flops (specification, Spare cells), one
+``core_clk`` flop in each of the 59 spare groups and one ``axi_clk`` flop in
+11 of them, so the ``core_clk`` chains hold 59 flops and the ``axi_clk``
+chain 11 flops more than in release 1.2.
 
 No chain changes clock, so none has a lockup latch, and the shift clock must
 reach both clock ports together, within the window of d above.
@@ -225,33 +231,53 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release 1.2 (release-8) the block's
-drop reads 2.38 mV (0.20 %) on ``VDD`` and 0.67 mV on ``VSS``, of which up to
-1.3 mV on ``VDD`` is an artefact of the analysis (see the rearm ECO's run
-record), with the grid fed
-over all its TopMetal1 stripes, so the figure holds only where the chip's
-TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end to end
-and carries about 0.65 mA, so straps at both ends of each stripe add about
-1.2 mV. The block takes 23.40 mW at the typical corner in the testbench's
-workload run, the decap cells' leakage included.
+own drop above the block adds to it. In release 2.0 (record-7) the block's
+drop reads 1.13 mV (0.09 %) on ``VDD`` and 0.63 mV on ``VSS``, with the grid
+fed over all its TopMetal1 stripes, so the figure holds only where the
+chip's TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end
+to end and carries about 0.65 mA, so straps at both ends of each stripe add
+about 1.2 mV. The block takes 23.77 mW at the typical corner in the
+testbench's workload run, the decap cells' leakage included.
 
 The block holds its own decoupling in every gap of four or more sites, sized
-in the specification (Power). From ``make decap-figures`` on the ECO's layout:
+in the specification (Power). From ``make decap-figures`` on the layout of
+release 2.0 (record-7):
 
 =========== ============================ ============ ============ ============
 figure      cells                        slow         typical      fast
 =========== ============================ ============ ============ ============
-capacitance 96,094 ``sg13g2_decap_8``,   3.39 nF      3.56 nF      3.70 nF
-            8,276 ``sg13g2_decap_4``
-            (1.28 mm2)
-leakage     the same cells               19.8 uW      79.3 uW      294.4 uW
+capacitance 95,038 ``sg13g2_decap_8``,   3.34 nF      3.51 nF      3.65 nF
+            7,898 ``sg13g2_decap_4``
+            (1.26 mm2)
+leakage     the same cells               19.5 uW      78.3 uW      290.7 uW
 =========== ============================ ============ ============ ============
 
 The capacitance is an AC analysis of the kit's cell netlists at each corner's
 supply and temperature, since the kit states none, and the leakage comes
 from the kit's Liberty. The cells' own capacitance and the SRAMs' are not
-counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 55,100
+counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 53,940
 um2 of gaps that no decap cell fits.
+
+Spare cells
+-----------
+
+From release 2.0 the block holds 59 groups of tied spare cells, spread by
+the density of its logic, so that a logic fix can be made in the block's
+metal and via masks alone (specification, Spare cells). The spare map,
+``leopon_rxfe_spares.tsv``, is a hand-off view: it lists every spare cell
+with its group, the group's centre and outline, and its place. A metal-only
+change takes spares from a group within 450 um of the logic it joins and
+reconnects their inputs and outputs, as the hand-off document (Metal-only
+changes) describes. For the chip this means:
+
+* A fix in the block changes only masks that the chip's own metal-only
+  change would change too, and the block's abstract keeps its pins, so the
+  chip's routing above the block is untouched unless a pin moves.
+* The spare cells are tied and leak about 0.18 uW at the typical corner.
+  Their flops take the clock like every register of the block, and the
+  clock figures above include them.
+* The spare flops are in the scan chains (Scan test), so pattern sets count
+  them, and a fix that uses one keeps it in its chain.
 
 What the chip must provide
 --------------------------
@@ -260,7 +286,7 @@ What the chip must provide
   the kit's density rules were not run on it; the chip's fill and density
   check must cover the block's area.
 * Decoupling beyond the block's own. Every free site that a decap cell fits
-  holds ``sg13g2_decap_8`` or ``sg13g2_decap_4``, about 3.6 nF in all (see
+  holds ``sg13g2_decap_8`` or ``sg13g2_decap_4``, about 3.5 nF in all (see
   Supplies), sized in the specification (Power). The chip's decoupling for
   its supply network and package comes on top.
 * SRAM pin antennas. The kit's SRAM LEFs give no antenna gate or diffusion
@@ -297,6 +323,8 @@ view                         checked against
 ``leopon_rxfe_func.sdc``,    read against the netlist without a warning; both
 ``leopon_rxfe_shift.sdc``    clocks propagated; ``scan_en`` and ``test_mode`` at
                              the mode's values
+``leopon_rxfe_spares.tsv``   every listed spare cell in the netlist with the same
+                             cell, as many spare cells in the netlist as listed
 ============================ ======================================================
 
 The checks do not compare the timing models with flat timing of the block,

@@ -108,6 +108,20 @@ strobe of the sample that ends the wait. The wait ends only on such a sample
 or on a core reset. Clearing or setting ``DETECT_EN`` and writing ``PLATEAU``
 leave it running, and a new ``THRESHOLD`` can end it through ``above``.
 
+The combiner evaluates a sample in ten steps after the lanes deliver its
+sums, and compares the metric with the threshold in step 8, about 22 cycles
+after the sample's strobe and always fewer than 30. The wait is the register
+``rearm``, reset to 0. It is set in every cycle in which the receiver is
+busy, and cleared in step 8 of a sample whose comparison is false while the
+receiver is idle. The ``above`` register takes the comparison in step 8 only
+while the receiver is idle and ``rearm`` is clear, and 0 otherwise, so the
+plateau count stays 0 through a packet and the wait. The busy state falls in
+the cycle after the end or abort, so a strobe in or after that cycle always
+counts as after it and a strobe 30 cycles before it always as in the packet.
+``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
+busy state as ``STATUS.BUSY``. The count differs from ``count[n]`` above only
+while detection is blocked, and both are 0 at the sample that ends the wait.
+
 While the receiver is idle, detection is armed and ``DETECT_EN`` is set, a
 detection occurs at the first sample ``d`` with ``count[d] >= PLATEAU``
 (register field, reset value 48). The receiver is then busy, and no further
@@ -506,7 +520,10 @@ gives 514,095 um2 of cells and 4,614 flops, and the nine macros take
 site grid. A margin of 15 um on every side holds the grid's edge, so the die is
 2316.96 by 1553.58 um (3,599,583 um2). This outline was fixed at RTL freeze
 and is one of the specification's limits: the die area lies between 3,599,000
-and 3,599,583 um2.
+and 3,599,583 um2. The flow takes the fixed core size from its settings. The
+RTL of release 2.0, with the wait after an end or abort (Detection), gives
+514,987 um2 of cells and 4,615 flops, which would ask for one more site of
+width. On the fixed outline it fills 54.05 % after the scan swap.
 
 The macros stand in two columns, flush with the south edge:
 
@@ -639,27 +656,180 @@ sg13g2_decap_4  4       17.1 fF     17.9 fF     18.6 fF
 
 Even the whole free area of the core holds only about the bound, so every
 gap that a decap cell fits takes one, the larger first, before detailed
-routing. No room is kept back for ECOs: the flow's ECO stage removes the
+routing. Room for a change in the metal masks alone is kept in the spare
+cells (Spare cells), not in free sites. The flow's ECO stage removes the
 decap and fill cells before its repair and places them again afterwards, and
-a later change may take decap sites the same way. Gaps of one to three sites
-fit no decap cell and take ``sg13g2_fill_2`` and ``sg13g2_fill_1``.
+a change in the base layers may take decap sites the same way. Gaps of one to
+three sites fit no decap cell and take ``sg13g2_fill_2`` and
+``sg13g2_fill_1``.
 
-In release 1.1 the core holds 96,120 ``sg13g2_decap_8`` and 8,272
-``sg13g2_decap_4`` (1.28 mm2), with 55,100 um2 of plain fill left over, and
-3.39 nF at the slow corner, 3.56 nF at typical and 3.70 nF at fast. Their
-leakage is 19.8 uW at the slow corner, 79.3 uW at typical and 294.5 uW at
-fast (the kit's Liberty; the simulations agree within 2 %). Sign-off's power
-figure at typical includes it: 23.37 mW, of which the decap's leakage is
-0.34 %.
+In release 2.0 the core holds 95,038 ``sg13g2_decap_8`` and 7,898
+``sg13g2_decap_4`` (1.26 mm2), with 53,940 um2 of plain fill left over, and
+3.34 nF at the slow corner, 3.51 nF at typical and 3.65 nF at fast, 1.5 %
+less than in release 1.1 (3.39 nF at the slow corner), since the spare cells
+and the larger repair take their sites. The slow corner's figure is 2 %
+under the bound above, which is an upper bound. Their leakage is 19.5 uW at
+the slow corner, 78.3 uW at typical and 290.7 uW at fast (the kit's Liberty;
+the simulations agree within 2 %). Sign-off's power figure at typical
+includes it: 23.77 mW, of which the decap's leakage is 0.33 %.
 
 Test
 ----
 
 Full scan with eight chains, seven on ``core_clk`` and one on ``axi_clk``, so
 no chain needs a lockup latch. Flops are swapped for scan flops after the
-floorplan and stitched by location after a first global placement. The reset
-synchronizer flops stay out of the chains. ``scan_en`` drives every clock
-gate's test enable. In ``test_mode`` each domain's reset comes from its port.
+floorplan and stitched by location after global placement, the spare flops
+with them. The reset synchronizer flops stay out of the chains. ``scan_en``
+drives every clock gate's test enable. In ``test_mode`` each domain's reset
+comes from its port.
+
+Spare cells
+-----------
+
+From release 2.0 the layout carries groups of spare cells, so that a later
+logic change can be made in the metal and via masks alone. The groups are
+placed after global placement, their inputs are tied, and the flow's repairs
+leave them alone.
+
+Mix
+^^^
+
+The rearm change of release 1.2 is the worked example. Its fan-in cones held
+eleven gates (four ``sg13g2_a21o``, two ``sg13g2_nor3``, one each of
+``sg13g2_a22oi``, ``sg13g2_nand4``, ``sg13g2_nor2``, ``sg13g2_nor2b`` and
+``sg13g2_inv``), two inverters of existing nets, one flop with reset and
+eight repair buffers. Built from two-input cells, an AND-OR is one ``a21o``
+or an AND and an OR, a three-input NOR is two NORs and an inverter,
+``a22oi`` is two NANDs into an AND, ``nand4`` two NANDs into an OR, and
+``nor2b`` a NOR with an inverter. The change then takes 2 ``a21o``, 3 AND, 3
+OR, 6 NOR, 4 NAND, 6 inverters, one flop and buffers for its long nets,
+which two groups of the mix below hold. The corner cases of the interface
+document are fixed the same way: a strobe or enable gated by a new condition
+(two-input gates of both polarities and inverters), a choice between two
+values or an enable held on the free-running clock (a multiplexer), a
+changed compare or polarity (an XOR), and a new register in the core or,
+near the register file, in the AXI domain.
+
+====================== =========== ==========================================
+cell                   per group   use
+====================== =========== ==========================================
+``sg13g2_inv_1``       3           polarity, and with the NORs for 3-input NOR
+``sg13g2_nand2_1``     2           gating, 4-input NAND and AND-OR-invert
+``sg13g2_nor2_1``      3           gating of the other polarity, 3-input NOR
+``sg13g2_and2_1``      2           gating without inversion
+``sg13g2_or2_1``       2           merging without inversion
+``sg13g2_a21o_1``      1           AND-OR, the commonest gate of the example
+``sg13g2_mux2_1``      1           choice, enable hold
+``sg13g2_xor2_1``      1           compare, polarity
+``sg13g2_buf_4``       1           drive for a long new wire, repair
+``sg13g2_sdfrbpq_1``   1           new ``core_clk`` register
+``sg13g2_sdfrbpq_1``   0 or 1      new ``axi_clk`` register, in groups within
+                                   the radius of an ``axi_clk`` register
+``sg13g2_tielo``       4           ties, at most 8 inputs each
+====================== =========== ==========================================
+
+A group holds 21 cells, or 22 with the ``axi_clk`` flop, in two rows of about
+30 um.
+
+Radius and placement
+^^^^^^^^^^^^^^^^^^^^
+
+Distance is measured from a cell's centre to a group's centre, as the sum of
+its x and y parts, which is the length that a router's wire takes. Every
+logic cell must have two groups within 450 um, each holding every cell type
+of the mix, and every ``axi_clk`` register two groups with an ``axi_clk``
+flop. Two groups hold the worked example.
+
+Groups keep out of the macro halos and of the four channels between macros
+whose pins face each other (STF and LTF 0, the context banks, both derotator
+channels). These hold both macros' pins and the lane buses, and the global
+route's overflow of release 1.1 lay in the first of them. The widest is 703
+um long, so its middle is 380 um from the nearest place that a group may
+take at its ends, which sets the radius: 450 um covers it with 20 um for the
+legalizer's moves and room for two groups at each end.
+
+The radius is held against the delay of the new wires. At the slow corner a
+new wire of length L adds about 1.2 ps/um times L to a gate of size 1 that
+drives it, 0.23 ps/um times L to the group's ``sg13g2_buf_4``, and 0.18e-3
+ps/um2 times L squared of its own delay (2.07 ohm and 0.173 fF a
+micrometre). A fix taps an existing net, runs to a group and back. At 450 um
+
+* the tapped net carries 78 fF more, which slows every path through it by
+  about 0.54 ns and turns its slew from a size-1 driver to about 1.1 ns. That
+  is under the Liberty limit of 2.5 ns, but over the flow's own target of
+  0.8 ns, which a size-1 driver keeps up to about 330 um. With the slower
+  input edge at its next gates, a tap at the full radius costs about 0.75 ns
+  on the tapped net's paths;
+* the fix's own path adds the tap, about 0.45 ns in a spare gate and the
+  group's buffer, 0.10 ns on the way back and 0.07 ns of wire delay, about
+  1.3 ns with the slow edge.
+
+A fix is judged by the worst path through every net it taps, not only by its
+own endpoint. In the routed layout of release 2.0 (spares-6 in the run
+records), 99.8 % of the 42,600 gate and flop outputs have at least 0.75 ns
+of setup slack at the slow corner, and 90.6 % of the 5,276 register and SRAM
+data endpoints at least 1.3 ns. A fix elsewhere uses a nearer group, drives
+its long leg from a spare buffer, or needs a change in the base layers.
+
+The number of groups follows the density of logic. After global placement
+the flow seeds one group per 1,500 logic cells at evenly spaced cells along
+serpentine strips of the placement, and moves each group to the mean of the
+cells nearest to it in twelve rounds, each time to the nearest free place at
+least two group sizes from the others. It then adds groups at the free place
+nearest to the logic cell or port pin whose second nearest group is farthest
+beyond 430 um (the radius less the legalizer's 20 um) until none is left. In
+release 2.0 that gave 27 groups by density and 32 for the radius, 59 in all:
+18 in the centre band (combiner, CORDIC, NCO and the lane register stage),
+13 over column A (the LTF channel and north of the context banks), 13 in the
+east band, most at the ends of the derotator channels, 11 in the west band
+(lane inputs and STF correlators) and 4 north of column B (AXI slave and
+register file). The 11 groups within 450 um of an ``axi_clk`` register carry
+its flop. The 1,250 spare cells are 2.7 % of the 45,995 logic cells of the
+routed layout, with 14,936 um2 of area and about 0.18 uW of leakage at the
+typical corner.
+
+Connections
+^^^^^^^^^^^
+
+Every gate input and every flop's data input is tied to an ``sg13g2_tielo``
+in the group, at most 8 to a tie cell, which is the Liberty fanout limit.
+Gate outputs stay open. The spare gates, their tie cells and tie nets are
+marked so that repair, resizing and buffer removal leave them alone. The
+flops are not marked, because the clock tree builder stops at a marked
+register.
+
+Each spare flop's clock pin is joined to its domain's clock port net before
+the clock tree is built, so the tree builder gives it a leaf of the
+free-running tree like every other register, and a fix that uses it needs no
+clock wiring. Its reset joins the net of the nearest register that is on the
+reset most of the domain's registers share (the registers without a reset
+hang on tie cells, some behind buffers), and its scan enable the scan enable
+net. A fix that needs a gated clock holds the flop with the group's
+multiplexer. A fix that needs more flops than the groups in reach hold can
+move a spare flop's clock pin only to a free-running leaf net of the same
+domain with a free pin under the fanout limit of 8, since the flop keeps its
+domain's reset and scan chain. In the routed layout 318 of the 699 leaf nets
+have such a pin. An ``axi_clk`` register beyond the two ``axi_clk`` flops in
+reach needs a change in the base layers.
+
+The spare flops are in the scan chains. An unused one is then tested in
+shift like every flop, and a used one keeps its chain link, so its new logic
+is tested without a new stitch. With ``scan_en`` low its output reaches
+only the next flop's scan input, so the equivalence checks see no
+difference, and it resets with its domain.
+
+The floorplan and scan check runs on the placed layout in CI, and the spare
+check again on the routed layout in sign-off. Both hold every logic cell to
+two groups of each type within the radius, each group to the mix, every
+spare input to a tie cell, every spare flop to its domain's free-running
+clock and reset, every gate output open, every tie cell within its fanout,
+and every spare to its cell. The spare map (``leopon_rxfe_spares.tsv``, a
+hand-off view) lists each spare cell with its group, the group's centre and
+outline, and its place and orientation.
+
+The spares take 0.43 points of utilization: 55.67 % of the core for logic
+and macros on the placed layout and 56.10 % with the spares, 56.93 % and
+57.36 % routed.
 
 Flow margins
 ------------
@@ -676,7 +846,9 @@ tree, repair and decap, and short wires keep repair small. From the scan swap
 to the routed layout the cell area grows by 16.9 % (98,500 um2: port buffers
 and placement repair 9.4 %, the trees 3.3 %, repair and hold buffers the
 rest), which takes the utilization from 54.02 % to 56.85 %. The floorplan
-allows 3 points. The densest macro channel, the context channel, ends at
+allows 3 points, which the floorplan check holds on the placed layout. In
+release 2.0 the spare cells add 0.43 points to that growth (Spare cells):
+54.05 % after the scan swap, 56.10 % placed and 57.36 % routed. The densest macro channel, the context channel, ends at
 66 % of its placeable area.
 
 Repair keeps slews and loads 20 % inside the Liberty limits, and every slew
@@ -750,122 +922,3 @@ Decap
 
 The decap amount is derived under Power (Decoupling): every gap of four or
 more sites.
-
-Rearm ECO
----------
-
-Release 1.2 adds the wait after an end or abort (Detection) and
-``STATUS.REARM`` as a functional ECO on the routed release 1.1 layout. The
-release 1.1 RTL, constraints and flow scripts stay as they are, so that the
-flow rebuilds the release 1.1 layout exactly, and the ECO is a scripted
-stage on that layout with a sign-off configuration of its own. The RTL and
-testbench changes are one patch, which the build applies to a copy of the
-sources.
-
-Logic change
-^^^^^^^^^^^^
-
-The combiner evaluates a sample in ten steps after the lanes deliver its
-sums, and compares the metric with the threshold in step 8, about 22 cycles
-after the sample's strobe and always fewer than 30. The combiner gets one register, ``rearm``, reset
-to 0. It is set in every cycle in which the receiver is busy, and cleared in
-step 8 of a sample whose comparison is false while the receiver is idle. The
-``above`` register takes the comparison in step 8 only while the receiver is
-idle and ``rearm`` is clear, and 0 otherwise, so that the plateau count stays
-0 through a packet and the wait, and the unchanged count and detection logic
-cannot detect before the plateau has fallen. A sample whose step 8 comes in
-or before the cycle in which the busy state falls counts as in the packet,
-and a later one as after it. The busy state falls in the cycle after the end
-or abort (Detection), so a strobe in or after that cycle always counts as
-after it and a strobe 30 cycles before it always as in the packet.
-``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
-busy state as ``STATUS.BUSY``. The AGC acts as before: it is blocked only by
-the receiver being busy or by a detection at the same sample, and no
-detection can occur while the receiver is busy or waiting.
-
-The plateau count differs from the definition under Detection only while
-detection is blocked (busy or waiting), where no detection can occur in
-either, and both are 0 at the sample that ends the wait. ``mac_*``,
-``fft_*``, ``dfe_gain`` and the registers other than ``STATUS[3]`` are
-therefore as the definition gives them.
-
-Three registers change their next state: ``u_combiner.above``,
-``u_combiner.rearm`` (new) and bit 3 of the AXI read data register
-``u_regs.axi_rdata``. ``rearm`` and ``above`` read the comparison through
-one shared term, the value that ``above`` would take without the wait, which
-is the next state of ``above`` in release 1.1.
-
-Method
-^^^^^^
-
-The patched RTL is synthesized with the release 1.1 synthesis script, and
-compared with the release 1.1 netlist of the same script. Synthesis
-restructures logic far from a change as well (3,100 registers have a fan-in
-cone of another structure), so every register whose cone differs in
-structure is compared as a function of its leaves (register, macro and port
-outputs) on 65,536 random values. The registers that are new or differ there
-are the changed ones. Each net of their cones whose function a net of the
-release 1.1 netlist already has, or its inverse, is taken from there, so
-that only the gates between those nets and the changed registers are copied
-into the routed database, with new names. The gates of the old cones that no
-longer drive anything are removed, repeatedly, until none is left. A missed
-difference or a wrong match would show in the equivalence checks of the
-result, which prove it against the patched RTL.
-
-The new register becomes the scan flop that the scan swap would have made.
-Its clock, reset and scan enable join the nets of the nearest register of
-the combiner that share its clock and reset, among those with fewer than 8
-pins, which the library's fanout limit and the clock tree's leaves keep. It
-joins the ``core_clk`` chain after the nearest flop on its own clock leaf, so
-that the scan paths in and out of it see no skew between leaves, and that
-chain grows by one flop. The combiner has no clock gate, so neither has
-``rearm``.
-
-Each new cell goes in place of the nearest run of abutting decap and fill
-cells that is wide enough, near the centre of the placed cells that it
-connects (the gates that drive it count four times, and a new register goes
-beside the gate that drives its D input), and only those decap and fill
-cells are removed. The copied gates are then sized and buffered for slew,
-fanout and setup, with every cell of release 1.1 and every net outside the
-change held, and placed again the same way. Every other instance is locked
-during detailed placement, so no cell of release 1.1 moves. The gaps left
-beside the new cells take decap and fill again before routing, as in the
-full flow.
-
-Nets whose pins changed lose their wires and are routed again
-incrementally. The nets with a pin on a cell within 4 um of a new cell may
-be ripped up by the router for pin access. Every other routed net is marked
-special while the router works, so that it keeps its wires. Hold is then
-checked on the extracted layout and repaired with the flow's 0.1 ns margin
-on the new paths, with the new buffers placed like the cone's cells and
-routed again, then antennas likewise.
-
-Budgets
-^^^^^^^
-
-The figures of the frozen-layout check count logic cells and nets; decap and
-fill cells are not among them. They were counted by the ECO's plan stage,
-which makes the edit, its repair and its placement on the routed database and
-stops before routing, on the synthesized patched netlist, before the ECO was
-first routed with the final patch:
-
-=================== ======= =================================================
-figure              bound   derivation
-=================== ======= =================================================
-``cells_moved``     0       every cell of release 1.1 is locked
-``cells_added``     22      11 copied gates, 2 inverters of nets of release
-                            1.1, the ``rearm`` flop and 8 repair buffers and
-                            resized cells; hold repair and antenna diodes are
-                            counted as none, since the new paths' hold slack
-                            at the fast corner is 0.24 ns or more in the plan
-``cells_removed``   8       the gates of the old cones left without load
-``nets_rerouted``   482     22 new nets, 8 removed, 20 nets of release 1.1
-                            whose pins change, and 432 nets with a pin within
-                            4 um of a new cell, which the router may rip up
-=================== ======= =================================================
-
-The plan also displaces 51 decap and fill cells of release 1.1, which the
-frozen-layout check lists under its exceptions with the new clock sink and
-the removed gates. Setup on every path must stay above the release 1.1
-worst slack less the flow's 0.1 ns repair margin (+0.41 ns at sign-off), and
-hold at or above 0 at both corners, in both modes.

@@ -1,10 +1,11 @@
 Rearm ECO runs
 ==============
 
-Release 1.2 makes the wait after an end or abort (specification, Detection)
-as a functional ECO on the routed release 1.1 database. This record covers
-the plan, the development and ECO runs, the release runs and the static drop
-finding carried over from release 1.1.
+Release 1.2 made the wait after an end or abort (specification, Detection)
+as a functional ECO on the routed release 1.1 database. This record keeps the
+method and budgets of that ECO, the plan, the development and ECO runs, the
+release runs and the static drop finding carried over from release 1.1.
+Release 1.2 builds from its own commit (README, Releases).
 
 Base
 ----
@@ -15,6 +16,129 @@ has the MD5 sum d5ad9e5d8e719f298689576269bb3b72, that of release 1.1's
 release run. The ECO's final DEF has the MD5 sum
 1e0b296dd1f13004a02af263a97edf58 in the working build and in release-6 to
 release-8.
+
+Method
+------
+
+This is the method as the specification gave it for release 1.2, which made
+the wait after an end or abort (specification, Detection) and
+``STATUS.REARM`` as a functional ECO on the routed release 1.1 layout. From
+release 2.0 the change is part of the RTL, and the flow places and sizes it
+with the rest. The
+release 1.1 RTL, constraints and flow scripts stay as they are, so that the
+flow rebuilds the release 1.1 layout exactly, and the ECO is a scripted
+stage on that layout with a sign-off configuration of its own. The RTL and
+testbench changes are one patch, which the build applies to a copy of the
+sources.
+
+Logic change
+^^^^^^^^^^^^
+
+The combiner evaluates a sample in ten steps after the lanes deliver its
+sums, and compares the metric with the threshold in step 8, about 22 cycles
+after the sample's strobe and always fewer than 30. The combiner gets one register, ``rearm``, reset
+to 0. It is set in every cycle in which the receiver is busy, and cleared in
+step 8 of a sample whose comparison is false while the receiver is idle. The
+``above`` register takes the comparison in step 8 only while the receiver is
+idle and ``rearm`` is clear, and 0 otherwise, so that the plateau count stays
+0 through a packet and the wait, and the unchanged count and detection logic
+cannot detect before the plateau has fallen. A sample whose step 8 comes in
+or before the cycle in which the busy state falls counts as in the packet,
+and a later one as after it. The busy state falls in the cycle after the end
+or abort (specification, Detection), so a strobe in or after that cycle always counts as
+after it and a strobe 30 cycles before it always as in the packet.
+``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
+busy state as ``STATUS.BUSY``. The AGC acts as before: it is blocked only by
+the receiver being busy or by a detection at the same sample, and no
+detection can occur while the receiver is busy or waiting.
+
+The plateau count differs from the definition under Detection only while
+detection is blocked (busy or waiting), where no detection can occur in
+either, and both are 0 at the sample that ends the wait. ``mac_*``,
+``fft_*``, ``dfe_gain`` and the registers other than ``STATUS[3]`` are
+therefore as the definition gives them.
+
+Three registers change their next state: ``u_combiner.above``,
+``u_combiner.rearm`` (new) and bit 3 of the AXI read data register
+``u_regs.axi_rdata``. ``rearm`` and ``above`` read the comparison through
+one shared term, the value that ``above`` would take without the wait, which
+is the next state of ``above`` in release 1.1.
+
+Method
+^^^^^^
+
+The patched RTL is synthesized with the release 1.1 synthesis script, and
+compared with the release 1.1 netlist of the same script. Synthesis
+restructures logic far from a change as well (3,100 registers have a fan-in
+cone of another structure), so every register whose cone differs in
+structure is compared as a function of its leaves (register, macro and port
+outputs) on 65,536 random values. The registers that are new or differ there
+are the changed ones. Each net of their cones whose function a net of the
+release 1.1 netlist already has, or its inverse, is taken from there, so
+that only the gates between those nets and the changed registers are copied
+into the routed database, with new names. The gates of the old cones that no
+longer drive anything are removed, repeatedly, until none is left. A missed
+difference or a wrong match would show in the equivalence checks of the
+result, which prove it against the patched RTL.
+
+The new register becomes the scan flop that the scan swap would have made.
+Its clock, reset and scan enable join the nets of the nearest register of
+the combiner that share its clock and reset, among those with fewer than 8
+pins, which the library's fanout limit and the clock tree's leaves keep. It
+joins the ``core_clk`` chain after the nearest flop on its own clock leaf, so
+that the scan paths in and out of it see no skew between leaves, and that
+chain grows by one flop. The combiner has no clock gate, so neither has
+``rearm``.
+
+Each new cell goes in place of the nearest run of abutting decap and fill
+cells that is wide enough, near the centre of the placed cells that it
+connects (the gates that drive it count four times, and a new register goes
+beside the gate that drives its D input), and only those decap and fill
+cells are removed. The copied gates are then sized and buffered for slew,
+fanout and setup, with every cell of release 1.1 and every net outside the
+change held, and placed again the same way. Every other instance is locked
+during detailed placement, so no cell of release 1.1 moves. The gaps left
+beside the new cells take decap and fill again before routing, as in the
+full flow.
+
+Nets whose pins changed lose their wires and are routed again
+incrementally. The nets with a pin on a cell within 4 um of a new cell may
+be ripped up by the router for pin access. Every other routed net is marked
+special while the router works, so that it keeps its wires. Hold is then
+checked on the extracted layout and repaired with the flow's 0.1 ns margin
+on the new paths, with the new buffers placed like the cone's cells and
+routed again, then antennas likewise.
+
+Budgets
+^^^^^^^
+
+The figures of the frozen-layout check count logic cells and nets; decap and
+fill cells are not among them. They were counted by the ECO's plan stage,
+which makes the edit, its repair and its placement on the routed database and
+stops before routing, on the synthesized patched netlist, before the ECO was
+first routed with the final patch:
+
+=================== ======= =================================================
+figure              bound   derivation
+=================== ======= =================================================
+``cells_moved``     0       every cell of release 1.1 is locked
+``cells_added``     22      11 copied gates, 2 inverters of nets of release
+                            1.1, the ``rearm`` flop and 8 repair buffers and
+                            resized cells; hold repair and antenna diodes are
+                            counted as none, since the new paths' hold slack
+                            at the fast corner is 0.24 ns or more in the plan
+``cells_removed``   8       the gates of the old cones left without load
+``nets_rerouted``   482     22 new nets, 8 removed, 20 nets of release 1.1
+                            whose pins change, and 432 nets with a pin within
+                            4 um of a new cell, which the router may rip up
+=================== ======= =================================================
+
+The plan also displaces 51 decap and fill cells of release 1.1. The
+frozen-layout check does not count decap and fill cells, so none of them is
+listed under its exceptions, which hold the new clock sink and the removed
+gates only. Setup on every path must stay above the release 1.1
+worst slack less the flow's 0.1 ns repair margin (+0.41 ns at sign-off), and
+hold at or above 0 at both corners, in both modes.
 
 Plan
 ----

@@ -2,9 +2,9 @@ Runs
 ====
 
 Every layout run that decided something, in order, with ``LANES`` = 3. The
-runs up to grt-d ran on the RTL of 65c2460, route-1 on that of 61898ba, and
-route-2 onwards on that of 8d51568 (34,941 synthesized cells against
-35,037). The flow changes that each run tested, named in the state column,
+runs up to grt-d ran on the RTL of 65c2460, route-1 on that of 61898ba,
+route-2 to record-6 on that of 8d51568 (34,941 synthesized cells against
+35,037), and fold-1 onwards on release 2.0's (34,972). The flow changes that each run tested, named in the state column,
 were not yet committed. Setup is the worst slack at the slow corner and
 hold the worst at the fast corner, both in ns; TNS is setup's at the slow
 corner. Figures come from the flow's own reports unless the stage is
@@ -59,8 +59,8 @@ release-4 clone of 10efc67 (release       release (PASS)   +0.510   0.000    +0.
 record-4  release-4's build, ``make       sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
           signoff RECORD=1``                                                                     rules too)
 eco-dev   rearm ECO script on the draft   ECO (routed)     +0.28    0.000    +0.092   n/a        0 router     n/a
-          and final RTL, working build    to +0.48                 to +0.113
-          (several, before the budgets)
+          and final RTL, working build                     to +0.48          to
+          (several, before the budgets)                                      +0.113
 record-5  ECO configuration, working      sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
           build of 398924c, ``--record``
 rel-eco-1 the same with ``--release``     sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2
@@ -78,6 +78,23 @@ release-8 clone of b17bba9 (release       release (PASS)   +0.477   0.000    +0.
           window), empty build
 record-6  release-8's build, ``make       sign-off (PASS)  +0.477   0.000    +0.112   n/a        0 (extra     679,816 um2, 56.9 %
           signoff RECORD=1``                                                                     rules too)
+fold-1    release 2.0 RTL (rearm folded   ECO              +0.413   0.000    +0.113   n/a        0 router     n/a
+          in), fixed outline, no spares
+spares-1  groups after the first global   detailed route   +0.405   0.000    +0.076   n/a        0 router     48 groups; spare
+          placement, radius 400 um                                                                            check failed (446.6)
+spares-2  port pins counted as logic      placement        n/a      n/a      n/a      n/a        n/a          50 groups; check
+                                                                                                              failed (419.7)
+spares-3  spares and stitch after the     placement        n/a      n/a      n/a      n/a        n/a          60 groups; check
+          timing-driven placement                                                                             failed (401.3)
+spares-4  radius 400 um less a 10 um      placement        n/a      n/a      n/a      n/a        n/a          no free place for a
+          margin                          (stopped)                                                           group in reach
+spares-5  radius 450 um less 20 um        ECO; partial     +0.765   0.000    +0.114   1 edge     0 router     51 groups, 846 cells,
+                                          sign-off                                                            56.00 % placed
+spares-6  two groups in reach, larger     ECO              +0.669   0.000    +0.116   1 edge     0 router     59 groups, 1,250
+          mix, flops on the domain's                                                                          cells, 56.10 % placed
+          reset
+record-7  spares-6 at ab33a11, ``make     sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
+          signoff RECORD=1``                                                                     rules too)
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -89,4 +106,6 @@ decap-2, release-4 and record-4, release 1.1, with ``integration_figures.txt``
 and ``decap_figures.txt`` from release-4), ``eco_rearm.rst`` (eco-dev,
 record-5, rel-eco-1, views-5, release-5 to release-8 and record-6, release
 1.2, with ``integration_figures.txt`` and ``decap_figures.txt`` from views-5,
-which release-8 repeated exactly).
+which release-8 repeated exactly), and ``release20.rst`` (fold-1, spares-1 to
+spares-6 and record-7, release 2.0, with ``integration_figures.txt`` and
+``decap_figures.txt`` from record-7's layout).
