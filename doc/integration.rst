@@ -19,7 +19,8 @@ own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
 ``make integration-figures`` on the views of release 2.0 (record-7's
-layout in the run records), which reads the hand-off views: the scan
+layout and release-9 in the run records, with equal figures), which reads
+the hand-off views: the scan
 netlist, the SPEF of each corner and the block's constraints, one timer
 session for each corner and mode. The summary it writes is kept in the run
 records as ``runs/integration_figures.txt``, and the decap figures of

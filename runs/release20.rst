@@ -176,3 +176,32 @@ it also drives the 59 ``core_clk`` spare flops and was built on the new
 placement, with two stages fewer that carry more load (``sg13g2_buf_2``
 stages with fanout 6 to 8 take 0.24 to 0.29 ns each). The path keeps 1.08 ns
 of slack against the one-period bound, so it was not repaired further.
+
+Release runs
+------------
+
+release-9 ran ``make release THREADS=8`` in a fresh clone of 98fdab1 beside
+the locked files, with an empty build folder and an empty HOME. It rebuilt
+every stage, signed off with the release bars, ran every own check, and
+built and checked the hand-off views, the integration figures and the decap
+figures with their faults, in 30.5 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
+    the view checks failed on all six bad views, as they must
+
+Its final DEF has the MD5 sum 1458acb4163b3fe7f85dce76dd789b9e, as in
+record-7, every sign-off figure equals record-7's (the simulation time
+aside), and its integration and decap figures are byte-identical to the
+committed ones. The spare map view's own fault (one cell renamed) failed the
+view check as it must::
+
+    FAIL leopon_rxfe_spares.tsv lists 59 groups whose cells the netlist holds spare_g00_a21o_1_0_moved
+
+record-8 then ran ``make signoff RECORD=1`` in release-9's build, 33 minutes,
+with the kit's extra DRC rules (862 rules, no marker)::
+
+    SIGNOFF PASS leopon_rxfe: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every own check passed again, and the record it wrote was byte-identical to
+the committed ``runs/signoff.csv``.

@@ -95,6 +95,11 @@ spares-6  two groups in reach, larger     ECO              +0.669   0.000    +0.
           reset
 record-7  spares-6 at ab33a11, ``make     sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
           signoff RECORD=1``                                                                     rules too)
+release-9 clone of 98fdab1 (release       release (PASS)   +0.676   0.000    +0.110   1 edge     0            697,366 um2, 57.4 %
+          2.0) beside the locked files,
+          empty build
+record-8  release-9's build, ``make       sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
+          signoff RECORD=1``                                                                     rules too)
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -107,5 +112,6 @@ and ``decap_figures.txt`` from release-4), ``eco_rearm.rst`` (eco-dev,
 record-5, rel-eco-1, views-5, release-5 to release-8 and record-6, release
 1.2, with ``integration_figures.txt`` and ``decap_figures.txt`` from views-5,
 which release-8 repeated exactly), and ``release20.rst`` (fold-1, spares-1 to
-spares-6 and record-7, release 2.0, with ``integration_figures.txt`` and
-``decap_figures.txt`` from record-7's layout).
+spares-6, record-7, release-9 and record-8, release 2.0, with ``integration_figures.txt`` and
+``decap_figures.txt`` from record-7's layout, which release-9 repeated
+exactly).
