@@ -106,8 +106,9 @@ high together for one cycle, starting the cycle after the valids are seen, and
 the handshake by one cycle with the data. Every ready is registered, because the
 8 ns input and output budgets leave no time for a combinational path. Responses are always
 OKAY. Reads of unmapped addresses return 0, and writes to them and to
-read-only registers are ignored. ``axi_wstrb`` selects the bytes written. The
-low two address bits are ignored.
+read-only registers are ignored. ``axi_wstrb`` selects the bytes written, so
+``CTRL`` changes only with ``axi_wstrb[0]`` high, and then in all its three
+fields. The low two address bits are ignored.
 
 Registers
 ---------
@@ -129,7 +130,8 @@ Registers
    * - 0x004
      - CTRL
      - RW
-     - [0] DETECT_EN, [1] AGC_EN
+     - [0] DETECT_EN, [1] AGC_EN, [2] REARM_OFF (release 2.1: an end or
+       abort starts no wait, and detection is armed again at once)
      - 0x3
    * - 0x008
      - CMD
@@ -235,6 +237,27 @@ core reset during a wait                         the wait ends: REARM is 0, dete
                                                  over and ``DETECT_EN`` set
 ``PLATEAU`` written during a wait                the wait goes on; the new value counts for the
                                                  first plateau after it
+``REARM_OFF`` written 1 during a wait            the wait ends: REARM is 0 from the fourth
+                                                 ``core_clk`` cycle of the handshake, and a
+                                                 sample strobed in or after its first cycle
+                                                 counts as armed
+``REARM_OFF`` written 1 or 0 with its handshake  free: the end starts a wait by the old value or
+beginning less than 4 cycles before an end or    by the new. A wait that the new 1 should have
+abort, or in the same cycle                      prevented ends by the fourth cycle of the
+                                                 handshake
+``REARM_OFF`` written 0 during a packet          the packet's end or abort starts a wait, if the
+                                                 handshake began 4 or more cycles before it; a
+                                                 plateau that outlasts the packet does not detect
+``REARM_OFF`` written 0 while idle, no wait      no wait starts; a running plateau detects after
+                                                 ``PLATEAU`` samples counted from the end, and the
+                                                 next end or abort starts a wait
+``REARM_OFF`` set at an end or abort             no wait: REARM stays 0, and a plateau that
+                                                 outlasts the packet detects again after
+                                                 ``PLATEAU`` samples counted from the end
+AXI reset alone, ``REARM_OFF`` set               the field is 0 and the core uses it within 3
+                                                 ``core_clk`` cycles; a wait that runs goes on
+core reset alone, ``REARM_OFF`` set              the field stays 1, and after the reset no end or
+                                                 abort starts a wait
 ``FLUSH`` or a clear sweep during a wait         the wait goes on; the sweep runs as usual
 sample whose strobe comes less than 30 cycles    free: it counts as in the packet, or as the
 before an end or abort                           first sample of the wait
@@ -251,6 +274,12 @@ two-port macro, both ports on one address        never happens: lag schedules re
                                                  clear of the write address (lag below 512)
 AXI read and write of one register, same cycle   the read returns the value before the write
 AXI access while either domain is in reset       not accepted: every ready is low
+AXI valid first raised in the first open         accepted as in any cycle: ``axi_awready`` or
+``axi_clk`` cycle after either reset             ``axi_arready`` is high in the next cycle (a
+                                                 valid held through the reset gets it in that
+                                                 first cycle). A read of CTRL returns 0x3 after
+                                                 an AXI reset, and the kept value after a core
+                                                 reset alone
 AXI write accepted in the last ``axi_clk`` cycle the field keeps the written value; a FLUSH is
 before a core reset                              absorbed by the reset's own sweep
 ================================================ ===============================================

@@ -122,6 +122,39 @@ counts as after it and a strobe 30 cycles before it always as in the packet.
 busy state as ``STATUS.BUSY``. The count differs from ``count[n]`` above only
 while detection is blocked, and both are 0 at the sample that ends the wait.
 
+Software can turn the wait off with ``CTRL.REARM_OFF`` (release 2.1, reset
+value 0). While the core sees the field set, an end or abort starts no wait,
+so detection is armed again at once as in release 1.1. The combiner holds
+its count at 0 while the receiver is busy, so a plateau that is still
+running at the end then detects again at the ``PLATEAU``-th sample after the
+end or abort, and ``STATUS.REARM`` stays 0. In the combiner, ``rearm`` is cleared in every
+cycle in which the core sees the field set, ahead of the set by the busy
+state, and takes its release 2.0 value otherwise.
+
+The field changes at the end of its write handshake (the ``axi_clk`` cycle
+in which ``axi_awready`` is high), and the core uses the new value from the
+third ``core_clk`` cycle counted from the first cycle of the handshake. The
+bounds below count from that first cycle and leave a cycle of margin.
+
+* A write of 1 during a wait ends it. ``STATUS.REARM`` is 0 from the fourth
+  cycle of the handshake on. A sample whose strobe comes in or after the
+  handshake's first cycle counts as armed, and one whose strobe comes 30 or
+  more cycles before it counts in the wait.
+* A write of 1 or 0 whose handshake begins 4 or more cycles before an end or
+  abort governs that end. One that begins later, up to the cycle of the end
+  or abort itself, may govern it or not. With a 1 that comes too late, the
+  wait lasts at most until the fourth cycle of the handshake.
+* A write of 0 during a packet restores the wait for the end or abort of
+  that packet, by the rule above, so a plateau that outlasts the packet does
+  not detect again. A write of 0 while the receiver is idle and no wait runs
+  starts no wait. A plateau that is running then detects as it would with
+  the field at 1, and the next end or abort starts a wait.
+* The AXI reset alone clears the field with the rest of the register file,
+  and the core uses the 0 within three cycles of the ``axi_clk`` edge at
+  which the register file enters reset. A wait that runs goes on, and the
+  next end or abort starts a wait. The core reset alone ends a wait, as
+  always, and leaves the field as it was.
+
 While the receiver is idle, detection is armed and ``DETECT_EN`` is set, a
 detection occurs at the first sample ``d`` with ``count[d] >= PLATEAU``
 (register field, reset value 48). The receiver is then busy, and no further
