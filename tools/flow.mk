@@ -68,9 +68,9 @@ $(PNR_DIR)/8_eco.def: $(PNR_DIR)/eco.sha
 define equivalence_run
 rm -rf $2
 mkdir -p $2/in
-cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $2/in/
+cp $(or $3,$(SYNTH_DIR))/ref.v $(or $3,$(SYNTH_DIR))/ref.v.boxes $2/in/
 tclsh tools/eq_netlist.tcl $1 $2/in/net.v scan_out
-cp -r $(SYNTH_DIR)/stages $2/in/stages
+cp -r $(or $3,$(SYNTH_DIR))/stages $2/in/stages
 cp tools/eqcheck.yaml $2/job.yaml
 echo "liberty_files: [$$(sed "s/.*/'&'/" $(KIT_DIR)/lib_slow.txt | paste -sd, -)]" >> $2/job.yaml
 cd $2 && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
