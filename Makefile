@@ -26,6 +26,25 @@ ROUTED_PICTURE := runs/$(TOP)_route.png
 
 export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
+# Release 2.1: REARM_OFF as a metal-only change on release 2.0's routed
+# layout. The patch applies to a copy of the sources, and the change's
+# results stay in a build folder of their own.
+ECO_NAME := rearm_off
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CONFIG := signoff/leopon_rxfe_$(ECO_NAME).toml
+ECO_TABLE := $(ECO_DIR)/patch.tsv
+ECO_PLAN := $(ECO_DIR)/plan.tsv
+ECO_STAGE := 9_$(ECO_NAME)
+ECO_TOP_LAYER := Metal4
+SPARE_TYPES := sg13g2_inv_1,sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_and2_1,sg13g2_or2_1,sg13g2_a21o_1,sg13g2_mux2_1,sg13g2_xor2_1,sg13g2_buf_4
+STDCELL_SLOW_LIBERTY = $$(grep -h /sg13g2_stdcell_slow $(KIT_DIR)/lib_slow.txt)
+
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture spare-map equivalence equivalence-routed check-spares check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
 	integration-figures integration-figures-fault decap-figures decap-figures-fault clean FORCE
@@ -207,7 +226,7 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
-	scan-shift reset-sim
+	scan-shift reset-sim eco-signoff-bench
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The
@@ -219,12 +238,26 @@ STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,
 	route.sha eco.sha)
 LAYOUT_CHECKS :=
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence equivalence-routed
+# Both configurations are judged: release 2.0's layout, and the release 2.1
+# change on it. The release checks (views and figures) take the change's
+# layout, the one handed over.
+ECO_OWN_CHECKS := eco-checks eco-check-macros eco-check-spares eco-patch-fault eco-masks eco-spare-map
+ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
+ECO_LAYOUT_VARS = FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
+	$(addprefix -o ,$(STAMPS) $(ECO_STAMPS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v \
+	$(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/inputs.sha $(KIT_DIR)/inputs.sha)
+
+signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence equivalence-routed $(ECO_FINAL_DIR)/$(TOP).gds eco-equivalence
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS) $(LAYOUT_CHECKS); do \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS)) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v $$check || status=1; \
 	done; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) $$check || status=1; \
+	done; \
+	for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) $$check || status=1; done; \
 	exit $$status
 
 # Clock, supply and scan figures of the hand-off views for the integration
@@ -321,10 +354,117 @@ endif
 endif
 
 
+# release 2.1
+.PHONY: eco-slack eco-src eco-synth eco-patch eco-plan eco-layout eco-gds eco-equivalence eco-spare-map eco-check-spares \
+	eco-check-macros eco-checks eco-masks eco-signoff-bench eco-patch-fault
+
+$(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/*.rst) design.json FORCE
+	$(call stamp)
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
+	sed -i -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tb/#"$(ECO_SRC)/tb/#g' $@
+	@echo "$(ECO_PATCH) applied to a copy in $(ECO_SRC)"
+
+eco-src: $(ECO_SRC)/design.json
+
+# synthesis of the patched copy, by the release 2.0 synthesis rule
+$(ECO_DIR)/synth.sha: $(ECO_SRC)/design.json FORCE
+	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/$(TOP).v
+	@sha256sum $(ECO_SYNTH_DIR)/$(TOP).v | sed 's# .*##' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-synth: $(ECO_DIR)/synth.sha
+
+# the logic patch: registers whose next state changes, and spare gates that
+# give it from nets of the routed netlist
+$(ECO_TABLE): $(ECO_DIR)/synth.sha $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py
+	python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) $@.tmp \
+		> $(ECO_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -h '^eco_patch: register' $(ECO_DIR)/patch.log
+
+eco-patch: $(ECO_TABLE)
+
+# The patch derivation must refuse a new netlist equal to the routed one's
+# function and one that has lost a register.
+eco-patch-fault: $(FINAL_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v scripts/eco_patch.py
+	@mkdir -p $(FAULT_DIR)
+	! python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) \
+		$(FAULT_DIR)/patch_same.tsv
+	awk '/^  sg13g2_dfrbpq_1 .u_combiner.metric_young/ { skip = 1 } skip && /\);/ { skip = 0; next } !skip' \
+		$(SYNTH_DIR)/$(TOP).v > $(FAULT_DIR)/lost_register.v
+	@! cmp -s $(SYNTH_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v
+	! python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) \
+		$(FAULT_DIR)/patch_lost.tsv
+	@echo "eco_patch failed on both bad inputs, as it must"
+
+eco-plan: $(ECO_PLAN)
+
+eco-layout: $(ECO_FINAL_DIR)/$(TOP).def
+
+$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_PNR_DIR)/$(ECO_STAGE).def
+	@mkdir -p $(@D)
+	cp $(ECO_PNR_DIR)/$(ECO_STAGE).def $@
+	cp $(ECO_PNR_DIR)/$(ECO_STAGE).v $(ECO_FINAL_DIR)/$(TOP).v
+	cp $(PNR_DIR)/scan_chains.tsv $(ECO_PNR_DIR)/scan_chains.tsv
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)/macros.txt
+	klayout -b -r scripts/merge_gds.py -rd def=$< -rd lefs=$(KIT_DIR)/lef.txt -rd layouts=$(KIT_DIR)/gds.txt \
+		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(ECO_FINAL_DIR)/merge_gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_FINAL_DIR)/merge_gds.log; exit 1; }
+	@grep -h '^merge_gds:' $(ECO_FINAL_DIR)/merge_gds.log
+
+eco-gds: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# the masks that the change needs: GDS layers that differ from release 2.0's
+ECO_MASKS := $(ECO_DIR)/masks.txt
+
+$(ECO_MASKS): $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(TOP) \
+		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
+eco-masks: $(ECO_MASKS)
+
+# the spare map after the change, with the used spares marked
+ECO_SPARE_MAP := $(ECO_FINAL_DIR)/$(TOP)_spares.tsv
+
+eco-spare-map: $(ECO_FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) spare-map
+
+# The spare check on the ECO's layout: the plan's spares used, every other
+# spare still tied and open, and the cover that the free ones still give.
+eco-check-spares: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_PLAN)
+	PLACE_DEF=$(ECO_FINAL_DIR)/$(TOP).def ECO_PLAN=$(ECO_PLAN) openroad -exit -no_init scripts/check_spares.tcl \
+		> $(ECO_FINAL_DIR)/check_spares.log 2>&1 || { grep -E '^(FAIL|Error)' $(ECO_FINAL_DIR)/check_spares.log; exit 1; }
+	@grep -E '^note' $(ECO_FINAL_DIR)/check_spares.log
+	@grep -c '^ok' $(ECO_FINAL_DIR)/check_spares.log | sed 's/$$/ spare checks passed/'
+
+# the release 2.0 job checks on the ECO's netlist, DEF and GDS
+eco-check-macros: $(ECO_FINAL_DIR)/$(TOP).gds
+	tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_FINAL_DIR)/$(TOP).v \
+		--def $(ECO_FINAL_DIR)/$(TOP).def --gds $(ECO_FINAL_DIR)/$(TOP).gds
+
+# scan shift through the ECO's chains, whose used spare flop keeps its
+# link, and the reset run on its routed netlist
+eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
+		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
+		scan-shift reset-sim
+
+eco-signoff-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
+
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
+include tools/eco.mk
 -include tools/views.mk
 -include tools/checks.mk
 -include tools/sim.mk

@@ -1,5 +1,17 @@
 source scripts/check_common.tcl
 
+# After a metal-only change, the spares that its plan used
+set used {}
+if {[info exists ::env(ECO_PLAN)]} {
+    foreach line [read_lines $::env(ECO_PLAN)] {
+        lassign [split $line \t] element role instance
+        if {$role in {gate flop}} {
+            lappend used $instance
+        }
+    }
+    check [expr {[llength $used] > 0}] "the change's plan uses [llength $used] spares: [lsort $used]"
+}
+
 # spare cells by group, from their names
 # The LEF alone does not mark flops, so they are known by the scan cells.
 set flop_masters [list {*}[dict values $scan_twins] $spare_axi_flop]
@@ -125,6 +137,30 @@ proc farthest {cells centres} {
     }
     list $worst $worst_place
 }
+# the cover that the spares left free still give, after a change
+if {[llength $used]} {
+    set free_holders {}
+    dict for {group members} $groups {
+        foreach member $members {
+            lassign $member inst type
+            if {[$inst getName] ni $used} {
+                dict lappend free_holders $type [dict get $centres $group]
+            }
+        }
+    }
+    set measured {}
+    foreach type [concat [dict keys $planned] flop_axi] {
+        set centres_of_type [expr {[dict exists $free_holders $type] ? [lsort -unique [dict get $free_holders $type]] : {}}]
+        set cells [expr {$type eq "flop_axi" ? $axi_registers : $logic}]
+        if {![dict exists $measured [list $type $centres_of_type]]} {
+            dict set measured [list $type $centres_of_type] [farthest $cells $centres_of_type]
+        }
+        lassign [dict get $measured [list $type $centres_of_type]] worst place
+        puts "note free $type: [llength $centres_of_type] groups, farthest [expr {$type eq "flop_axi" ? "axi_clk register" : "logic cell"}]\
+            from its $spare_cover_groups nearest [format %.1f $worst] um away (radius $spare_radius_um)"
+    }
+}
+
 set measured {}
 foreach type [dict keys $planned] {
     set centres_of_type [expr {[dict exists $holders $type] ? [dict get $holders $type] : {}}]
@@ -195,12 +231,31 @@ proc gated {net} {
 # inputs tied, outputs open, tie fanout
 set untied {}
 set loaded {}
+set used_found {}
+set unused {}
 set crowded {}
 dict for {group members} $groups {
     foreach member $members {
         set inst [lindex $member 0]
         set master [$inst getMaster]
         set flop [expr {[$master getName] in $flop_masters}]
+        if {[$inst getName] in $used} {
+            lappend used_found [$inst getName]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm getSigType] ne "SIGNAL" || ($flop && $pin ni {D Q})} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+                if {$net eq "NULL" || [$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+                    lappend unused "[$inst getName]/$pin open"
+                } elseif {$flop && $pin eq "D" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend unused "[$inst getName]/D tied"
+                }
+            }
+            continue
+        }
         if {[string match sg13g2_tie* [$master getName]]} {
             set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
             set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
@@ -236,6 +291,10 @@ dict for {group members} $groups {
             }
         }
     }
+}
+if {[llength $used]} {
+    check [expr {[lsort $used_found] eq [lsort $used] && ![llength $unused]}] \
+        "the plan's [llength $used] spares are in the layout and connected [lrange $unused 0 3]"
 }
 check [expr {![llength $untied]}] \
     "every spare input is tied, and every spare flop on its domain's free-running clock and reset [lrange $untied 0 3]"

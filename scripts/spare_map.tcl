@@ -11,8 +11,31 @@ if {![dict size $groups]} {
     puts "FAIL no spare cells in $place_def"
     exit 1
 }
+# a spare is used once one of its inputs, the D pin of a flop, leaves the
+# tie cells
+proc state {inst} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return tie
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$inst findITerm CLK] ne "NULL" && $pin ne "D"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$driver ne "" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return used
+        }
+    }
+    return free
+}
+
 set map [open $env(SPARE_MAP) w]
-puts $map [join {group centre_x_um centre_y_um x0_um y0_um x1_um y1_um instance cell x_um y_um orient} \t]
+puts $map [join {group centre_x_um centre_y_um x0_um y0_um x1_um y1_um instance cell x_um y_um orient state} \t]
 dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
     set boxes [lmap inst $members { $inst getBBox }]
     set x0 [microns [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]]
@@ -24,8 +47,9 @@ dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
         set box [$inst getBBox]
         puts $map [join [list $group $centre [format %.2f $x0] [format %.2f $y0] [format %.2f $x1] [format %.2f $y1] \
             [$inst getName] [[$inst getMaster] getName] [format %.2f [microns [$box xMin]]] [format %.2f [microns [$box yMin]]] \
-            [$inst getOrient]] \t]
+            [$inst getOrient] [state $inst]] \t]
     }
 }
 close $map
-puts "spare_map: [dict size $groups] groups written to $env(SPARE_MAP)"
+set used [lmap inst [concat {*}[dict values $groups]] { expr {[state $inst] eq "used" ? [$inst getName] : [continue]} }]
+puts "spare_map: [dict size $groups] groups written to $env(SPARE_MAP), [llength $used] spares used [lsort $used]"
