@@ -355,7 +355,7 @@ endif
 
 
 # release 2.1
-.PHONY: eco-slack eco-src eco-synth eco-patch eco-plan eco-layout eco-gds eco-equivalence eco-spare-map eco-check-spares \
+.PHONY: eco-picture eco-slack eco-src eco-synth eco-patch eco-plan eco-layout eco-gds eco-equivalence eco-spare-map eco-check-spares \
 	eco-check-macros eco-checks eco-masks eco-signoff-bench eco-patch-fault
 
 $(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/*.rst) design.json FORCE
@@ -456,6 +456,18 @@ eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
 		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
 		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
 		scan-shift reset-sim
+
+# a picture of the change's region: used spares in magenta, new wires in cyan
+ECO_PICTURE := runs/$(TOP)_eco.png
+
+$(ECO_PICTURE): $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds scripts/eco_picture.py
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) spare-map
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP)_spares.tsv \
+		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+	@grep -h '^eco_picture:' $(ECO_FINAL_DIR)/picture.log
+
+eco-picture: $(ECO_PICTURE)
 
 eco-signoff-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench

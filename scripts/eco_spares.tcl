@@ -213,7 +213,10 @@ foreach net [$block getNets] {
     }
 }
 
-proc pin_neighbours {inst pins} {
+proc pin_neighbours {inst pins {margin ""}} {
+    if {$margin eq ""} {
+        set margin $::access_margin
+    }
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $pins} {
@@ -221,10 +224,10 @@ proc pin_neighbours {inst pins} {
         }
         set own [$iterm getNet]
         set box [$iterm getBBox]
-        set x0 [expr {[$box xMin] - $::access_margin}]
-        set y0 [expr {[$box yMin] - $::access_margin}]
-        set x1 [expr {[$box xMax] + $::access_margin}]
-        set y1 [expr {[$box yMax] + $::access_margin}]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
         foreach item $::pin_shapes {
             lassign $item net xmin ymin xmax ymax
             if {$net ne $own && $xmax > $x0 && $xmin < $x1 && $ymax > $y0 && $ymin < $y1} {
@@ -285,7 +288,7 @@ foreach pass {1 2 3 4} {
         }
         dict set chosen $id $best
         dict set places $id [centre $best]
-        set neighbours [pin_neighbours $best [used_pins $id]]
+        set neighbours [pin_neighbours $best [used_pins $id] 0]
         if {[llength [lmap net [dict values $neighbours] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]]} {
             lappend excluded $best
             dict unset chosen $id
@@ -295,10 +298,6 @@ foreach pass {1 2 3 4} {
 }
 if {[dict size $chosen] != [llength $order]} {
     fail "some elements have no spare: [lmap id $order { expr {[dict exists $chosen $id] ? [continue] : $id} }]"
-}
-set displaced {}
-foreach id $order {
-    set displaced [dict merge $displaced [pin_neighbours [dict get $chosen $id] [used_pins $id]]]
 }
 
 # A tapped net at the fanout limit is swapped for a copy of it behind
@@ -342,7 +341,12 @@ proc with_room {values} {
             lappend result $value
             continue
         }
-        foreach net [buffer_copies [find_net $value]] {
+        set net [find_net $value]
+        if {[loads $net] < $::fanout_limit} {
+            lappend result [$net getName]
+            continue
+        }
+        foreach net [buffer_copies $net] {
             if {[loads $net] < $::fanout_limit && [$net getSigType] ne "CLOCK"} {
                 lappend result [$net getName]
             }
@@ -375,6 +379,84 @@ proc resolve {id values} {
     return $best
 }
 
+# A size-1 gate or flop keeps the flow's slew target of 0.8 ns on a new wire
+# up to about 330 um (specification, Spare cells), so a longer leg is driven
+# by the free spare buffer nearest to its source.
+set leg_limit_um 330.0
+proc source_place {value} {
+    switch -glob $value {
+        @* { return [dict get $::places $value] }
+        %* { return [dict get $::places [string range $value 1 end]] }
+        default { return [net_place $value] }
+    }
+}
+proc leg_buffer {value} {
+    if {[dict exists $::leg_buffers $value]} {
+        return [dict get $::leg_buffers $value]
+    }
+    set from [source_place $value]
+    set best ""
+    set best_distance inf
+    foreach inst [dict get $::free sg13g2_buf_4] {
+        if {[lsearch -exact [dict values $::chosen] $inst] >= 0} {
+            continue
+        }
+        set length [distance $from [centre $inst]]
+        if {$length < $best_distance} {
+            set best $inst
+            set best_distance $length
+        }
+    }
+    if {$best eq ""} {
+        fail "no free spare buffer for the leg from $value"
+    }
+    set id "b[expr {[dict size $::leg_buffers] + 1}]"
+    dict set ::elements $id [list gate sg13g2_buf_4 [dict create A [list $value]]]
+    dict set ::chosen $id $best
+    dict set ::places $id [centre $best]
+    lappend ::order $id
+    dict set ::leg_buffers $value %$id
+    puts "eco_spares: $id [$best getName] drives the leg from $value"
+    return %$id
+}
+set leg_buffers {}
+foreach id $order {
+    lassign [dict get $elements $id] role cell connections
+    if {$role ne "gate" || $cell eq "sg13g2_buf_4"} {
+        continue
+    }
+    dict for {pin values} $connections {
+        set value [resolve $id $values]
+        if {$value ne "0" && [distance [source_place $value] [dict get $places $id]] > $leg_limit_um} {
+            set value [leg_buffer $value]
+        }
+        dict set connections $pin [list $value]
+    }
+    dict set elements $id [list $role $cell $connections]
+}
+dict for {name items} $connects {
+    set kept {}
+    foreach item $items {
+        lassign $item pin values
+        lassign [dict get $registers $name] kind inst
+        set value [lindex $values 0]
+        if {$inst ne "-" && [distance [source_place $value] [centre [find_inst $inst]]] > $leg_limit_um} {
+            set value [leg_buffer $value]
+        }
+        lappend kept [list $pin [list $value]]
+    }
+    dict set connects $name $kept
+}
+
+set displaced {}
+foreach id $order {
+    dict for {name net} [pin_neighbours [dict get $chosen $id] [used_pins $id]] {
+        if {[$net getSigType] ne "CLOCK"} {
+            dict set displaced $name $net
+        }
+    }
+}
+
 # the plan
 set channel [open $plan_file w]
 puts $channel "# written by scripts/eco_spares.tcl from [file tail $patch_file]"
@@ -391,21 +473,27 @@ foreach id $order {
         if {$role eq "flop"} {
             continue
         }
-        set value [resolve $id $values]
-        if {[string index $value 0] eq "%"} {
-            set value "%[string range $value 1 end]"
-        } elseif {$value ne "0" && [string index $value 0] ne "@"} {
-            set farthest [expr {max($farthest, [distance $place [net_place $value]])}]
+        set value [lindex $values 0]
+        if {$value ne "0"} {
+            set farthest [expr {max($farthest, [distance $place [source_place $value]])}]
         }
         lappend pins "$pin=$value"
     }
-    if {[dict exists $links $id]} {
-        foreach other [dict get $links $id] {
+    foreach other $order {
+        lassign [dict get $elements $other] other_role - other_connections
+        if {$other_role eq "gate" && [lsearch -exact [concat {*}[dict values $other_connections]] \
+                [expr {$role eq "flop" ? $id : "%$id"}]] >= 0} {
             set farthest [expr {max($farthest, [distance $place [dict get $places $other]])}]
         }
     }
-    foreach point [dict get $fixed $id] {
-        set farthest [expr {max($farthest, [distance $place $point])}]
+    dict for {name items} $connects {
+        lassign [dict get $registers $name] kind register
+        foreach item $items {
+            if {[lindex $item 1 0] eq "%$id"} {
+                set target [expr {$register eq "-" ? [dict get $places @$name] : [centre [find_inst $register]]}]
+                set farthest [expr {max($farthest, [distance $place $target])}]
+            }
+        }
     }
     set farthest_all [expr {max($farthest_all, $farthest)}]
     puts $channel [join [list $id $role [$inst getName] [[$inst getMaster] getName] [scan $group %d] \
