@@ -109,3 +109,23 @@ reset-sim-fault: $(RTL_FILES) $(RESET_NETLIST) $(RESET_BENCH)
 	    echo "the reset check did not fail on the $$run without reset"; status=1; \
 	  fi; \
 	done; test $$status = 0 && echo "the reset check failed on both runs without reset, as it must"
+
+# One testbench run on a gate netlist, four-state, without timing. The bench
+# drives the block through its ports only, so the netlist takes the RTL's
+# place.
+GATE_BENCH_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+GATE_BENCH_FILES ?= tb/rxfe_model.sv tb/rxfe_tb.sv
+GATE_BENCH_RUN ?= rearm_off:1
+GATE_BENCH_DIR = $(CHECKS_DIR)/gate_bench
+
+.PHONY: gate-bench
+
+gate-bench: $(GATE_BENCH_NETLIST) $(GATE_BENCH_FILES)
+	@rm -rf $(GATE_BENCH_DIR) && mkdir -p $(GATE_BENCH_DIR)
+	cp $(GATE_BENCH_NETLIST) $(GATE_BENCH_DIR)/netlist.v
+	@sha256sum $(GATE_BENCH_DIR)/netlist.v
+	$(call checks_sim,$(GATE_BENCH_DIR)/netlist.v $(GATE_BENCH_FILES) --top rxfe_tb \
+		+test=$(word 1,$(subst :, ,$(GATE_BENCH_RUN))) +seed=$(word 2,$(subst :, ,$(GATE_BENCH_RUN))) +period_ns=8.474,$(GATE_BENCH_DIR)/run.log)
+	@grep -E '^(ERROR|BENCH)' $(GATE_BENCH_DIR)/run.log | head -n 12
+	@echo "simulation $$(cat $(GATE_BENCH_DIR)/run.log.seconds) s, exit $$(cat $(GATE_BENCH_DIR)/run.log.exit)"
+	@$(call checks_passed,$(GATE_BENCH_DIR)/run.log,BENCH PASS) || { echo "gate bench failed: see $(GATE_BENCH_DIR)/run.log"; exit 1; }
