@@ -241,7 +241,7 @@ LAYOUT_CHECKS :=
 # Both configurations are judged: release 2.0's layout, and the release 2.1
 # change on it. The release checks (views and figures) take the change's
 # layout, the one handed over.
-ECO_OWN_CHECKS := eco-checks eco-check-macros eco-check-spares eco-patch-fault eco-masks eco-spare-map
+ECO_OWN_CHECKS := eco-checks eco-gate-bench-fault eco-check-macros eco-check-spares eco-patch-fault eco-masks eco-spare-map
 ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
 ECO_LAYOUT_VARS = FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
 	$(addprefix -o ,$(STAMPS) $(ECO_STAMPS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v \
@@ -356,7 +356,7 @@ endif
 
 # release 2.1
 .PHONY: eco-picture eco-slack eco-src eco-synth eco-patch eco-plan eco-layout eco-gds eco-equivalence eco-spare-map eco-check-spares \
-	eco-check-macros eco-checks eco-masks eco-signoff-bench eco-patch-fault
+	eco-check-macros eco-checks eco-masks eco-signoff-bench eco-patch-fault eco-gate-bench-fault
 
 $(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/*.rst) design.json FORCE
 	$(call stamp)
@@ -433,8 +433,11 @@ eco-masks: $(ECO_MASKS)
 # the spare map after the change, with the used spares marked
 ECO_SPARE_MAP := $(ECO_FINAL_DIR)/$(TOP)_spares.tsv
 
-eco-spare-map: $(ECO_FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) spare-map
+eco-spare-map: $(ECO_FINAL_DIR)/$(TOP).def scripts/spare_map.tcl scripts/check_common.tcl
+	PLACE_DEF=$< SPARE_MAP=$(ECO_SPARE_MAP).tmp openroad -exit -no_init scripts/spare_map.tcl > $(ECO_FINAL_DIR)/spare_map.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(ECO_FINAL_DIR)/spare_map.log; exit 1; }
+	@mv $(ECO_SPARE_MAP).tmp $(ECO_SPARE_MAP)
+	@grep -h '^spare_map:' $(ECO_FINAL_DIR)/spare_map.log
 
 # The spare check on the ECO's layout: the plan's spares used, every other
 # spare still tied and open, and the cover that the free ones still give.
@@ -455,13 +458,21 @@ eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
 		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
-		scan-shift reset-sim
+		GATE_BENCH_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v GATE_BENCH_FILES="$(ECO_SRC)/tb/rxfe_model.sv $(ECO_SRC)/tb/rxfe_tb.sv" \
+		scan-shift reset-sim gate-bench
+
+# The gate-level rearm_off run must fail on release 2.0's routed netlist,
+# which has no REARM_OFF.
+eco-gate-bench-fault: $(FINAL_DIR)/$(TOP).v $(ECO_SRC)/design.json
+	! $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(FAULT_DIR)/eco_checks \
+		GATE_BENCH_NETLIST=$(FINAL_DIR)/$(TOP).v GATE_BENCH_FILES="$(ECO_SRC)/tb/rxfe_model.sv $(ECO_SRC)/tb/rxfe_tb.sv" gate-bench
+	@echo "the gate-level rearm_off run failed on release 2.0's netlist, as it must"
 
 # a picture of the change's region: used spares in magenta, new wires in cyan
 ECO_PICTURE := runs/$(TOP)_eco.png
 
 $(ECO_PICTURE): $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds scripts/eco_picture.py
-	$(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) spare-map
+	$(MAKE) --no-print-directory eco-spare-map
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP)_spares.tsv \
 		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
