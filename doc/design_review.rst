@@ -340,3 +340,90 @@ placement had run. The review stopped at five faults.
        release 2.0 layout.
      - the floorplan check's placed utilization; the decap figures of the
        release run
+
+REARM_OFF change
+----------------
+
+The plan of release 2.1 (specification, REARM_OFF ECO, as committed in
+a3b6dc5) was reviewed from the requirements, the specification and the
+plan's files alone, after the first trial routes of the change (run record
+of release 2.1). The review stopped at five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The patch proved the old read value ``net14907`` as the multiplexer
+       input of ``axi_rdata[2]``, but the plan tapped ``u_regs._0342_``, a
+       copy of it ahead of release 2.0's two hold buffers, 426 um away. The
+       hold buffers were left driving nothing, the record described another
+       circuit than the one built, and the tap from a size-1 NAND gave a
+       slew of 0.81 ns.
+     - medium
+     - The plan keeps a tapped net's own driver where it is below the
+       fanout limit, and takes a buffered copy only at the limit. The
+       multiplexer now reads ``net14907``, 105 um away.
+     - plan-2 (b540555); the hold of every changed net at the fast corner
+       in the finishing stage's report (``net14907``: 0.384 ns); the
+       equivalence checks of the routed netlist
+   * - E2
+     - Legs of new wire from size-1 drivers ran past 330 um: the read
+       decode n269 to the multiplexer in group 44 (503 um, 1.26 ns slew at
+       six pins), the flop to g1 (561 um) and the multiplexer to
+       ``axi_rdata[2]`` (496 um). The flow's 0.8 ns target was broken on
+       twelve pins, while the group buffers stayed unused.
+     - medium
+     - A spare is refused only when a clock wire lies over one of its used
+       pins (the multiplexer of group 56 was refused for a clock wire
+       within the 0.4 um margin), and every leg over 330 um is driven by
+       the free spare buffer nearest its source. g4 moved to group 56 and
+       ``spare_g53_buf_4_0`` drives the flop's leg to g1.
+     - plan-2; the finishing stage's limit report (0 pins over 0.8 ns, 0
+       over the fanout limit); the command's ``electrical``
+   * - E3
+     - The ``rearm_off`` run holds the DFE around every ``CTRL`` write, so
+       no reset meets a write of the field, no write meets an abort or
+       falls 1 to 3 cycles after an end, and the branch of part e in which
+       a late 0 starts a wait never ran.
+     - medium
+     - Four parts of ``test=rearm_off`` place a reset, an end or an abort
+       in a chosen cycle of a ``CTRL`` write with the DFE running: an AXI
+       reset and a core reset alone from 3 cycles before to 4 after the
+       handshake's first cycle (j, k), a deadline abort 0 to 3 cycles after
+       it (l), and ``fft_end`` 3 cycles before to 3 after it (m). Each
+       allowed outcome is accepted and the one seen adopted; the late 0 now
+       starts a wait in parts l and m.
+     - ``test=rearm_off`` parts j to m, seeds 1 to 4, in the simulator of
+       the sign-off bench; each part fails on release 2.0's RTL. An overflow
+       abort meeting a write, and a reset that meets a write of 1 during a
+       packet, are not run (testbench README, Known misses)
+   * - E4
+     - The command's gate simulation of the change's netlist runs only
+       ``workload`` and ``stalls``, and no scan shift of the changed layout
+       was shown, though five scan nets were rerouted and the used flop now
+       drives ``rearm``.
+     - medium
+     - The release checks run the patched bench's ``rearm_off`` on the
+       change's routed netlist in the four-state simulator, the scan shift
+       through all eight chains of that netlist and the reset run on it.
+     - ``make eco-checks`` (gate-level ``rearm_off``, BENCH PASS in 27 s;
+       ``scan-shift``; ``reset-sim``), and ``eco-gate-bench-fault``, which
+       fails the gate-level run on release 2.0's netlist
+   * - E5
+     - With the change's spares taken out, the free spares leave a logic
+       cell 571 um from its second multiplexer and an ``axi_clk`` register
+       517 um from its second free ``axi_clk`` flop, over the 450 um rule,
+       and nothing recorded it.
+     - low
+     - The specification (REARM_OFF ECO, Expected slack) states the cover
+       that the free spares give, and the spare check reports it for every
+       type on the change's layout. A later change near the register file
+       that needs a multiplexer or an ``axi_clk`` register uses a farther
+       group, another gate type, or the base layers.
+     - ``make eco-check-spares`` (``note free`` lines)

@@ -2,9 +2,12 @@ Hand-off views
 ==============
 
 leopon-rxfe is handed to chip integration as one hard block, ``leopon_rxfe``,
-described by the views below. All of them are built from the routed layout of
-the flow (``build/flow/final/leopon_rxfe.def`` and the GDS streamed from it) by
-``make views``, which writes them into ``build/views/`` and checks them. They
+described by the views below. All of them are built from the routed layout
+that is handed over by ``make views``, which writes them into
+``build/views/`` and checks them. For release 2.1 that is the REARM_OFF
+change's layout (``build/eco/rearm_off/final/leopon_rxfe.def`` and its GDS),
+which the release run passes to the views; ``make views`` alone builds them
+from release 2.0's layout (``build/flow/final/leopon_rxfe.def``). They
 are build products and are not kept in the repository. The tools that run each
 step are listed in ``tools/README.rst``.
 
@@ -197,6 +200,13 @@ are not compared with the GDS. DRC and LVS of the GDS belong to sign-off.
 Metal-only changes
 ------------------
 
+Release 2.1 is such a change (specification, REARM_OFF ECO). Its spare map
+marks each cell ``used`` or ``free`` in a last column (``state``): nine
+spares are used, in groups 53, 55 and 56. Its masks are Metal1 to Metal5 and
+Via1 to Via4 (``make eco-masks`` compares the two GDS files layer by layer);
+every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
+release 2.0.
+
 A later logic change is made in the metal and via masks alone from the spare
 map. For each new gate or register the change takes a spare of that cell from
 a group within the spare radius of the logic it joins (450 um, measured as x
@@ -204,8 +214,11 @@ plus y distance between centres), removes the tie of each input that it
 uses and connects the input to its new net, and connects the output, which
 is open. A spare flop is already on its domain's clock tree, reset and scan
 chain, so only its data input and output change. The change is then routed
-incrementally on the routed database, with the wires of every untouched net
-held, and checked like the full layout. Spares that a change uses are no
+on the routed database with the wires of every untouched net held as special
+wiring, and checked like the full layout, with its own configuration whose
+frozen table holds the base layers. A spare whose used pin has a clock wire
+over it is not used, and a net whose wire runs within 0.4 um of a used pin
+is routed again with the change. Spares that a change uses are no
 longer spares, so the spare map of the changed layout lists fewer cells. The
 spare map holds no timing: the delay that a wire to a group adds is derived
 in the specification (Spare cells), and each change is timed on its own
@@ -214,7 +227,10 @@ layout.
 Rebuilding
 ----------
 
-``make release`` builds and checks the views in the release run, after the
+Release 2.0's layout builds from ``main`` with ``make gds``, and release
+2.1's change on it with ``make eco-layout eco-gds``. ``make release`` builds
+both, judges both configurations and builds and checks the views in the
+release run, after the
 sign-off command and from the same layout, together with the figures of the
 integration notes (``make integration-figures``). On its own, ``make views``
 rebuilds the final layout and GDS first when their inputs have changed, then

@@ -140,8 +140,14 @@ arrives while that one still waits, or during a clear sweep, is dropped and
 counted in ``CNT_DROP``.
 
 A short burst of STF-like signal followed by silence can keep the detector
-above its threshold for up to 128 samples, so an ``fft_end`` sent within that
-time can be followed by a second detection at once.
+above its threshold for up to 128 samples. After each end or abort the
+detector waits until the level has fallen below the threshold
+(``STATUS.REARM``), so a plateau that outlasts its packet gives no second
+detection. From release 2.1 software can turn that wait off with
+``CTRL.REARM_OFF`` (interface document, Registers), which is 0 after the AXI
+reset. With it set the block detects as release 1.1 did: an ``fft_end`` sent
+while such a plateau lasts can be followed by a second detection
+``PLATEAU`` samples later.
 
 SIG decoder
 -----------
@@ -181,7 +187,9 @@ chain flops  clock
 The chains include the spare flops (specification, Spare cells), one
 ``core_clk`` flop in each of the 59 spare groups and one ``axi_clk`` flop in
 11 of them, so the ``core_clk`` chains hold 59 flops and the ``axi_clk``
-chain 11 flops more than in release 1.2.
+chain 11 flops more than in release 1.2. In release 2.1 one of the
+``axi_clk`` spare flops (``spare_g53_flop_axi``) holds ``CTRL.REARM_OFF``
+and keeps its place in chain 7, so the chains are those of release 2.0.
 
 No chain changes clock, so none has a lockup latch, and the shift clock must
 reach both clock ports together, within the window of d above.

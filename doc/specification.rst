@@ -134,7 +134,8 @@ state, and takes its release 2.0 value otherwise.
 The field changes at the end of its write handshake (the ``axi_clk`` cycle
 in which ``axi_awready`` is high), and the core uses the new value from the
 third ``core_clk`` cycle counted from the first cycle of the handshake. The
-bounds below count from that first cycle and leave a cycle of margin.
+bounds below count from that first cycle, and those that meet an end or abort
+leave a cycle of margin.
 
 * A write of 1 during a wait ends it. ``STATUS.REARM`` is 0 from the fourth
   cycle of the handshake on. A sample whose strobe comes in or after the

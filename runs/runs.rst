@@ -100,6 +100,16 @@ release-9 clone of 98fdab1 (release       release (PASS)   +0.676   0.000    +0.
           empty build
 record-8  release-9's build, ``make       sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
           signoff RECORD=1``                                                                     rules too)
+eco-t1    release 2.1 change, trial plan  change's route   n/a      n/a      n/a      n/a        stopped      DRT-0073, open spare
+                                          (stopped)                                                           output under a wire
+eco-t2    trial plan, nets over used      change's route   +0.531   0.000    +0.116   n/a        0 router     35 nets, fanout 9,
+          pins rerouted                                                                                       slew 1.38 ns
+eco-t3    plan-1 (a3b6dc5)                change's route;  +0.531   0.000    +0.116   n/a        0 router     38 nets, 12 pins over
+                                          partial sign-off                                                    0.8 ns slew
+eco-t4    plan-2 (b540555)                change's route   +0.531   0.000    +0.116   n/a        0 router     38 nets, no limit
+                                                                                                              violation
+record-9  eco-t4's layout, release 2.1's  sign-off (PASS)  +0.524   0.000    +0.110   n/a        0            37 nets rerouted, no
+          configuration, ``--record``                                                                         cell changed
 ========= =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -114,4 +124,6 @@ record-5, rel-eco-1, views-5, release-5 to release-8 and record-6, release
 which release-8 repeated exactly), and ``release20.rst`` (fold-1, spares-1 to
 spares-6, record-7, release-9 and record-8, release 2.0, with ``integration_figures.txt`` and
 ``decap_figures.txt`` from record-7's layout, which release-9 repeated
-exactly).
+exactly), and ``release21.rst`` (eco-t1 to eco-t4 and record-9, release 2.1).
+The change's routes (eco-) report the flow's own extraction of the changed
+layout; overflow does not apply, since only the changed nets are routed.
