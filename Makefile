@@ -380,8 +380,13 @@ eco-synth: $(ECO_DIR)/synth.sha
 
 # the logic patch: registers whose next state changes, and spare gates that
 # give it from nets of the routed netlist
+# The derivation walks Python sets, whose order follows the string hash seed,
+# and takes the first form that it proves, so the seed is pinned. Seed 3
+# gives the patch of the reviewed plan (specification, REARM_OFF ECO).
+ECO_HASH_SEED := 3
+
 $(ECO_TABLE): $(ECO_DIR)/synth.sha $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py
-	python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) $@.tmp \
+	PYTHONHASHSEED=$(ECO_HASH_SEED) python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) $@.tmp \
 		> $(ECO_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
 	@mv $@.tmp $@
 	@grep -h '^eco_patch: register' $(ECO_DIR)/patch.log

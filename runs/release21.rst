@@ -124,5 +124,24 @@ DRC markers                    0                      0
 nets rerouted                  n/a                    37
 ============================== ====================== ======================
 
+release-10, ``make release THREADS=8`` in a fresh clone of 302b9a2 with an
+empty build folder and an empty HOME, passed release 2.0's configuration
+with the release bars (SIGNOFF PASS, 31 passed, record compared) on a final
+DEF with release 2.0's MD5 sum, 1458acb4163b3fe7f85dce76dd789b9e. The
+change's final DEF differed from record-9's (MD5 44daeaea78d97f91d47b20515007f313
+against 0f76a664b0b23a755daee00a6f0cc380) in one gate::
+
+    record-9    gate  g5  sg13g2_nor2_1  A=u_regs._0010_ B=u_regs._0028_
+    release-10  gate  g5  sg13g2_nor2_1  A=u_regs._0028_ B=u_regs._0010_
+
+The patch derivation walks Python sets, whose order follows the string hash
+seed, which Python draws anew for each run, and takes the first form that it
+proves, so the leaves' random values and the order of the forms moved. A
+run with seed 0 gave an OR and a NOR on n76, n28 and n10, and one with seed
+3 plan-2's patch exactly. release-10 was stopped during the change's sign-off, and the
+build pins the seed to 3, which gives plan-2's patch, byte for byte the one
+of record-9. Sorting the sets instead would have given a third, equally
+proved form (an OR and a NOR with n58) and a new plan.
+
 Not checked: the kit's extra DRC rules (the command leaves them out at this
 size), metal density and current density, as in release 2.0.
