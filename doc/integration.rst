@@ -18,8 +18,8 @@ Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
-``make integration-figures`` on the views of release 2.0 (record-7's
-layout and release-9 in the run records, with equal figures), which reads
+``make integration-figures`` on the views of release 2.1, built from the
+REARM_OFF change's layout in release-11, which reads
 the hand-off views: the scan
 netlist, the SPEF of each corner and the block's constraints, one timer
 session for each corner and mode. The summary it writes is kept in the run
@@ -42,18 +42,18 @@ corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
 slow   core_clk   flops        4545  2.676   2.562   2.801
 slow   core_clk   SRAM clocks  16    2.627   2.567   2.675
-slow   axi_clk    flops        140   2.678   2.590   2.698
+slow   axi_clk    flops        140   2.679   2.594   2.698
 typ    core_clk   flops        4545  1.660   1.577   1.745
 typ    core_clk   SRAM clocks  16    1.618   1.580   1.652
-typ    axi_clk    flops        140   1.675   1.601   1.693
+typ    axi_clk    flops        140   1.676   1.603   1.693
 fast   core_clk   flops        4545  1.100   1.040   1.162
 fast   core_clk   SRAM clocks  16    1.067   1.042   1.088
-fast   axi_clk    flops        140   1.123   1.065   1.139
+fast   axi_clk    flops        140   1.124   1.066   1.139
 ====== ========== ============ ===== ======= ======= =======
 
 The two trees are balanced inside the block: the mean arrivals of
-``core_clk`` and ``axi_clk`` differ by 2 ps at the slow corner, 15 ps at
-typical and 23 ps at fast. The flop counts include the spare flops.
+``core_clk`` and ``axi_clk`` differ by 3 ps at the slow corner, 16 ps at
+typical and 24 ps at fast. The flop counts include the spare flops.
 
 Skew between the clock roots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -69,16 +69,16 @@ and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.341           0.550           5.000           0.659           -0.659 to +0.550
-slow   shift 32.867          0.550           2.338           0.659           -0.659 to +0.550
-typ    func  3.918           0.348           6.247           0.369           -0.369 to +0.348
-typ    shift 35.444          0.348           4.703           0.369           -0.369 to +0.348
-fast   func  5.404           0.237           6.948           0.207           -0.207 to +0.237
-fast   shift 36.930          0.237           6.009           0.207           -0.207 to +0.237
+slow   func  1.341           0.550           5.017           0.658           -0.658 to +0.550
+slow   shift 32.867          0.550           2.341           0.658           -0.658 to +0.550
+typ    func  3.918           0.348           6.256           0.373           -0.373 to +0.348
+typ    shift 35.444          0.348           4.704           0.373           -0.373 to +0.348
+fast   func  5.404           0.237           6.953           0.210           -0.210 to +0.237
+fast   shift 36.930          0.237           6.010           0.210           -0.210 to +0.237
 ====== ===== =============== =============== =============== =============== ===================
 
-Over all corners and modes d may lie between -0.207 and +0.237 ns, so the
-chip may leave at most 0.207 ns of skew between the two roots, either way, on
+Over all corners and modes d may lie between -0.210 and +0.237 ns, so the
+chip may leave at most 0.210 ns of skew between the two roots, either way, on
 top of the uncertainty that the block already assumes. Hold sets the bound in
 both directions, at the fast corner: from the threshold register
 (``u_regs.threshold_field``) to ``u_combiner.factor_b`` (axi to core) and
@@ -86,16 +86,16 @@ from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
 to axi).
 
 The same sessions give the worst slack of each mode, which agrees within
-1 ps with sign-off's on the same layout (record-7) at every
+1 ps with sign-off's on the same layout (record-9) at every
 corner and mode:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
 ====== ===== ================= =================
-slow   func  +0.676            +0.341
-slow   shift +1.080            +0.341
-typ    func  +1.763            +0.183
-typ    shift +3.912            +0.183
+slow   func  +0.524            +0.342
+slow   shift +1.080            +0.342
+typ    func  +1.763            +0.184
+typ    shift +3.912            +0.184
 fast   func  +2.099            +0.110
 fast   shift +5.516            +0.110
 ====== ===== ================= =================

@@ -143,5 +143,35 @@ build pins the seed to 3, which gives plan-2's patch, byte for byte the one
 of record-9. Sorting the sets instead would have given a third, equally
 proved form (an OR and a NOR with n58) and a new plan.
 
+release-11, ``make release THREADS=8`` in a fresh clone of 9db883c beside
+the locked files, with an empty build folder and an empty HOME, exited 0 in
+74.5 minutes::
+
+    SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS leopon_rxfe_rearm_off: 32 passed; not applicable: rebuilt, levels
+
+Release 2.0's final DEF has the MD5 sum 1458acb4163b3fe7f85dce76dd789b9e and
+the change's 0f76a664b0b23a755daee00a6f0cc380, both as in record-8 and
+record-9, and both records compared within their bars. Every own check of
+the two layouts passed, and the hand-off views, built from the change's
+layout, passed their checks and their six faults; the spare map view marks
+the nine used spares. The decap figures equal the committed ones. The
+integration figures moved: the ``axi_clk`` flops arrive up to 4 ps later,
+the core-to-axi hold slack at the fast corner is 0.210 ns against 0.207 ns,
+and the root skew window is -0.210 to +0.237 ns. ``runs/integration_figures.txt`` is release-11's.
+
+record-10 ran ``signoff run signoff/leopon_rxfe_rearm_off.toml -j 8
+--record`` in release-11's build after the release run had passed::
+
+    PASS  frozen       10 of 10 items passed, 155 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 85 s
+    SIGNOFF PASS leopon_rxfe_rearm_off: 31 passed; not applicable: rebuilt, levels, record
+
+It renewed release 2.1's rows of ``runs/signoff.csv``, and the file that it
+wrote was byte-identical to the committed one from record-9. Release 2.0's
+rows stand from record-8; release-11 rebuilt that layout with the same DEF
+and compared its figures with them. It took 36.5 minutes.
+
 Not checked: the kit's extra DRC rules (the command leaves them out at this
 size), metal density and current density, as in release 2.0.

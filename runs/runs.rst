@@ -11,106 +11,116 @@ corner. Figures come from the flow's own reports unless the stage is
 sign-off. Overflow counts global-route edges over their adjusted capacity,
 and DRC the router's violations or, at sign-off, the DRC deck's markers.
 
-========= =============================== ================ ======== ======== ======== ========== ============ =====================
-run       state                           stage reached    setup    TNS      hold     overflow   DRC          area
-========= =============================== ================ ======== ======== ======== ========== ============ =====================
-place-1   rebuild at LANES = 3            placement        -0.413   -3.435   n/a      n/a        n/a          582,312 um2, 54.05 %
-place-2   run-time copy of the 512x64     placement        +0.286   0.000    n/a      n/a        n/a          54.05 % before repair
-          Liberty (DOUT limit in pF)
-cts-a     tree: 100 um, 84 ps slew aim    clock tree       n/a      n/a      n/a      n/a        n/a          core_clk 30 levels,
-                                          (stopped)                                                           3.9 ns
-cts-b     tree: 300 um, 0.2 ns, roots     clock tree       +0.781   0.000    +0.100   n/a        n/a          806 hold buffers
-          balanced
-grt-a     adjustments 0.65/0.5/0.15/0.15  global route     n/a      n/a      n/a      302 edges  n/a
-          (Metal2 to Metal5)              (stopped)
-grt-b     0.65/0.35/0.15/0.1              global route     n/a      n/a      n/a      83 edges   n/a
-grt-c     0.55/0.25/0.15/0.05             global route     n/a      n/a      n/a      10 edges   n/a
-grt-d     0.45/0.25/0.15/0.05             global route     n/a      n/a      n/a      3 edges    n/a
-route-1   up to 5 edges left to the       sign-off         +0.783   0.000    -0.013   4 edges    0 router,    669,994 um2, 56.6 %
-          detailed router                                                                        1 deck
-route-2   port buffers, ECO to the hold   ECO              +0.565   0.000    +0.113   1 edge     0 router     n/a
-          margin (tree skews on purpose)
-route-3   no skew on purpose              ECO              +0.510   0.000    +0.112   0 edges    0 router     n/a
-signoff-2 route-3 settings, signal        sign-off         +0.512   0.000    +0.112   0 edges    0 router,    679,248 um2, 56.8 %
-          routing off Metal1, AXI ports                                                          0 deck
-          allowed
-record-1  signoff-2's layout, recorded    sign-off         +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
-          (``--record``)
-clean-1   copy of the tree at a06541d     sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
-          with this change, empty build
-release-1 clone of f507e85 at RTL         sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
-          freeze, empty build
-release-2 clone of a34ef33 beside the      release (PASS)   +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
-          locked files, empty build,
-          ``make release``
-record-2  release-2's build, ``make       sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
-          signoff RECORD=1``
-release-3 clone of 338cedb (the records   release (PASS)   +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
-          of release-2) beside the locked
-          files, empty build
-decap-1   decap cells before the          sign-off         +0.512   0.000    +0.112   0 edges    0 router     n/a
-          detailed route (stopped in DRC)
-decap-2   decap-1 with the LEF's cut      sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
-          resistance in the flow's                                                               rules too)
-          extraction, no ``--release``
-release-4 clone of 10efc67 (release       release (PASS)   +0.510   0.000    +0.112   0 edges    0, 0         679,622 um2, 56.9 %
-          1.1) beside the locked files,
-          empty build
-record-4  release-4's build, ``make       sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
-          signoff RECORD=1``                                                                     rules too)
-eco-dev   rearm ECO script on the draft   ECO (routed)     +0.28    0.000    +0.092   n/a        0 router     n/a
-          and final RTL, working build                     to +0.48          to
-          (several, before the budgets)                                      +0.113
-record-5  ECO configuration, working      sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
-          build of 398924c, ``--record``
-rel-eco-1 the same with ``--release``     sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2
-views-5   hand-off views of the ECO's     views (PASS)     +0.477   n/a      +0.112   n/a        n/a          n/a
-          layout, same build
-release-5 clone of 46c8379, ``make        stopped at the   n/a      n/a      n/a      n/a        n/a          n/a
-          release``                       sign-off rule
-release-6 clone of 8e1164b beside the      release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
-          locked files, empty build,
-          ``make release``
-release-7 clone of 4e6898a (make's        release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
-          overridden-rule warnings gone)
-release-8 clone of b17bba9 (release       release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
-          1.2, bench with ends inside a
-          window), empty build
-record-6  release-8's build, ``make       sign-off (PASS)  +0.477   0.000    +0.112   n/a        0 (extra     679,816 um2, 56.9 %
-          signoff RECORD=1``                                                                     rules too)
-fold-1    release 2.0 RTL (rearm folded   ECO              +0.413   0.000    +0.113   n/a        0 router     n/a
-          in), fixed outline, no spares
-spares-1  groups after the first global   detailed route   +0.405   0.000    +0.076   n/a        0 router     48 groups; spare
-          placement, radius 400 um                                                                            check failed (446.6)
-spares-2  port pins counted as logic      placement        n/a      n/a      n/a      n/a        n/a          50 groups; check
-                                                                                                              failed (419.7)
-spares-3  spares and stitch after the     placement        n/a      n/a      n/a      n/a        n/a          60 groups; check
-          timing-driven placement                                                                             failed (401.3)
-spares-4  radius 400 um less a 10 um      placement        n/a      n/a      n/a      n/a        n/a          no free place for a
-          margin                          (stopped)                                                           group in reach
-spares-5  radius 450 um less 20 um        ECO; partial     +0.765   0.000    +0.114   1 edge     0 router     51 groups, 846 cells,
-                                          sign-off                                                            56.00 % placed
-spares-6  two groups in reach, larger     ECO              +0.669   0.000    +0.116   1 edge     0 router     59 groups, 1,250
-          mix, flops on the domain's                                                                          cells, 56.10 % placed
-          reset
-record-7  spares-6 at ab33a11, ``make     sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
-          signoff RECORD=1``                                                                     rules too)
-release-9 clone of 98fdab1 (release       release (PASS)   +0.676   0.000    +0.110   1 edge     0            697,366 um2, 57.4 %
-          2.0) beside the locked files,
-          empty build
-record-8  release-9's build, ``make       sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
-          signoff RECORD=1``                                                                     rules too)
-eco-t1    release 2.1 change, trial plan  change's route   n/a      n/a      n/a      n/a        stopped      DRT-0073, open spare
-                                          (stopped)                                                           output under a wire
-eco-t2    trial plan, nets over used      change's route   +0.531   0.000    +0.116   n/a        0 router     35 nets, fanout 9,
-          pins rerouted                                                                                       slew 1.38 ns
-eco-t3    plan-1 (a3b6dc5)                change's route;  +0.531   0.000    +0.116   n/a        0 router     38 nets, 12 pins over
-                                          partial sign-off                                                    0.8 ns slew
-eco-t4    plan-2 (b540555)                change's route   +0.531   0.000    +0.116   n/a        0 router     38 nets, no limit
-                                                                                                              violation
-record-9  eco-t4's layout, release 2.1's  sign-off (PASS)  +0.524   0.000    +0.110   n/a        0            37 nets rerouted, no
-          configuration, ``--record``                                                                         cell changed
-========= =============================== ================ ======== ======== ======== ========== ============ =====================
+=========== =============================== ================ ======== ======== ======== ========== ============ =====================
+run         state                           stage reached    setup    TNS      hold     overflow   DRC          area
+=========== =============================== ================ ======== ======== ======== ========== ============ =====================
+place-1     rebuild at LANES = 3            placement        -0.413   -3.435   n/a      n/a        n/a          582,312 um2, 54.05 %
+place-2     run-time copy of the 512x64     placement        +0.286   0.000    n/a      n/a        n/a          54.05 % before repair
+            Liberty (DOUT limit in pF)
+cts-a       tree: 100 um, 84 ps slew aim    clock tree       n/a      n/a      n/a      n/a        n/a          core_clk 30 levels,
+                                            (stopped)                                                           3.9 ns
+cts-b       tree: 300 um, 0.2 ns, roots     clock tree       +0.781   0.000    +0.100   n/a        n/a          806 hold buffers
+            balanced
+grt-a       adjustments 0.65/0.5/0.15/0.15  global route     n/a      n/a      n/a      302 edges  n/a
+            (Metal2 to Metal5)              (stopped)
+grt-b       0.65/0.35/0.15/0.1              global route     n/a      n/a      n/a      83 edges   n/a
+grt-c       0.55/0.25/0.15/0.05             global route     n/a      n/a      n/a      10 edges   n/a
+grt-d       0.45/0.25/0.15/0.05             global route     n/a      n/a      n/a      3 edges    n/a
+route-1     up to 5 edges left to the       sign-off         +0.783   0.000    -0.013   4 edges    0 router,    669,994 um2, 56.6 %
+            detailed router                                                                        1 deck
+route-2     port buffers, ECO to the hold   ECO              +0.565   0.000    +0.113   1 edge     0 router     n/a
+            margin (tree skews on purpose)
+route-3     no skew on purpose              ECO              +0.510   0.000    +0.112   0 edges    0 router     n/a
+signoff-2   route-3 settings, signal        sign-off         +0.512   0.000    +0.112   0 edges    0 router,    679,248 um2, 56.8 %
+            routing off Metal1, AXI ports                                                          0 deck
+            allowed
+record-1    signoff-2's layout, recorded    sign-off         +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+            (``--record``)
+clean-1     copy of the tree at a06541d     sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+            with this change, empty build
+release-1   clone of f507e85 at RTL         sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+            freeze, empty build
+release-2   clone of a34ef33 beside the      release (PASS)   +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+            locked files, empty build,
+            ``make release``
+record-2    release-2's build, ``make       sign-off (PASS)  +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+            signoff RECORD=1``
+release-3   clone of 338cedb (the records   release (PASS)   +0.512   0.000    +0.112   0 edges    0, 0         679,248 um2, 56.8 %
+            of release-2) beside the locked
+            files, empty build
+decap-1     decap cells before the          sign-off         +0.512   0.000    +0.112   0 edges    0 router     n/a
+            detailed route (stopped in DRC)
+decap-2     decap-1 with the LEF's cut      sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
+            resistance in the flow's                                                               rules too)
+            extraction, no ``--release``
+release-4   clone of 10efc67 (release       release (PASS)   +0.510   0.000    +0.112   0 edges    0, 0         679,622 um2, 56.9 %
+            1.1) beside the locked files,
+            empty build
+record-4    release-4's build, ``make       sign-off (PASS)  +0.510   0.000    +0.112   0 edges    0, 0 (extra  679,622 um2, 56.9 %
+            signoff RECORD=1``                                                                     rules too)
+eco-dev     rearm ECO script on the draft   ECO (routed)     +0.28    0.000    +0.092   n/a        0 router     n/a
+            and final RTL, working build                     to +0.48          to
+            (several, before the budgets)                                      +0.113
+record-5    ECO configuration, working      sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+            build of 398924c, ``--record``
+rel-eco-1   the same with ``--release``     sign-off (PASS)  +0.477   0.000    +0.112   n/a        0            679,816 um2
+views-5     hand-off views of the ECO's     views (PASS)     +0.477   n/a      +0.112   n/a        n/a          n/a
+            layout, same build
+release-5   clone of 46c8379, ``make        stopped at the   n/a      n/a      n/a      n/a        n/a          n/a
+            release``                       sign-off rule
+release-6   clone of 8e1164b beside the      release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+            locked files, empty build,
+            ``make release``
+release-7   clone of 4e6898a (make's        release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+            overridden-rule warnings gone)
+release-8   clone of b17bba9 (release       release (PASS)   +0.477   0.000    +0.112   n/a        0            679,816 um2, 56.9 %
+            1.2, bench with ends inside a
+            window), empty build
+record-6    release-8's build, ``make       sign-off (PASS)  +0.477   0.000    +0.112   n/a        0 (extra     679,816 um2, 56.9 %
+            signoff RECORD=1``                                                                     rules too)
+fold-1      release 2.0 RTL (rearm folded   ECO              +0.413   0.000    +0.113   n/a        0 router     n/a
+            in), fixed outline, no spares
+spares-1    groups after the first global   detailed route   +0.405   0.000    +0.076   n/a        0 router     48 groups; spare
+            placement, radius 400 um                                                                            check failed (446.6)
+spares-2    port pins counted as logic      placement        n/a      n/a      n/a      n/a        n/a          50 groups; check
+                                                                                                                failed (419.7)
+spares-3    spares and stitch after the     placement        n/a      n/a      n/a      n/a        n/a          60 groups; check
+            timing-driven placement                                                                             failed (401.3)
+spares-4    radius 400 um less a 10 um      placement        n/a      n/a      n/a      n/a        n/a          no free place for a
+            margin                          (stopped)                                                           group in reach
+spares-5    radius 450 um less 20 um        ECO; partial     +0.765   0.000    +0.114   1 edge     0 router     51 groups, 846 cells,
+                                            sign-off                                                            56.00 % placed
+spares-6    two groups in reach, larger     ECO              +0.669   0.000    +0.116   1 edge     0 router     59 groups, 1,250
+            mix, flops on the domain's                                                                          cells, 56.10 % placed
+            reset
+record-7    spares-6 at ab33a11, ``make     sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
+            signoff RECORD=1``                                                                     rules too)
+release-9   clone of 98fdab1 (release       release (PASS)   +0.676   0.000    +0.110   1 edge     0            697,366 um2, 57.4 %
+            2.0) beside the locked files,
+            empty build
+record-8    release-9's build, ``make       sign-off (PASS)  +0.676   0.000    +0.110   1 edge     0 (extra     697,366 um2, 57.4 %
+            signoff RECORD=1``                                                                     rules too)
+eco-t1      release 2.1 change, trial plan  change's route   n/a      n/a      n/a      n/a        stopped      DRT-0073, open spare
+                                            (stopped)                                                           output under a wire
+eco-t2      trial plan, nets over used      change's route   +0.531   0.000    +0.116   n/a        0 router     35 nets, fanout 9,
+            pins rerouted                                                                                       slew 1.38 ns
+eco-t3      plan-1 (a3b6dc5)                change's route;  +0.531   0.000    +0.116   n/a        0 router     38 nets, 12 pins over
+                                            partial sign-off                                                    0.8 ns slew
+eco-t4      plan-2 (b540555)                change's route   +0.531   0.000    +0.116   n/a        0 router     38 nets, no limit
+                                                                                                                violation
+record-9    eco-t4's layout, release 2.1's  sign-off (PASS)  +0.524   0.000    +0.110   n/a        0            37 nets rerouted, no
+            configuration, ``--record``                                                                         cell changed
+release-10  clone of 302b9a2                release, stopped +0.676   0.000    +0.110   1 edge     0            change's DEF differed
+                                            during the                                                          from record-9's
+                                            change's
+                                            sign-off
+release-11  clone of 9db883c (release       release (PASS)   +0.524   0.000    +0.110   1 edge     0            both configurations;
+            2.1) beside the locked files,                                                                       DEFs equal record-8's
+            empty build                                                                                         and record-9's
+record-10   release-11's build, release     sign-off (PASS)  +0.524   0.000    +0.110   n/a        0            37 nets rerouted, no
+            2.1's configuration,                                                                                cell changed
+            ``--record``
+=========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
 ``global_route.rst`` (grt-a to grt-d, route-1), ``signoff_first.rst``
@@ -124,6 +134,8 @@ record-5, rel-eco-1, views-5, release-5 to release-8 and record-6, release
 which release-8 repeated exactly), and ``release20.rst`` (fold-1, spares-1 to
 spares-6, record-7, release-9 and record-8, release 2.0, with ``integration_figures.txt`` and
 ``decap_figures.txt`` from record-7's layout, which release-9 repeated
-exactly), and ``release21.rst`` (eco-t1 to eco-t4 and record-9, release 2.1).
+exactly), and ``release21.rst`` (eco-t1 to eco-t4, record-9, release-10,
+release-11 and record-10, release 2.1, with ``integration_figures.txt``
+from release-11's views).
 The change's routes (eco-) report the flow's own extraction of the changed
 layout; overflow does not apply, since only the changed nets are routed.
