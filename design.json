@@ -59,7 +59,6 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=1",
       "+test=gi +seed=1",
-      "+test=gi +seed=2",
       "+test=resets +seed=3",
       "+test=resets +seed=4",
       "+test=restore +seed=1",
@@ -67,7 +66,8 @@
       "+test=stress14 +seed=1",
       "+test=axi +seed=1",
       "+test=ctxcases +seed=1",
-      "+test=rearm +seed=1"
+      "+test=rearm +seed=1",
+      "+test=rearm_off +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

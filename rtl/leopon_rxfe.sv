@@ -151,6 +151,7 @@ module leopon_rxfe
 
   // register fields
   logic                                 detect_enable;
+  logic                                 rearm_off;
   logic                                 agc_enable;
   logic [ANTENNAS*DIGITAL_GAIN_WIDTH-1:0] digital_gain;
   logic [6:0]                           threshold;
@@ -345,6 +346,7 @@ module leopon_rxfe
     .ltf_corr_re    (ltf_corr_re),
     .ltf_corr_im    (ltf_corr_im),
     .detect_enable  (detect_enable),
+    .rearm_off      (rearm_off),
     .agc_enable     (agc_enable),
     .threshold      (threshold),
     .plateau        (plateau),
@@ -527,6 +529,7 @@ module leopon_rxfe
     .packet_busy        (busy),
     .detect_waiting     (detect_waiting),
     .detect_enable      (detect_enable),
+    .rearm_off          (rearm_off),
     .agc_enable         (agc_enable),
     .digital_gain       (digital_gain),
     .threshold          (threshold),

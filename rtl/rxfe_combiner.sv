@@ -18,6 +18,7 @@ module rxfe_combiner
   input  logic [ANTENNAS*LTF_CORR_WIDTH-1:0]    ltf_corr_im,
 
   input  logic                                  detect_enable,
+  input  logic                                  rearm_off,
   input  logic                                  agc_enable,
   input  logic [6:0]                            threshold,
   input  logic [7:0]                            plateau,
@@ -221,13 +222,16 @@ module rxfe_combiner
   assign held_above = (step == 4'd8) ? comparison : above;
 
   // The plateau is held at 0 through a packet and after it until one sample falls below the
-  // threshold, so that a plateau that outlasts its packet cannot detect again.
+  // threshold, so that a plateau that outlasts its packet cannot detect again. rearm_off
+  // turns the wait off.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rearm <= 1'b0;
       above <= 1'b0;
     end else begin
-      if (busy) begin
+      if (rearm_off) begin
+        rearm <= 1'b0;
+      end else if (busy) begin
         rearm <= 1'b1;
       end else if (step == 4'd8 && !held_above) begin
         rearm <= 1'b0;

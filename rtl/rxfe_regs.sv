@@ -38,6 +38,7 @@ module rxfe_regs
 
   output logic                                    detect_enable,
   output logic                                    agc_enable,
+  output logic                                    rearm_off,
   output logic [ANTENNAS*DIGITAL_GAIN_WIDTH-1:0]  digital_gain,
   output logic [6:0]                              threshold,
   output logic [7:0]                              plateau,
@@ -78,6 +79,7 @@ module rxfe_regs
 
   logic [31:0]              write_data;
   logic [1:0]               ctrl_field;
+  logic                     ctrl_rearm_off;
   logic [31:0]              dgain_field;
   logic [6:0]               threshold_field;
   logic [7:0]               plateau_field;
@@ -192,6 +194,15 @@ module rxfe_regs
     end
   end
 
+  // REARM_OFF is clocked by axi_clk itself and not by the gated clock of the other fields
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      ctrl_rearm_off <= 1'b0;
+    end else if (write_accept && write_address == ADDR_CTRL && axi_wstrb[0]) begin
+      ctrl_rearm_off <= axi_wdata[2];
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       flush_pulse <= 1'b0;
@@ -200,11 +211,12 @@ module rxfe_regs
     end
   end
 
-  assign ctrl_word = {30'd0, ctrl_field};
+  assign ctrl_word = {29'd0, ctrl_rearm_off, ctrl_field};
   assign detect_word = {8'd0, offset_field, plateau_field, 1'b0, threshold_field};
 
   assign detect_enable = ctrl_field[0];
   assign agc_enable = ctrl_field[1];
+  assign rearm_off = ctrl_rearm_off;
   assign digital_gain = dgain_field;
   assign threshold = threshold_field;
   assign plateau = plateau_field;

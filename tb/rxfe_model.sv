@@ -62,7 +62,7 @@ package rxfe_model_pkg;
     // register values in use by the core
     int gain_digital[4];
     int threshold, plateau, offset, agc_low, agc_high, freq_tol;
-    bit detect_en, agc_en;
+    bit detect_en, agc_en, rearm_off;
 
     // sample path
     int n;
@@ -73,6 +73,10 @@ package rxfe_model_pkg;
     longint corr_re[4], corr_im[4], power[4];
     longint corr_sum_re, corr_sum_im, power_sum;
     int count;
+    // plateau count as the combiner keeps it, 0 while detection is blocked
+    int armed_count;
+    // extra plateau samples of the other reading when samples met an end or a REARM_OFF write
+    int count_extra;
     bit idle;
     int last_below;
 
@@ -80,9 +84,11 @@ package rxfe_model_pkg;
     bit waiting;
     int wait_early;
     longint wait_over_at;
-    int recent_n[2];
-    bit recent_above[2];
-    longint recent_cycle[2];
+    // an end met a REARM_OFF write of 0: whether it started a wait is read from STATUS
+    bit wait_unsure;
+    int recent_n[3];
+    bit recent_above[3];
+    longint recent_cycle[3];
     int gain[4];
     int freq;
     int aid_count;
@@ -208,6 +214,32 @@ package rxfe_model_pkg;
       freq_tol = reg_freqtol & 16'hFFFF;
       detect_en = reg_ctrl[0];
       agc_en = reg_ctrl[1];
+      if (rearm_off != reg_ctrl[2]) use_rearm_off(reg_ctrl[2], now);
+    endfunction
+
+    // The core takes a new REARM_OFF in the third cycle of the write handshake, which began
+    // in cycle handshake. A 1 ends a running wait. Samples strobed in or after the handshake's
+    // first cycle count as armed, those less than 30 cycles before it either way.
+    function void use_rearm_off(bit value, longint handshake);
+      rearm_off = value;
+      if (!value || !idle || !(waiting || wait_unsure)) return;
+      waiting = 0;
+      wait_early = -1;
+      wait_unsure = 0;
+      wait_over_at = now;
+      armed_count = 0;
+      count_extra = 0;
+      for (int i = 2; i >= 0; i--) begin
+        if (recent_n[i] < 0) continue;
+        if (!recent_above[i] || recent_cycle[i] <= handshake - 30) begin
+          armed_count = 0;
+          count_extra = 0;
+        end else if (recent_cycle[i] >= handshake) begin
+          armed_count++;
+        end else begin
+          count_extra++;
+        end
+      end
     endfunction
 
     function int merge(int old_value, int data, int strobe, int mask);
@@ -221,7 +253,7 @@ package rxfe_model_pkg;
     // returns 1 when the write asks for a flush
     function bit register_write(int address, int data, int strobe);
       case (address & 12'hFFC)
-        ADDR_CTRL:    reg_ctrl = merge(reg_ctrl, data, strobe, 32'h3);
+        ADDR_CTRL:    reg_ctrl = merge(reg_ctrl, data, strobe, 32'h7);
         ADDR_DGAIN:   reg_dgain = merge(reg_dgain, data, strobe, 32'hFFFFFFFF);
         ADDR_DETECT:  reg_detect = merge(reg_detect, data, strobe, 32'h00FFFF7F);
         ADDR_AGC:     reg_agc = merge(reg_agc, data, strobe, 32'hFFFF);
@@ -274,14 +306,17 @@ package rxfe_model_pkg;
       corr_sum_im = 0;
       power_sum = 0;
       count = 0;
+      armed_count = 0;
+      count_extra = 0;
       idle = 1;
       last_below = -1;
       waiting = 0;
       wait_early = -1;
+      wait_unsure = 0;
       wait_over_at = -1000;
-      recent_n = '{-1, -1};
-      recent_above = '{1, 1};
-      recent_cycle = '{-1000, -1000};
+      recent_n = '{-1, -1, -1};
+      recent_above = '{1, 1, 1};
+      recent_cycle = '{-1000, -1000, -1000};
       freq = 0;
       aid_count = 1023;
       aid_count_unsure = 0;
@@ -444,13 +479,23 @@ package rxfe_model_pkg;
       above = (n >= 128) && (64 * (cr * cr + ci * ci) > threshold * pp * pp);
       count = above ? ((count < 255) ? count + 1 : 255) : 0;
       if (!above) last_below = n;
-      recent_n[1] = recent_n[0];
-      recent_above[1] = recent_above[0];
-      recent_cycle[1] = recent_cycle[0];
+      for (int i = 2; i > 0; i--) begin
+        recent_n[i] = recent_n[i - 1];
+        recent_above[i] = recent_above[i - 1];
+        recent_cycle[i] = recent_cycle[i - 1];
+      end
       recent_n[0] = n;
       recent_above[0] = above;
       recent_cycle[0] = now;
 
+      if (wait_unsure) begin
+        if (above) begin
+          errors++;
+          $display("ERROR model: sample %0d arrived before STATUS showed whether the last end started a wait", n);
+        end
+        wait_unsure = 0;
+        if (!above) waiting = 0;
+      end
       if (waiting && !above) begin
         waiting = 0;
         wait_early = -1;
@@ -462,10 +507,22 @@ package rxfe_model_pkg;
         wait_early = -1;
       end
 
+      if (!idle || waiting || !above) begin
+        armed_count = 0;
+        count_extra = 0;
+      end else if (armed_count < 255) begin
+        armed_count++;
+      end
+
       was_idle = idle;
-      if (idle && !waiting && detect_en && count >= ((plateau == 0) ? 1 : plateau)) begin
+      if (idle && !waiting && detect_en && armed_count >= ((plateau == 0) ? 1 : plateau)) begin
         sample_detect = 1;
         detect();
+      end else if (idle && !waiting && detect_en && armed_count + count_extra >= ((plateau == 0) ? 1 : plateau)) begin
+        errors++;
+        $display("ERROR model: sample %0d detects only if %0d earlier samples counted after the end or write, which is free",
+                 n, count_extra);
+        count_extra = 0;
       end
 
       if (n % 64 == 63) begin
@@ -643,6 +700,9 @@ package rxfe_model_pkg;
       idle = 1;
       waiting = 0;
       wait_early = -1;
+      wait_unsure = 0;
+      armed_count = count;
+      count_extra = 0;
     endfunction
 
     // the NCO register takes the initial word
@@ -836,11 +896,38 @@ package rxfe_model_pkg;
     function void finish(int p);
       pk_active[p] = 0;
       idle = 1;
-      waiting = 1;
       wait_early = -1;
+      wait_unsure = 0;
+      armed_count = 0;
+      count_extra = 0;
+      if (rearm_off) begin
+        // no wait: the plateau counts from the first sample after the end, or from
+        // the samples in the free window before it
+        waiting = 0;
+        for (int i = 2; i >= 0; i--)
+          if (recent_n[i] >= 0 && recent_n[i] > pk_d[p])
+            count_extra = (recent_above[i] && now - recent_cycle[i] < 30) ? count_extra + 1 : 0;
+        return;
+      end
+      waiting = 1;
       for (int i = 1; i >= 0; i--)
         if (wait_early < 0 && recent_n[i] >= 0 && !recent_above[i] && now - recent_cycle[i] < 30 && recent_n[i] > pk_d[p])
           wait_early = recent_n[i];
+    endfunction
+
+    // the end met a REARM_OFF write of 0 in the free cycles, so it may have started a wait or not
+    function void unsure_wait_start();
+      if (idle) wait_unsure = 1;
+    endfunction
+
+    // STATUS.REARM read while no sample has arrived since that end
+    function void resolve_wait_start(bit started);
+      if (!wait_unsure) return;
+      wait_unsure = 0;
+      waiting = started;
+      wait_early = -1;
+      armed_count = 0;
+      if (!started) wait_over_at = now;
     endfunction
 
     // the design showed whether the wait ended at the sample before the end or abort
@@ -849,6 +936,7 @@ package rxfe_model_pkg;
       if (ended) begin
         waiting = 0;
         wait_over_at = now;
+        armed_count = count;
       end
       wait_early = -1;
     endfunction

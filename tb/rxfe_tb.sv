@@ -96,6 +96,7 @@ module rxfe_bench (
   localparam int GAIN_RESET = 24'h820820;
   localparam int MAX_TX = 160;
   localparam int PENDING = 8;
+  localparam string OFF_PARTS = "abcdefghijklm";
 
   localparam int END_NORMAL = 0;
   localparam int END_SIG_FAIL = 1;
@@ -709,6 +710,35 @@ module rxfe_bench (
   int agc_steps;
   int agc_held_in_window;
 
+  // rearm_off run
+  string off_parts;
+  longint rearm_write_start;
+  longint rearm_apply_cycle;
+  bit rearm_apply_value;
+  bit rearm_write_changed;
+  longint last_end_cycle;
+  int ends_met_write;
+  int follow_read;
+  longint follow_from;
+  bit end_with_write;
+  bit read_at_reopen;
+  longint end_placed;
+  int write_sample;
+  longint last_axi_step;
+  longint write_activate_at;
+  int end_shift;
+  longint reset_fall_at;
+  int reset_low_left;
+  bit reset_core;
+  bit drop_in_axi_reset;
+  bit write_dropped;
+  bit write_in_reset;
+  longint strobe_release_at;
+  longint last_abort_cycle;
+  int abort_latency;
+  int new_zero_waits;
+  longint axi_reset_cycle;
+
   // model events
 
   function automatic int next_position(int p);
@@ -756,7 +786,20 @@ module rxfe_bench (
     $display("[%0d] packet %0d aborted (%s)", cyc, p, kind == 2 ? "overflow" : "timeout");
     agc_either_way();
     void'(model.abort(kind));
+    last_abort_cycle = cyc;
+    end_met_write(cyc);
     stop_stream();
+  endfunction
+
+  // An end or abort whose cycle is 0 to 3 cycles after the first cycle of a handshake that
+  // changed REARM_OFF may take either value. A new 1 ends a wait in any case, so only a new 0
+  // leaves the start of the wait open.
+  function automatic void end_met_write(longint end_cycle);
+    last_end_cycle = end_cycle;
+    if (!rearm_write_changed || end_cycle < rearm_write_start || end_cycle > rearm_write_start + 3) return;
+    ends_met_write++;
+    if (!rearm_apply_value) model.unsure_wait_start();
+    $display("[%0d] end or abort %0d cycles after a REARM_OFF handshake began", cyc, end_cycle - rearm_write_start);
   endfunction
 
   // the step that a busy AGC sample skipped, accepted when the end follows it closely
@@ -869,6 +912,7 @@ module rxfe_bench (
     words++;
     if (model.word_ended) begin
       agc_either_way();
+      end_met_write(cyc);
       last_stop_cycle = cyc;
       window_end_cycle = cyc;
       first_strobe_after_end = -1;
@@ -1097,6 +1141,8 @@ module rxfe_bench (
     if (axi_open && !prev_open) begin
       reopen_cycle = cyc;
       reopen_watch = (wr_active || rd_active);
+      if (read_at_reopen) rd_request = 1;
+      read_at_reopen = 0;
     end
     prev_open = axi_open;
     if (reopen_watch && cyc > reopen_cycle + 8) begin
@@ -1125,7 +1171,21 @@ module rxfe_bench (
       axi_writes++;
       reopen_watch = 0;
       if (rd_await_response && rd_handshake == cyc) same_cycle_seen = 1;
-      if (model.register_write(wr_addr, wr_data, wr_strb)) begin
+      write_sample = model.n;
+      // a handshake while the register file is already in reset writes nothing
+      write_in_reset = !axi_sync[AXI_STAGES-1];
+      if (write_in_reset) begin
+        $display("[%0d] write handshake while the register file is in reset", cyc);
+      end else if ((wr_addr & 12'hFFC) == ADDR_CTRL && wr_strb[0]) begin
+        // the handshake began in the previous cycle; the core takes the field two cycles later
+        rearm_write_start = cyc - 1;
+        rearm_write_changed = (wr_data[2] != model.reg_ctrl[2]);
+        rearm_apply_cycle = cyc + 1;
+        rearm_apply_value = wr_data[2];
+        // an end in the first cycle, or an abort seen earlier in this one, came before the handshake was known
+        if (last_end_cycle == rearm_write_start || last_end_cycle == cyc) end_met_write(last_end_cycle);
+      end
+      if (!write_in_reset && model.register_write(wr_addr, wr_data, wr_strb)) begin
         flush_seen = 1;
         flush_cycle = cyc;
         if (flush_accept_shift > -100) begin
@@ -1136,7 +1196,16 @@ module rxfe_bench (
       if (wr_sync) dfe_write_release = cyc + 4;
     end
 
+    // a master in reset withdraws a write that the closed port has not taken
+    if (drop_in_axi_reset && wr_active && !write_taken && !axi_open && !axi_sync[AXI_STAGES-1]) begin
+      wr_active = 0;
+      wr_done = 1;
+      write_dropped = 1;
+      $display("[%0d] write withdrawn in the AXI reset", cyc);
+    end
+
     // drive the next transfer
+    last_axi_step = cyc;
     if (axi_background) background_transfer();
     // a FLUSH placed so that its flush cycle lands on a chosen core_clk cycle
     if (flush_target >= 0 && !wr_active && !write_taken && !wr_request && !wr_await_response
@@ -1148,10 +1217,26 @@ module rxfe_bench (
       wr_request = 1;
       flush_target = -1;
     end
-    if (!wr_active && !write_taken && wr_request && !wr_await_response && !(wr_sync && cyc - last_strobe < SETTLE)) begin
+    if (!wr_active && !write_taken && wr_request && !wr_await_response && !(wr_sync && cyc - last_strobe < SETTLE)
+        && cyc >= write_activate_at) begin
       wr_request = 0;
       wr_active = 1;
       wr_activated = cyc;
+      if (write_activate_at >= 0 && cyc != write_activate_at)
+        fail($sformatf("bench: write placed at cycle %0d started at %0d", write_activate_at, cyc));
+      write_activate_at = -1;
+      if (follow_read >= 0) follow_from = cyc;
+      if (end_with_write) begin
+        end_at = cyc + write_latency - 1 + end_shift;
+        end_placed = end_at;
+        end_with_write = 0;
+      end
+    end
+    // a read placed follow_read axi_clk cycles after the write
+    if (follow_read >= 0 && follow_from >= 0 && cyc == follow_from + 2 * follow_read) begin
+      rd_request = 1;
+      follow_read = -1;
+      follow_from = -1;
     end
     // a transfer taken in this cycle keeps its valid up to the edge
     if (!write_taken) begin
@@ -1185,7 +1270,7 @@ module rxfe_bench (
     if (detect_pending || cyc - last_stop_cycle < 64 || (ctx_cycle >= 0 && cyc - ctx_cycle < 64)) mask &= ~2;
     if (!core_sync[1] || core_rst_n !== 1'b1 || core_was_reset) mask &= ~4;
     if (model.rearm()) value |= 8;
-    if (cyc - last_stop_cycle < 64 || cyc - model.wait_over_at < 64 || model.wait_early >= 0
+    if (cyc - last_stop_cycle < 64 || cyc - model.wait_over_at < 64 || model.wait_early >= 0 || model.wait_unsure
         || !core_sync[1] || core_rst_n !== 1'b1 || core_was_reset) mask &= ~8;
   endfunction
 
@@ -1359,6 +1444,7 @@ module rxfe_bench (
         $display("[%0d] fft_end after sample %0d, inside a window", cyc, model.n - 1);
       end else begin
         agc_either_way();
+        end_met_write(cyc);
         $display("[%0d] fft_end after sample %0d", cyc, model.n - 1);
       end
       stop_stream();
@@ -1402,7 +1488,7 @@ module rxfe_bench (
   function automatic void plan_from_prediction();
     longint predicted;
     if (!plan_armed || !detect_latency_known) return;
-    if (!(model.idle && !model.waiting && model.detect_en && model.count == ((model.plateau == 0) ? 1 : model.plateau) - 1)) return;
+    if (!(model.idle && !model.waiting && model.detect_en && model.armed_count == ((model.plateau == 0) ? 1 : model.plateau) - 1)) return;
     predicted = next_strobe + detect_latency;
     if (plan_accept_offset > -100) plan_accept_cycle = predicted + plan_accept_offset;
     if (plan_extra_offset > -100) plan_extra_cycle = predicted + plan_extra_offset;
@@ -1458,10 +1544,25 @@ module rxfe_bench (
     if (!axi_sync[AXI_STAGES-1] && !axi_was_reset) begin
       axi_was_reset = 1;
       axi_resets_seen++;
+      axi_reset_cycle = cyc;
+      // the reset clears axi_bvalid, so a write response still owed is never given
+      if (wr_await_response && !wr_done && axi_bvalid !== 1'b1) begin
+        wr_await_response = 0;
+        wr_done = 1;
+        $display("[%0d] write response cleared by the AXI reset", cyc);
+      end
       model.axi_reset();
       axi_reset_pending_apply = 1;
+      // the core takes the cleared field within three cycles; no end is placed that close
+      model.use_rearm_off(0, cyc);
+      rearm_apply_cycle = -1;
     end else if (axi_sync[AXI_STAGES-1] && axi_was_reset) begin
       axi_was_reset = 0;
+    end
+
+    if (cyc == rearm_apply_cycle) begin
+      model.use_rearm_off(rearm_apply_value, rearm_write_start);
+      rearm_apply_cycle = -1;
     end
 
     // the flush cycle begins with the axi_clk edge that accepts the write
@@ -1474,6 +1575,13 @@ module rxfe_bench (
       sweep_end_unsure_from = cyc + 508;
       sweep_end_unsure_to = cyc + 516;
       flush_seen = 0;
+    end
+
+    // a single strobe released at a planned cycle, the DFE held after it
+    if (cyc == strobe_release_at) begin
+      dfe_hold = 0;
+      hold_after_strobe = 1;
+      strobe_release_at = -1;
     end
 
     // strobe for this cycle
@@ -1518,6 +1626,21 @@ module rxfe_bench (
 
     if (checks_on) observe_core();
     if (axi_clk == 1'b0) axi_step();
+
+    // a reset pulse of minimum length placed against a write handshake
+    if (cyc == reset_fall_at) begin
+      if (reset_core) core_rst_n = 1'b0;
+      else axi_rst_n = 1'b0;
+      reset_low_left = reset_core ? 3 : 2 * 3;
+      reset_fall_at = -1;
+    end else if (reset_low_left > 0) begin
+      reset_low_left--;
+      if (reset_low_left == 0) begin
+        core_rst_n = 1'b1;
+        axi_rst_n = 1'b1;
+      end
+    end
+
     drive_inputs();
     if (strobe_now && live && (axi_reset_pending_apply || dfe_write_pending)) begin
       model.apply_registers();
@@ -1692,9 +1815,10 @@ module rxfe_bench (
       end
     end
     if (words == 0 && test_name != "axi" && test_name != "restore" && test_name != "ctxcases" && test_name != "resets"
-        && !(test_name == "rearm" && rearm_parts != "abcdefgh"))
+        && !(test_name == "rearm" && rearm_parts != "abcdefgh") && !(test_name == "rearm_off" && off_parts != OFF_PARTS))
       fail("no fft_data word was compared");
-    if (restores == 0 && test_name != "axi") fail("no restore was checked");
+    if (restores == 0 && test_name != "axi" && !(test_name == "rearm_off" && off_parts != OFF_PARTS))
+      fail("no restore was checked");
 
     if (test_name == "workload") begin
       // in-packet samples that did not reach fft_data equal to the model
@@ -2942,6 +3066,708 @@ module rxfe_bench (
     axi_check(ADDR_STATUS);
   endtask
 
+  // the detection wait turned off by CTRL.REARM_OFF
+
+  localparam int END_LEAD = 40;
+
+  task automatic expect_ctrl(int value, string where);
+    int data;
+    if (model.reg_ctrl != value)
+      rearm_fail($sformatf("bench: the model holds CTRL %h %s, expected %h", model.reg_ctrl, where, value));
+    axi_read(ADDR_CTRL, data);
+    if (data !== value) rearm_fail($sformatf("CTRL reads %h %s, expected %h", data, where, value));
+  endtask
+
+  // every CTRL write holds the DFE, so that DETECT_EN and AGC_EN change between two samples
+  task automatic ctrl_write(int data, int strobe = 4'hF);
+    axi_write(ADDR_CTRL, data, strobe, 1);
+  endtask
+
+  // a CTRL write with a STATUS read accepted follow axi_clk cycles after it
+  task automatic write_with_read(int data, int follow);
+    rd_addr = ADDR_STATUS;
+    rd_check = 0;
+    rd_status = 0;
+    rd_mask = 0;
+    rd_done = 0;
+    follow_read = follow;
+    ctrl_write(data);
+    wait (rd_done);
+    if (rd_handshake != wr_handshake + 2 * follow)
+      rearm_fail($sformatf("bench: the STATUS read was accepted %0d cycles after the CTRL write, not %0d",
+                           rd_handshake - wr_handshake, 2 * follow));
+  endtask
+
+  // the DFE waits after the next strobe; returns that sample
+  task automatic hold_at_strobe(output int last);
+    hold_after_strobe = 1;
+    wait (!hold_after_strobe);
+    @(posedge core_clk);
+    last = model.n - 1;
+  endtask
+
+  // The packet ends END_LEAD cycles after a strobe while the DFE waits, so that no sample falls
+  // in the 30 cycles before the end, where its count is free. Returns the last sample before it.
+  task automatic held_end(output int last);
+    longint target;
+    end_lead = END_LEAD;
+    hold_at_strobe(last);
+    target = last_strobe + END_LEAD;
+    while (cyc <= target) @(posedge core_clk);
+    if (last_end_cycle != target || !model.idle)
+      rearm_fail($sformatf("bench: the packet did not end at cycle %0d", target));
+    dfe_hold = 0;
+  endtask
+
+  task automatic check_end_placed(string where);
+    if (end_placed != wr_handshake - 1 || last_end_cycle != end_placed)
+      rearm_fail($sformatf("bench: %s: end at cycle %0d, the write handshake began at cycle %0d", where, last_end_cycle,
+                           wr_handshake - 1));
+  endtask
+
+  // STATUS read back to back until the next detection
+  task automatic poll_no_rearm(int detects, string where);
+    int data, reads, high;
+    longint first_high;
+    reads = 0;
+    high = 0;
+    first_high = -1;
+    while (port_detects <= detects && reads < 2000) begin
+      axi_read(ADDR_STATUS, data);
+      reads++;
+      if (data[3] !== 1'b0) begin
+        if (high == 0) first_high = rd_handshake;
+        high++;
+      end
+    end
+    if (high > 0)
+      rearm_fail($sformatf("%s: REARM high in %0d of %0d STATUS reads, the first at cycle %0d", where, high, reads, first_high));
+    else
+      $display("[%0d] %s: REARM low in all %0d STATUS reads up to the detection", cyc, where, reads);
+  endtask
+
+  task automatic expect_no_detection(int detects_before, string where);
+    if (port_detects != detects_before)
+      rearm_fail($sformatf("%s: %0d detections on the running plateau, expected none", where, port_detects - detects_before));
+  endtask
+
+  // the wait holds on the running plateau until one sample falls below the threshold
+  task automatic expect_wait(int detects_before, string where);
+    int below;
+    wait_samples(plateau_length() + 20);
+    expect_status(0, 1, {"on the plateau ", where});
+    expect_no_detection(detects_before, where);
+    threshold_up(below, -1);
+    threshold_back();
+    wait_samples(10);
+    expect_status(0, 0, {"after one sample below the threshold ", where});
+    expect_detection_at(detects_before, below + plateau_length(), {"one sample below the threshold ", where});
+  endtask
+
+  // a tone whose plateau outlasts the packet it starts, 100 samples into that packet
+  task automatic off_tone(real frequency, output int t);
+    int detects_before;
+    detects_before = port_detects;
+    t = tone_burst(300, 1000, frequency);
+    end_after_windows(t);
+    wait_restored(detects_before, "tone");
+    wait_samples(100);
+  endtask
+
+  task automatic finish_tone(string where);
+    settle();
+    expect_words(where);
+  endtask
+
+  // a reset alone, and a CTRL read whose valid rises in the first cycle of the open port
+  task automatic reset_with_read(string name, bit core, int expected);
+    rd_addr = ADDR_CTRL;
+    rd_check = 0;
+    rd_status = 0;
+    rd_mask = 0;
+    rd_done = 0;
+    read_at_reopen = 1;
+    if (core) core_reset_pulse(3 + random_below(4), random_below(2));
+    else axi_reset_pulse(3);
+    wait (rd_done);
+    if (rd_value !== expected)
+      rearm_fail($sformatf("CTRL reads %h in the first open cycle after the %s, expected %h", rd_value, name, expected));
+    if (rd_handshake != reopen_cycle + 2)
+      rearm_fail($sformatf("%s: the read from the first open cycle was accepted %0d cycles after the port opened, not 2",
+                           name, rd_handshake - reopen_cycle));
+    else
+      $display("[%0d] %s: CTRL read from the first open cycle accepted in the next cycle, %h", cyc, name, rd_value);
+  endtask
+
+  task automatic off_registers();
+    expect_ctrl(32'h3, "after reset");
+    ctrl_write(32'h7);
+    expect_ctrl(32'h7, "after writing 0x7");
+    ctrl_write(32'hFFFFFFFF);
+    expect_ctrl(32'h7, "after writing 0xFFFFFFFF");
+    ctrl_write(32'h0, 4'b1110);
+    expect_ctrl(32'h7, "after writing 0 with axi_wstrb[0] low");
+    ctrl_write(32'hFFFFFF04, 4'b0001);
+    expect_ctrl(32'h4, "after writing 0x04 to byte 0 alone");
+    for (int b = 1; b < 4; b++) begin
+      ctrl_write(32'hFFFFFFFB, 4'(1 << b));
+      expect_ctrl(32'h4, $sformatf("after writing byte %0d alone", b));
+    end
+    ctrl_write(32'h00000003, 4'b0001);
+    expect_ctrl(32'h3, "after writing 0x03 to byte 0 alone");
+    ctrl_write(32'h5);
+    expect_ctrl(32'h5, "after writing 0x5");
+    ctrl_write(32'h3);
+    expect_ctrl(32'h3, "after writing 0x3");
+  endtask
+
+  task automatic off_plateau_set();
+    int t, last, detects_before;
+    ctrl_write(32'h7);
+    off_tone(35000.0, t);
+    detects_before = port_detects;
+    fork
+      held_end(last);
+      poll_no_rearm(detects_before, "REARM_OFF set at the end");
+    join
+    expect_detection_at(detects_before, last + plateau_length(), "REARM_OFF set at the end");
+    finish_tone("REARM_OFF set at the end");
+  endtask
+
+  task automatic off_plateau_clear();
+    int t, last, detects_before;
+    ctrl_write(32'h3);
+    off_tone(-45000.0, t);
+    detects_before = port_detects;
+    held_end(last);
+    expect_wait(detects_before, "after an end with REARM_OFF clear");
+    finish_tone("REARM_OFF clear at the end");
+  endtask
+
+  task automatic off_write_in_wait();
+    int t, last, detects_before;
+    off_tone(20000.0, t);
+    detects_before = port_detects;
+    held_end(last);
+    wait_samples(20);
+    expect_status(0, 1, "in the wait before REARM_OFF is set");
+    write_with_read(32'h7, 1);
+    if (rd_value[3] !== 1'b0 || rd_value[1] !== 1'b0)
+      rearm_fail($sformatf("STATUS %h in the fourth cycle of the handshake that set REARM_OFF in a wait, BUSY and REARM 0 expected",
+                           rd_value));
+    expect_no_detection(detects_before, "REARM_OFF set in the wait");
+    expect_detection_at(detects_before, write_sample + plateau_length() - 1, "REARM_OFF set in the wait");
+    finish_tone("REARM_OFF set in the wait");
+  endtask
+
+  // the first axi_clk step at least lead cycles ahead, where a write can be started
+  function automatic longint next_axi_step(int lead);
+    longint step_cycle;
+    step_cycle = last_axi_step;
+    while (step_cycle < cyc + lead) step_cycle += 2;
+    return step_cycle;
+  endfunction
+
+  // A CTRL write started in a planned cycle, with its handshake beginning one cycle later.
+  // The end comes shift cycles after that, so a negative shift puts it before the write.
+  task automatic write_with_end(int data, int shift, bit read_at_handshake);
+    longint activate;
+    activate = next_axi_step(int'(last_strobe + SETTLE + 8 - cyc));
+    write_activate_at = activate;
+    end_at = activate + 1 + shift;
+    end_placed = end_at;
+    if (read_at_handshake) write_with_read(data, 0);
+    else ctrl_write(data);
+    if (end_placed != wr_handshake - 1 + shift || last_end_cycle != end_placed)
+      rearm_fail($sformatf("bench: end at cycle %0d, %0d cycles after the write handshake began at cycle %0d, not %0d",
+                           last_end_cycle, last_end_cycle - (wr_handshake - 1), wr_handshake - 1, shift));
+  endtask
+
+  // a 1 with the end: no wait, or one that is over by the fourth cycle of the handshake
+  task automatic set_near_end(int shift);
+    int t, last, detects_before;
+    string where;
+    where = $sformatf("REARM_OFF set, end %0d cycles from the handshake", shift);
+    ctrl_write(32'h3);
+    off_tone(50000.0 - 3000.0 * shift, t);
+    detects_before = port_detects;
+    hold_at_strobe(last);
+    write_with_end(32'h7, shift, 1);
+    if (rd_value[3] !== 1'b0 && rd_value[3] !== 1'b1) rearm_fail($sformatf("%s: STATUS.REARM unknown at the handshake", where));
+    $display("[%0d] %s: STATUS %h at the handshake", cyc, where, rd_value);
+    wait_cycles(8);
+    expect_status(0, 0, {"after ", where});
+    dfe_hold = 0;
+    expect_detection_at(detects_before, last + plateau_length(), where);
+    finish_tone(where);
+  endtask
+
+  // A 0 with the end: a wait by the new value, or none by the old. An end before the
+  // handshake has no choice, because a 0 written while idle starts no wait.
+  task automatic clear_near_end(int shift);
+    int t, last, detects_before, data;
+    string where;
+    where = $sformatf("REARM_OFF cleared, end %0d cycles from the handshake", shift);
+    ctrl_write(32'h7);
+    off_tone(-25000.0 + 3000.0 * shift, t);
+    detects_before = port_detects;
+    hold_at_strobe(last);
+    write_with_end(32'h3, shift, 0);
+    if (model.wait_unsure != (shift >= 0))
+      rearm_fail($sformatf("bench: %s: the model %s the start of the wait open", where, model.wait_unsure ? "left" : "did not leave"));
+    wait_cycles(8);
+    axi_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b0) rearm_fail($sformatf("STATUS %h %s, BUSY 0 expected", data, where));
+    if (data[3] !== 1'b0 && data[3] !== 1'b1) rearm_fail($sformatf("STATUS.REARM unknown %s", where));
+    if (model.wait_unsure) begin
+      model.resolve_wait_start(data[3] === 1'b1);
+      if (data[3] === 1'b1) new_zero_waits++;
+      if (data[3]) $display("[%0d] %s: the new 0 started a wait", cyc, where);
+      else $display("[%0d] %s: the old 1 kept the wait off", cyc, where);
+    end else if (data[3] !== 1'b0) begin
+      rearm_fail($sformatf("STATUS %h %s, REARM 0 expected", data, where));
+    end
+    dfe_hold = 0;
+    if (model.waiting) expect_wait(detects_before, {"after ", where});
+    else expect_detection_at(detects_before, last + plateau_length(), {where, ", no wait"});
+    finish_tone(where);
+  endtask
+
+  task automatic off_write_at_end();
+    int met_before;
+    met_before = ends_met_write;
+    set_near_end(0);
+    clear_near_end(0);
+    if (ends_met_write != met_before + 2)
+      rearm_fail($sformatf("bench: %0d ends met a REARM_OFF write, expected 2", ends_met_write - met_before));
+  endtask
+
+  task automatic off_end_shifts();
+    int met_before, zero_waits, shifts[6];
+    shifts = '{-3, -2, -1, 1, 2, 3};
+    met_before = ends_met_write;
+    zero_waits = new_zero_waits;
+    foreach (shifts[i]) begin
+      set_near_end(shifts[i]);
+      clear_near_end(shifts[i]);
+    end
+    if (ends_met_write != met_before + 6)
+      rearm_fail($sformatf("bench: %0d ends met a REARM_OFF write, expected 6", ends_met_write - met_before));
+    $display("end shifts: the new 0 started a wait in %0d of 3 ends after the handshake", new_zero_waits - zero_waits);
+  endtask
+
+  task automatic off_write_in_packet();
+    int t, last, detects_before;
+    ctrl_write(32'h7);
+    off_tone(15000.0, t);
+    detects_before = port_detects;
+    ctrl_write(32'h3);
+    if (model.idle) rearm_fail("bench: REARM_OFF was not cleared during a packet");
+    wait_samples(20);
+    held_end(last);
+    expect_wait(detects_before, "after REARM_OFF was cleared in the packet");
+    finish_tone("REARM_OFF cleared in the packet");
+  endtask
+
+  task automatic off_write_idle();
+    int t, last, detects_before;
+    ctrl_write(32'h7);
+    off_tone(-60000.0, t);
+    detects_before = port_detects;
+    held_end(last);
+    wait_samples(5);
+    ctrl_write(32'h3);
+    if (model.armed_count == 0 || model.armed_count >= plateau_length())
+      rearm_fail("bench: REARM_OFF was not cleared while the plateau counted");
+    expect_status(0, 0, "after REARM_OFF was cleared while idle");
+    expect_detection_at(detects_before, last + plateau_length(), "REARM_OFF cleared while idle");
+    wait_samples(100);
+    detects_before = port_detects;
+    held_end(last);
+    expect_wait(detects_before, "at the next end");
+    finish_tone("REARM_OFF cleared while idle");
+  endtask
+
+  task automatic off_axi_reset();
+    int t, last, detects_before;
+    ctrl_write(32'h7);
+    dfe_hold = 1;
+    wait_cycles(SETTLE);
+    reset_with_read("AXI reset", 0, 32'h3);
+    dfe_hold = 0;
+    configure_common();
+    off_tone(40000.0, t);
+    detects_before = port_detects;
+    held_end(last);
+    wait_samples(20);
+    expect_status(0, 1, "at the first end after the AXI reset");
+    dfe_hold = 1;
+    wait_cycles(SETTLE);
+    reset_with_read("AXI reset in a wait", 0, 32'h3);
+    dfe_hold = 0;
+    configure_common();
+    expect_wait(detects_before, "after an AXI reset in the wait");
+    finish_tone("AXI reset in the wait");
+  endtask
+
+  task automatic off_core_reset();
+    int t, last, detects_before;
+    ctrl_write(32'h3);
+    off_tone(-15000.0, t);
+    held_end(last);
+    wait_samples(20);
+    expect_status(0, 1, "before a core reset");
+    detects_before = port_detects;
+    core_reset_pulse(3 + random_below(4), random_below(2));
+    wait (core_sync[CORE_STAGES-1]);
+    wait_cycles(8);
+    expect_status(0, 0, "after a core reset in the wait");
+    // the plateau counts from sample 128, the first full window after the reset
+    expect_detection_at(detects_before, 127 + plateau_length(), "tone after the core reset");
+    finish_tone("tone after the core reset");
+
+    ctrl_write(32'h7);
+    reset_with_read("core reset", 1, 32'h7);
+    off_tone(55000.0, t);
+    detects_before = port_detects;
+    fork
+      held_end(last);
+      poll_no_rearm(detects_before, "REARM_OFF kept over a core reset");
+    join
+    expect_detection_at(detects_before, last + plateau_length(), "REARM_OFF kept over a core reset");
+    finish_tone("REARM_OFF kept over a core reset");
+    ctrl_write(32'h3);
+  endtask
+
+  // A CTRL write whose handshake begins in cycle h, and a reset of minimum length whose port
+  // falls in cycle h + offset, with the DFE running. A write that the AXI reset keeps out of
+  // the closed port is withdrawn, as a master in that reset would do. Returns the CTRL value
+  // read in the first open cycle.
+  task automatic write_against_reset(int data, bit core, int offset, output int ctrl);
+    longint activate;
+    int old_value;
+    string outcome;
+    old_value = model.reg_ctrl;
+    activate = next_axi_step(12);
+    write_activate_at = activate;
+    reset_core = core;
+    reset_fall_at = activate + 1 + offset;
+    drop_in_axi_reset = !core;
+    write_dropped = 0;
+    write_in_reset = 0;
+    wr_addr = ADDR_CTRL;
+    wr_data = data;
+    wr_strb = 4'hF;
+    wr_sync = 0;
+    wr_done = 0;
+    wr_request = 1;
+    rd_addr = ADDR_CTRL;
+    rd_check = 0;
+    rd_status = 0;
+    rd_mask = 0;
+    rd_done = 0;
+
+    // the AXI master is in reset with the port, so its read starts in the first open cycle;
+    // a core reset alone leaves the master running, and its read waits through the reset
+    if (core) begin
+      wait (!axi_open);
+      rd_request = 1;
+    end else begin
+      read_at_reopen = 1;
+    end
+    wait (rd_done && wr_done);
+    drop_in_axi_reset = 0;
+    ctrl = rd_value;
+
+    if (!write_dropped && wr_activated != activate)
+      rearm_fail($sformatf("bench: the write placed at cycle %0d started at %0d", activate, wr_activated));
+    // a read waiting through a core reset is taken in the first open cycle itself
+    if (rd_handshake != reopen_cycle + (core ? 0 : 2))
+      rearm_fail($sformatf("CTRL read accepted %0d cycles after the port opened, not %0d", rd_handshake - reopen_cycle,
+                           core ? 0 : 2));
+    if (core) begin
+      if (wr_handshake < reopen_cycle) old_value = data;
+      if (ctrl !== old_value)
+        rearm_fail($sformatf("CTRL reads %h in the first open cycle after a core reset %0d cycles from a write of %h, expected %h",
+                             ctrl, offset, data, old_value));
+    end else if (ctrl !== 32'h3) begin
+      rearm_fail($sformatf("CTRL reads %h in the first open cycle after an AXI reset %0d cycles from a write of %h, expected 3",
+                           ctrl, offset, data));
+    end
+    if (write_dropped) outcome = "write withdrawn";
+    else if (write_in_reset) outcome = "handshake in the reset";
+    else if (wr_handshake < reopen_cycle) outcome = "write taken before the close";
+    else outcome = "write taken in the first open cycle";
+    if (!core && !write_dropped && !write_in_reset && wr_handshake + 1 == axi_reset_cycle)
+      outcome = {outcome, ", the register file entering reset at the edge that writes it"};
+    $display("[%0d] %s reset %0d cycles from the CTRL write of %h: %s, CTRL %h", cyc, core ? "core" : "AXI", offset, data,
+             outcome, ctrl);
+    wait_cycles(8);
+  endtask
+
+  // REARM_OFF written 1 in a wait and met by the AXI reset. A write that reached the core ends
+  // the wait. One whose handshake ends at the edge at which the register file enters reset may
+  // reach it or not, and STATUS shows which.
+  task automatic axi_reset_set(int offset);
+    int t, last, detects_before, ctrl, data, below;
+    bit free_outcome;
+    string where;
+    where = $sformatf("AXI reset %0d cycles from a write of 1 in a wait", offset);
+    ctrl_write(32'h3);
+    off_tone(30000.0 + 1000.0 * offset, t);
+    detects_before = port_detects;
+    held_end(last);
+    wait_samples(20);
+    expect_status(0, 1, {"before the ", where});
+    write_against_reset(32'h7, 0, offset, ctrl);
+    free_outcome = !write_dropped && !write_in_reset && wr_handshake + 1 == axi_reset_cycle;
+    axi_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b0 || (data[3] !== 1'b0 && data[3] !== 1'b1))
+      rearm_fail($sformatf("STATUS %h after the %s", data, where));
+    if (free_outcome && data[3] === 1'b0 && model.rearm()) begin
+      model.use_rearm_off(1, wr_handshake - 1);
+      model.use_rearm_off(0, cyc);
+    end
+    if (data[3] !== model.rearm())
+      rearm_fail($sformatf("STATUS %h after the %s, REARM %0b expected", data, where, model.rearm()));
+    if (data[3]) $display("[%0d] %s: the wait goes on", cyc, where);
+    else $display("[%0d] %s: the wait ended", cyc, where);
+    threshold_up(below, -1);
+    threshold_back();
+    expect_detection_at(detects_before, below + plateau_length(), {"one sample below the threshold after the ", where});
+    wait_samples(100);
+    detects_before = port_detects;
+    held_end(last);
+    expect_wait(detects_before, {"at the end after the ", where});
+    finish_tone(where);
+  endtask
+
+  // REARM_OFF written 0 while the plateau counts after an end with the field set
+  task automatic axi_reset_clear(int offset);
+    int t, last, detects_before, ctrl;
+    string where;
+    where = $sformatf("AXI reset %0d cycles from a write of 0 while idle", offset);
+    ctrl_write(32'h7);
+    off_tone(-30000.0 - 1000.0 * offset, t);
+    detects_before = port_detects;
+    held_end(last);
+    wait_samples(5);
+    write_against_reset(32'h3, 0, offset, ctrl);
+    expect_status(0, 0, {"after the ", where});
+    expect_detection_at(detects_before, last + plateau_length(), where);
+    wait_samples(100);
+    detects_before = port_detects;
+    held_end(last);
+    expect_wait(detects_before, {"at the end after the ", where});
+    finish_tone(where);
+  endtask
+
+  task automatic off_axi_reset_write();
+    // the reset values of the other registers are set first, so the reset changes only CTRL
+    set_gains(32'h10101010);
+    for (int offset = -3; offset <= 4; offset++) begin
+      axi_reset_set(offset);
+      axi_reset_clear(offset);
+    end
+    configure_common();
+  endtask
+
+  // REARM_OFF written 1 in a wait and met by a core reset, which ends the wait in any case
+  task automatic core_reset_set(int offset);
+    int t, last, detects_before, ctrl;
+    string where;
+    where = $sformatf("core reset %0d cycles from a write of 1 in a wait", offset);
+    ctrl_write(32'h3);
+    off_tone(20000.0 + 1000.0 * offset, t);
+    held_end(last);
+    wait_samples(20);
+    expect_status(0, 1, {"before the ", where});
+    detects_before = port_detects;
+    write_against_reset(32'h7, 1, offset, ctrl);
+    expect_status(0, 0, {"after the ", where});
+    expect_ctrl(32'h7, {"after the ", where});
+    expect_detection_at(detects_before, 127 + plateau_length(), {"tone after the ", where});
+    wait_samples(100);
+    detects_before = port_detects;
+    fork
+      held_end(last);
+      poll_no_rearm(detects_before, {"end after the ", where});
+    join
+    expect_detection_at(detects_before, last + plateau_length(), {"end after the ", where});
+    finish_tone(where);
+  endtask
+
+  // REARM_OFF written 0 while the plateau counts after an end with the field set
+  task automatic core_reset_clear(int offset);
+    int t, last, detects_before, ctrl;
+    string where;
+    where = $sformatf("core reset %0d cycles from a write of 0 while idle", offset);
+    ctrl_write(32'h7);
+    off_tone(-20000.0 - 1000.0 * offset, t);
+    held_end(last);
+    wait_samples(5);
+    detects_before = port_detects;
+    write_against_reset(32'h3, 1, offset, ctrl);
+    expect_status(0, 0, {"after the ", where});
+    expect_ctrl(32'h3, {"after the ", where});
+    expect_detection_at(detects_before, 127 + plateau_length(), {"tone after the ", where});
+    wait_samples(100);
+    detects_before = port_detects;
+    held_end(last);
+    expect_wait(detects_before, {"at the end after the ", where});
+    finish_tone(where);
+  endtask
+
+  task automatic off_core_reset_write();
+    for (int offset = -3; offset <= 4; offset++) begin
+      core_reset_set(offset);
+      core_reset_clear(offset);
+    end
+  endtask
+
+  // The deadline abort follows the strobe that completes its slot count by a fixed number of
+  // cycles. Both are learned from one timeout, with the DFE held after every strobe near it.
+  task automatic learn_deadline();
+    int t, last, aborts, waited;
+    if (abort_latency >= 0) return;
+    aborts = timeouts;
+    t = tone_burst(250, 2900, 25000.0);
+    tx_end_mode[t] = END_NONE;
+    waited = 0;
+    while (waited < 400000 && !(dec_p >= 0 && dec_sig_cycle >= 0 && dec_sig_slots >= 316)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int i = 0; i < 8 && timeouts == aborts; i++) begin
+      hold_at_strobe(last);
+      wait_cycles(60);
+      if (timeouts == aborts) dfe_hold = 0;
+    end
+    if (timeouts == aborts) begin
+      rearm_fail("bench: no deadline abort to learn from");
+    end else begin
+      abort_latency = int'(last_abort_cycle - last_strobe);
+      $display("[%0d] deadline abort at slot %0d, %0d cycles after its strobe", cyc, timeout_slots, abort_latency);
+    end
+    dfe_hold = 0;
+    end_after_windows(t);
+    settle();
+  endtask
+
+  // REARM_OFF written with its handshake beginning shift cycles before a deadline abort. The
+  // abort's own sample is above the threshold, so a wait that starts goes on, and the sample
+  // after the abort is made to fall below it, because the count of the abort's sample is free.
+  task automatic write_at_abort(int data, int shift);
+    int t, detects_before, aborts, waited, status, below;
+    longint activate;
+    string where;
+    where = $sformatf("REARM_OFF written %0d, deadline abort %0d cycles from the handshake", data[2], shift);
+    ctrl_write(data[2] ? 32'h3 : 32'h7);
+    detects_before = port_detects;
+    aborts = timeouts;
+    t = tone_burst(250, 2900, 10000.0 + 4000.0 * shift + 2000.0 * data[2]);
+    tx_end_mode[t] = END_NONE;
+    wait_restored(detects_before, where);
+    waited = 0;
+    while (waited < 400000 && !(dec_p >= 0 && dec_sig_cycle >= 0 && dec_sig_slots >= timeout_slots - 1)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    dfe_hold = 1;
+    wait_cycles(SETTLE);
+
+    activate = next_axi_step(abort_latency + 8);
+    write_activate_at = activate;
+    strobe_release_at = activate + 1 + shift - abort_latency;
+    wr_addr = ADDR_CTRL;
+    wr_data = data;
+    wr_strb = 4'hF;
+    wr_sync = 0;
+    wr_done = 0;
+    wr_request = 1;
+    wait (wr_done);
+    waited = 0;
+    while (waited < 100 && timeouts == aborts) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (timeouts == aborts) rearm_fail($sformatf("%s: no deadline abort", where));
+    else if (last_abort_cycle - (wr_handshake - 1) != shift)
+      rearm_fail($sformatf("bench: %s: the abort came %0d cycles from the handshake", where, last_abort_cycle - (wr_handshake - 1)));
+    end_after_windows(t);
+    wait_cycles(8);
+
+    axi_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b0 || (status[3] !== 1'b0 && status[3] !== 1'b1))
+      rearm_fail($sformatf("STATUS %h after the %s", status, where));
+    if (model.wait_unsure) begin
+      model.resolve_wait_start(status[3] === 1'b1);
+      if (status[3] === 1'b1) new_zero_waits++;
+      if (status[3]) $display("[%0d] %s: the new 0 started a wait", cyc, where);
+      else $display("[%0d] %s: the old 1 kept the wait off", cyc, where);
+    end else if (data[2] == 1'b0) begin
+      rearm_fail($sformatf("bench: %s: the model did not leave the start of the wait open", where));
+    end else if (status[3] !== 1'b0) begin
+      rearm_fail($sformatf("STATUS %h after the %s, REARM 0 expected", status, where));
+    end
+    if (model.waiting) begin
+      dfe_hold = 0;
+      expect_wait(detects_before + 1, {"after the ", where});
+    end else begin
+      // the write that lowers the threshold holds the DFE in place of the abort's hold
+      dfe_write_release = NEVER;
+      dfe_hold = 0;
+      threshold_up(below, -1);
+      threshold_back();
+      expect_detection_at(detects_before + 1, below + plateau_length(), {"one sample below the threshold after the ", where});
+    end
+    // the packet that follows ends with a wait, so the tone gives no more packets
+    if (data[2]) ctrl_write(32'h3);
+    settle();
+  endtask
+
+  task automatic off_write_at_abort();
+    int zero_waits;
+    learn_deadline();
+    zero_waits = new_zero_waits;
+    for (int shift = 0; shift < 4; shift++) begin
+      write_at_abort(32'h7, shift);
+      write_at_abort(32'h3, shift);
+    end
+    $display("abort: the new 0 started a wait in %0d of 4 aborts", new_zero_waits - zero_waits);
+  endtask
+
+  task automatic test_rearm_off();
+    string part;
+    void'($value$plusargs("part=%s", off_parts));
+    cycle_limit = 8000000;
+    configure_common();
+    expect_all_detected = 1;
+    for (int i = 0; i < off_parts.len(); i++) begin
+      part = off_parts.substr(i, i);
+      $display("[%0d] rearm_off part %s", cyc, part);
+      case (part)
+        "a": off_registers();
+        "b": off_plateau_set();
+        "c": off_plateau_clear();
+        "d": off_write_in_wait();
+        "e": off_write_at_end();
+        "f": off_write_in_packet();
+        "g": off_write_idle();
+        "h": off_axi_reset();
+        "i": off_core_reset();
+        "j": off_axi_reset_write();
+        "k": off_core_reset_write();
+        "l": off_write_at_abort();
+        "m": off_end_shifts();
+        default: rearm_fail({"unknown part ", part});
+      endcase
+    end
+    check_counters();
+    axi_check(ADDR_CTRL);
+    axi_check(ADDR_STATUS);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2954,6 +3780,7 @@ module rxfe_bench (
       "axi": test_axi();
       "ctxcases": test_ctxcases();
       "rearm": test_rearm();
+      "rearm_off": test_rearm_off();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -3147,6 +3974,33 @@ module rxfe_bench (
     first_strobe_after_end = -1;
     agc_steps = 0;
     agc_held_in_window = 0;
+    off_parts = OFF_PARTS;
+    rearm_write_start = -1000;
+    rearm_apply_cycle = -1;
+    rearm_apply_value = 0;
+    rearm_write_changed = 0;
+    last_end_cycle = -1000;
+    ends_met_write = 0;
+    follow_read = -1;
+    follow_from = -1;
+    end_with_write = 0;
+    read_at_reopen = 0;
+    end_placed = -1;
+    write_sample = 0;
+    last_axi_step = -1;
+    write_activate_at = -1;
+    end_shift = 0;
+    reset_fall_at = -1;
+    reset_low_left = 0;
+    reset_core = 0;
+    drop_in_axi_reset = 0;
+    write_dropped = 0;
+    write_in_reset = 0;
+    strobe_release_at = -1;
+    last_abort_cycle = -1;
+    abort_latency = -1;
+    new_zero_waits = 0;
+    axi_reset_cycle = -1;
 
     started = 1;
     wait_cycles(12);
