@@ -96,3 +96,12 @@ max = 7
 figure = "die_area_um2"
 min = 3599000
 max = 3599583
+
+# power recovery of the next base-layer revision: a fifth below 23.78 mW at the workload, with no growth in cell area
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 697366
