@@ -26,25 +26,6 @@ ROUTED_PICTURE := runs/$(TOP)_route.png
 
 export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
-# Release 2.1: REARM_OFF as a metal-only change on release 2.0's routed
-# layout. The patch applies to a copy of the sources, and the change's
-# results stay in a build folder of their own.
-ECO_NAME := rearm_off
-ECO_DIR := build/eco/$(ECO_NAME)
-ECO_PATCH := eco/$(ECO_NAME).patch
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_CONFIG := signoff/leopon_rxfe_$(ECO_NAME).toml
-ECO_TABLE := $(ECO_DIR)/patch.tsv
-ECO_PLAN := $(ECO_DIR)/plan.tsv
-ECO_STAGE := 9_$(ECO_NAME)
-ECO_TOP_LAYER := Metal4
-SPARE_TYPES := sg13g2_inv_1,sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_and2_1,sg13g2_or2_1,sg13g2_a21o_1,sg13g2_mux2_1,sg13g2_xor2_1,sg13g2_buf_4
-STDCELL_SLOW_LIBERTY = $$(grep -h /sg13g2_stdcell_slow $(KIT_DIR)/lib_slow.txt)
-
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture spare-map equivalence equivalence-routed check-spares check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
 	integration-figures integration-figures-fault decap-figures decap-figures-fault clean FORCE
@@ -226,38 +207,24 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
-	scan-shift reset-sim eco-signoff-bench
+	scan-shift reset-sim
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The
 # checks are held to the stamps of this build, so that they judge the layout
 # that sign-off judged even if a source changes meanwhile. The reset run
 # takes the routed netlist here, and the synthesized one in CI.
-OWN_CHECKS := check-floorplan check-spares check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim)
+OWN_CHECKS := check-floorplan check-spares check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim gate-bench)
 STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,floorplan.sha place.sha cts.sha grt.sha \
 	route.sha eco.sha)
 LAYOUT_CHECKS :=
 
-# Both configurations are judged: release 2.0's layout, and the release 2.1
-# change on it. The release checks (views and figures) take the change's
-# layout, the one handed over.
-ECO_OWN_CHECKS := eco-checks eco-gate-bench-fault eco-check-macros eco-check-spares eco-patch-fault eco-masks eco-spare-map
-ECO_STAMPS := $(STAMPS) $(ECO_SRC)/inputs.sha $(ECO_DIR)/synth.sha $(ECO_PNR_DIR)/eco.sha
-ECO_LAYOUT_VARS = FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
-	$(addprefix -o ,$(STAMPS) $(ECO_STAMPS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v \
-	$(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/inputs.sha $(KIT_DIR)/inputs.sha)
-
-signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence equivalence-routed $(ECO_FINAL_DIR)/$(TOP).gds eco-equivalence
+signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence equivalence-routed
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory $(addprefix -o ,$(STAMPS)) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v $$check || status=1; \
 	done; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) $$check || status=1; \
-	done; \
-	for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $(ECO_LAYOUT_VARS) $$check || status=1; done; \
 	exit $$status
 
 # Clock, supply and scan figures of the hand-off views for the integration
@@ -354,145 +321,10 @@ endif
 endif
 
 
-# release 2.1
-.PHONY: eco-picture eco-slack eco-src eco-synth eco-patch eco-plan eco-layout eco-gds eco-equivalence eco-spare-map eco-check-spares \
-	eco-check-macros eco-checks eco-masks eco-signoff-bench eco-patch-fault eco-gate-bench-fault
-
-$(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/*.rst) design.json FORCE
-	$(call stamp)
-
-$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json
-	cp -r rtl tb design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
-	sed -i -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tb/#"$(ECO_SRC)/tb/#g' $@
-	@echo "$(ECO_PATCH) applied to a copy in $(ECO_SRC)"
-
-eco-src: $(ECO_SRC)/design.json
-
-# synthesis of the patched copy, by the release 2.0 synthesis rule
-$(ECO_DIR)/synth.sha: $(ECO_SRC)/design.json FORCE
-	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/$(TOP).v
-	@sha256sum $(ECO_SYNTH_DIR)/$(TOP).v | sed 's# .*##' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-eco-synth: $(ECO_DIR)/synth.sha
-
-# the logic patch: registers whose next state changes, and spare gates that
-# give it from nets of the routed netlist
-# The derivation walks Python sets, whose order follows the string hash seed,
-# and takes the first form that it proves, so the seed is pinned. Seed 3
-# gives the patch of the reviewed plan (specification, REARM_OFF ECO).
-ECO_HASH_SEED := 3
-
-$(ECO_TABLE): $(ECO_DIR)/synth.sha $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py
-	PYTHONHASHSEED=$(ECO_HASH_SEED) python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) $@.tmp \
-		> $(ECO_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
-	@mv $@.tmp $@
-	@grep -h '^eco_patch: register' $(ECO_DIR)/patch.log
-
-eco-patch: $(ECO_TABLE)
-
-# The patch derivation must refuse a new netlist equal to the routed one's
-# function and one that has lost a register.
-eco-patch-fault: $(FINAL_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v scripts/eco_patch.py
-	@mkdir -p $(FAULT_DIR)
-	! python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) \
-		$(FAULT_DIR)/patch_same.tsv
-	awk '/^  sg13g2_dfrbpq_1 .u_combiner.metric_young/ { skip = 1 } skip && /\);/ { skip = 0; next } !skip' \
-		$(SYNTH_DIR)/$(TOP).v > $(FAULT_DIR)/lost_register.v
-	@! cmp -s $(SYNTH_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v
-	! python3 scripts/eco_patch.py $(FINAL_DIR)/$(TOP).v $(FAULT_DIR)/lost_register.v $(STDCELL_SLOW_LIBERTY) $(SPARE_TYPES) \
-		$(FAULT_DIR)/patch_lost.tsv
-	@echo "eco_patch failed on both bad inputs, as it must"
-
-eco-plan: $(ECO_PLAN)
-
-eco-layout: $(ECO_FINAL_DIR)/$(TOP).def
-
-$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_PNR_DIR)/$(ECO_STAGE).def
-	@mkdir -p $(@D)
-	cp $(ECO_PNR_DIR)/$(ECO_STAGE).def $@
-	cp $(ECO_PNR_DIR)/$(ECO_STAGE).v $(ECO_FINAL_DIR)/$(TOP).v
-	cp $(PNR_DIR)/scan_chains.tsv $(ECO_PNR_DIR)/scan_chains.tsv
-
-$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/merge_gds.py $(KIT_DIR)/macros.txt
-	klayout -b -r scripts/merge_gds.py -rd def=$< -rd lefs=$(KIT_DIR)/lef.txt -rd layouts=$(KIT_DIR)/gds.txt \
-		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd top=$(TOP) -rd out=$@ > $(ECO_FINAL_DIR)/merge_gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_FINAL_DIR)/merge_gds.log; exit 1; }
-	@grep -h '^merge_gds:' $(ECO_FINAL_DIR)/merge_gds.log
-
-eco-gds: $(ECO_FINAL_DIR)/$(TOP).gds
-
-# the masks that the change needs: GDS layers that differ from release 2.0's
-ECO_MASKS := $(ECO_DIR)/masks.txt
-
-$(ECO_MASKS): $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds scripts/gds_layers.py
-	$(PYTHON_EXE) scripts/gds_layers.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(TOP) \
-		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $@.tmp
-	@mv $@.tmp $@
-	@cat $@
-
-eco-masks: $(ECO_MASKS)
-
-# the spare map after the change, with the used spares marked
-ECO_SPARE_MAP := $(ECO_FINAL_DIR)/$(TOP)_spares.tsv
-
-eco-spare-map: $(ECO_FINAL_DIR)/$(TOP).def scripts/spare_map.tcl scripts/check_common.tcl
-	PLACE_DEF=$< SPARE_MAP=$(ECO_SPARE_MAP).tmp openroad -exit -no_init scripts/spare_map.tcl > $(ECO_FINAL_DIR)/spare_map.log 2>&1 \
-		|| { grep -E '^(FAIL|Error)' $(ECO_FINAL_DIR)/spare_map.log; exit 1; }
-	@mv $(ECO_SPARE_MAP).tmp $(ECO_SPARE_MAP)
-	@grep -h '^spare_map:' $(ECO_FINAL_DIR)/spare_map.log
-
-# The spare check on the ECO's layout: the plan's spares used, every other
-# spare still tied and open, and the cover that the free ones still give.
-eco-check-spares: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_PLAN)
-	PLACE_DEF=$(ECO_FINAL_DIR)/$(TOP).def ECO_PLAN=$(ECO_PLAN) openroad -exit -no_init scripts/check_spares.tcl \
-		> $(ECO_FINAL_DIR)/check_spares.log 2>&1 || { grep -E '^(FAIL|Error)' $(ECO_FINAL_DIR)/check_spares.log; exit 1; }
-	@grep -E '^note' $(ECO_FINAL_DIR)/check_spares.log
-	@grep -c '^ok' $(ECO_FINAL_DIR)/check_spares.log | sed 's/$$/ spare checks passed/'
-
-# the release 2.0 job checks on the ECO's netlist, DEF and GDS
-eco-check-macros: $(ECO_FINAL_DIR)/$(TOP).gds
-	tclsh scripts/check_macro_release.tcl $(KIT_DIR) --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_FINAL_DIR)/$(TOP).v \
-		--def $(ECO_FINAL_DIR)/$(TOP).def --gds $(ECO_FINAL_DIR)/$(TOP).gds
-
-# scan shift through the ECO's chains, whose used spare flop keeps its
-# link, and the reset run on its routed netlist
-eco-checks: $(ECO_FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-		SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
-		RESET_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v RESET_BENCH=$(ECO_SRC)/tb/reset_sim_tb.sv DESIGN_JSON=$(ECO_SRC)/design.json \
-		GATE_BENCH_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v GATE_BENCH_FILES="$(ECO_SRC)/tb/rxfe_model.sv $(ECO_SRC)/tb/rxfe_tb.sv" \
-		scan-shift reset-sim gate-bench
-
-# The gate-level rearm_off run must fail on release 2.0's routed netlist,
-# which has no REARM_OFF.
-eco-gate-bench-fault: $(FINAL_DIR)/$(TOP).v $(ECO_SRC)/design.json
-	! $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_STAMPS)) CHECKS_DIR=$(FAULT_DIR)/eco_checks \
-		GATE_BENCH_NETLIST=$(FINAL_DIR)/$(TOP).v GATE_BENCH_FILES="$(ECO_SRC)/tb/rxfe_model.sv $(ECO_SRC)/tb/rxfe_tb.sv" gate-bench
-	@echo "the gate-level rearm_off run failed on release 2.0's netlist, as it must"
-
-# a picture of the change's region: used spares in magenta, new wires in cyan
-ECO_PICTURE := runs/$(TOP)_eco.png
-
-$(ECO_PICTURE): $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds scripts/eco_picture.py
-	$(MAKE) --no-print-directory eco-spare-map
-	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP)_spares.tsv \
-		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ > $(ECO_FINAL_DIR)/picture.log 2>&1 \
-		|| { tail -n 20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
-	@grep -h '^eco_picture:' $(ECO_FINAL_DIR)/picture.log
-
-eco-picture: $(ECO_PICTURE)
-
-eco-signoff-bench: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
-
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
-include tools/eco.mk
 -include tools/views.mk
 -include tools/checks.mk
 -include tools/sim.mk
