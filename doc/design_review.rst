@@ -344,7 +344,7 @@ placement had run. The review stopped at five faults.
 REARM_OFF change
 ----------------
 
-The plan of release 2.1 (specification, REARM_OFF ECO, as committed in
+The plan of release 2.1 (Release 2.1 runs, Plan; the specification's REARM_OFF ECO section as committed in
 a3b6dc5) was reviewed from the requirements, the specification and the
 plan's files alone, after the first trial routes of the change (run record
 of release 2.1). The review stopped at five faults.
@@ -421,7 +421,7 @@ of release 2.1). The review stopped at five faults.
        517 um from its second free ``axi_clk`` flop, over the 450 um rule,
        and nothing recorded it.
      - low
-     - The specification (REARM_OFF ECO, Expected slack) states the cover
+     - The plan (Release 2.1 runs, Plan, Expected slack) states the cover
        that the free spares give, and the spare check reports it for every
        type on the change's layout. A later change near the register file
        that needs a multiplexer or an ``axi_clk`` register uses a farther

@@ -200,7 +200,7 @@ are not compared with the GDS. DRC and LVS of the GDS belong to sign-off.
 Metal-only changes
 ------------------
 
-Release 2.1 is such a change (specification, REARM_OFF ECO). Its spare map
+Release 2.1 is such a change (Release 2.1 runs, Plan). Its spare map
 marks each cell ``used`` or ``free`` in a last column (``state``): nine
 spares are used, in groups 53, 55 and 56. Its masks are Metal1 to Metal5 and
 Via1 to Via4 (``make eco-masks`` compares the two GDS files layer by layer);

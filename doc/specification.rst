@@ -865,149 +865,6 @@ The spares take 0.43 points of utilization: 55.67 % of the core for logic
 and macros on the placed layout and 56.10 % with the spares, 56.93 % and
 57.36 % routed.
 
-REARM_OFF ECO
--------------
-
-Release 2.1 adds ``CTRL.REARM_OFF`` (Detection) to release 2.0's routed
-layout in the metal and via layers alone. No cell is added, removed, moved
-or resized, fill and decap included, and cells that the change leaves
-without a load stay where they are. The RTL, reference model, testbench and
-design list of release 2.1 are a patch to release 2.0's, applied to a copy
-by the build, so the sources of release 2.0 still build its layout exactly.
-
-Patch
-^^^^^
-
-Synthesis of the patched RTL changes the next state of two registers and
-adds one: ``u_combiner.rearm`` (the wait), ``u_regs.axi_rdata[2]`` (the read
-data, which now returns the field at ``CTRL``) and ``u_regs.ctrl_rearm_off``
-(the field). The new synthesis restructures their cones, so the patch is
-not copied from it. The patch derivation simulates the routed netlist and
-the new synthesis on the same random values of their leaves (register and
-macro outputs and ports, biased so that wide decodes are hit), and looks for
-the smallest form in spare gates whose inputs are the register's old
-next-state net, the new register's output and any net of the routed
-netlist. Each candidate is then proved with an SMT solver on the cones of
-both netlists down to their leaves, and a counterexample joins the random
-values. Nets at the fanout limit of 8 are not tapped. The proved patch:
-
-================================ ========================================================
-register                         next state in spare gates
-================================ ========================================================
-``u_combiner.rearm``             ``mux2(A0 = old next state, A1 = 0, S = REARM_OFF)``
-``u_regs.axi_rdata[2]``          ``mux2(A0 = old read value, A1 = n269, S = n268 AND
-                                 REARM_OFF AND NOT n8811)``, a NAND and a NOR for the
-                                 select, where the select is the read decode of ``CTRL``
-``u_regs.ctrl_rearm_off``        ``mux2(A0 = REARM_OFF, A1 = axi_wdata[2], S = NOT (n10
-                                 OR n28) AND n8864)``, a NOR and an AND for the write
-                                 enable of byte 0 of ``CTRL``
-================================ ========================================================
-
-The names n268 and so on are nets of the routed netlist (``u_regs._0268_``
-and so on, ``net8811`` and ``net8864`` being port buffers of the AXI address
-and strobe). The change takes 7 spare gates and one ``axi_clk`` spare flop,
-whose clock, reset and scan link stay as the flow built them.
-
-Spares
-^^^^^^
-
-Each gate takes the free spare of its type with the least wire to the pins
-it joins and to the spares it drives or reads, chosen twice over so that a
-choice sees the others. A spare with a clock wire of the routed layout over
-one of its used pins is not used, because the router would have to move the
-clock wire. A tapped net keeps its own driver where it is below the fanout
-limit, so that release 2.0's hold buffers stay on their paths. A size-1
-gate or flop keeps the flow's slew target of 0.8 ns up to about 330 um of
-new wire (Spare cells), so a longer leg is driven by the free spare buffer
-nearest to its source. The plan (``plan.tsv`` of the change's build) gives:
-
-======== ================================ ===== ============== ============================
-element  spare                            group farthest pin   why that group
-                                                (um)
-======== ================================ ===== ============== ============================
-flop     ``spare_g53_flop_axi``           53    273            one of the two ``axi_clk``
-                                                               flops in reach of the
-                                                               register file
-g1       ``spare_g55_mux2_1_0``           55    577            87 um from ``rearm``
-g2       ``spare_g56_nand2_1_1``          56    273            next to the read decode
-g3       ``spare_g56_nor2_1_2``           56    137            the same group as g2
-g4       ``spare_g56_mux2_1_0``           56    118            the same group, 60 um from
-                                                               ``axi_rdata[2]``
-g5       ``spare_g53_nor2_1_2``           53    267            beside the flop
-g6       ``spare_g53_and2_1_1``           53    231            beside the flop
-g7       ``spare_g53_mux2_1_0``           53    211            beside the flop
-b1       ``spare_g53_buf_4_0``            53    577            drives the 577 um leg from
-                                                               the flop to g1
-======== ================================ ===== ============== ============================
-
-Nets and layers
-^^^^^^^^^^^^^^^
-
-38 nets change and are routed again: 8 new nets of the spare outputs, 9
-nets that the patch taps or whose register input moves, the new flop's
-output, 7 tie nets whose spare inputs leave them, and 13 nets whose Metal1,
-Via1 or Metal2 wires lie within 0.4 um of a used spare pin (an open spare
-output is not kept clear by the router). Clock nets are never among them.
-Every other wire is held as it is. The new wires run on Metal2 to Metal4,
-reaching the pins through Via1 and Metal1. Three of the rerouted nets had
-Metal5 segments, which go. The change therefore needs Metal1 to Metal5 and
-Via1 to Via4, and leaves TopVia1, TopMetal1, TopVia2 and TopMetal2 as they
-are.
-
-Expected slack
-^^^^^^^^^^^^^^
-
-The costs of the Spare cells section, at the slow corner, scaled to each
-wire's length: a tap of length L slows the tapped net's paths by 0.75 ns
-times L / 450 um, and a fix's own path adds about 0.3 ns a gate and 1.2
-ps/um on the way back from a size-1 gate (0.23 ps/um from a buffer). Slack
-of release 2.0 is from its routed layout (``slack.tsv`` of the change's
-build).
-
-============================ ====== ============ ============ ==============
-tapped net or new path       L (um) 2.0 setup    expected     2.0 hold, fast
-                                    slow (ns)    setup (ns)   (ns)
-============================ ====== ============ ============ ==============
-n268                         41     5.238        5.17         0.298
-n8811                        134    5.131        4.91         0.260
-n14907 (old read value)      105    3.469        3.29         0.249
-n269                         118    4.856        4.66         0.245
-n10                          206    6.770        6.43         0.205
-n28                          265    5.781        5.34         0.261
-n8864                        227    6.283        5.90         0.175
-n8854 (``axi_wdata[2]``)     210    7.232        6.88         0.202
-n4251 to ``rearm`` D         94     0.878        0.32         0.348
-n14907 to ``axi_rdata[2]`` D 105    3.469        2.9          0.249
-flop to ``rearm`` (new)      577    none         6.0          above 0.3
-flop to ``axi_rdata[2]``     273    none         13           above 0.11
-ports to the flop (new)      210    none         6.5          above 0.2
-============================ ====== ============ ============ ==============
-
-For n4251 and n14907 the tap, the gate and the way back to the register add
-up (0.16, 0.3 and 0.1 ns for ``rearm``). The ``rearm`` input is the one
-tight path: the comparator's path ends there with 0.878 ns, so a fix at the
-full radius (1.3 ns) would miss it, and the nearest group serves. No path
-gets a hold cell. The new paths start at a flop clocked from the ``axi_clk``
-tree and end on the same tree or on the ``core_clk`` tree, whose roots are
-aligned, and every new path holds a gate and at least 87 um of wire, so
-their hold slack at the fast corner is expected above the 0.11 ns of release
-2.0's tightest path. No new wire is longer than 330 um from a size-1 driver.
-
-After the change, the free spares still give every logic cell two groups of
-each gate type within 450 um except the multiplexer (two within 571 um) and
-the buffer (532 um), and
-every ``axi_clk`` register two free ``axi_clk`` flops within 517 um. A later
-change that needs a multiplexer or an ``axi_clk`` register near the register
-file uses a farther group, a gate of another type, or the base layers. The
-spare check reports these figures on the change's layout.
-
-Budgets
-^^^^^^^
-
-The change's configuration holds cells added, removed, moved and resized to
-0 and the nets rerouted to the plan's 38, keeps base layers, ports, pins,
-pin order, outline and clock tree of release 2.0's final layout, and holds
-TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged.
 
 Flow margins
 ------------
