@@ -328,4 +328,5 @@ include tools/flow.mk
 -include tools/views.mk
 -include tools/checks.mk
 -include tools/sim.mk
+include tools/clock.mk
 include model/model.mk
