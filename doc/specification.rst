@@ -496,8 +496,9 @@ scan and test   south   50 %      in both modes
 =============== ======= ========= ==========================================
 
 Clock gates (``rxfe_clock_gate``, a latch-based gate with ``scan_en`` on its
-test enable) hold wide register groups that load rarely, such as the LTF sums,
-the CORDIC state and the register file. Each SRAM read port is registered by
+test enable) hold every register group that loads in fewer than about half
+of the cycles, and the SRAMs of the look-back, the lags and the context
+engine (Power, Clock gating). Each SRAM read port is registered by
 flops at its outputs. The 512-word macros give data 6.4 to 6.7 ns after the
 clock at the slow corner, which leaves about 0.85 ns after derate, uncertainty
 and a scan flop's setup. The macro inputs need up to 1.4 ns of hold at the
@@ -612,6 +613,185 @@ testbench's workload run sign-off read 23.28 mW at the typical corner in
 release 1.0, the SRAMs' 0.94 mW included. That is 19.4 mA, and 137 pF
 switched per cycle (23.28 mW over 1.2 V squared and 118 MHz), so 164 pC per
 cycle. The decap cells of release 1.1 add their leakage (see Decoupling).
+
+Workload power
+^^^^^^^^^^^^^^
+
+Sign-off's power run of release 2.1 (release-11, typical corner, the
+testbench's workload) reads 23.78 mW, and 79 % of it is clock:
+
+================================================ ======== ==========
+group                                            cells    power
+================================================ ======== ==========
+flops                                            4,685    12.57 mW
+clock tree buffers                               1,117    6.61 mW
+other logic (repair, port and hold buffers)      39,601   3.31 mW
+SRAMs                                            9        0.93 mW
+delay cells, clock gates, decap, fill, spares             0.35 mW
+================================================ ======== ==========
+
+A DFE sample arrives every 14.75 ``core_clk`` cycles in the workload
+(``dfe_valid`` is high in 6.78 % of the cycles), and most registers load
+once a sample or less. A ``sg13g2_sdfrbpq_1`` that sees every clock edge
+takes 3.8 uW (median) to 4.6 uW at typical, that is 32 to 39 fJ a cycle,
+nearly all of it internal energy of the clock pin, while one behind a
+closed gate takes under 0.3 uW. In release 2.1, 2,472 flops take 2 uW or
+more (11.27 mW together): the combiner (405), the three lanes (918), the
+DFE interface (230), the look-back (181), the context engine (168), the
+NCO (156), the LTF and STF lags (166), the CORDIC (88), the framer (77)
+and the 69 spare flops. The 36 clock gates of release 2.1 hold 1,045
+flops that take under 0.3 uW each.
+
+A leaf buffer (``sg13g2_buf_4``, 6.5 uW on average) drives up to eight
+clock pins, so each flop also costs about 7 fJ a cycle in the leaf level,
+and that cost stops too when the flops behind it are gated.
+
+Clock gating
+^^^^^^^^^^^^
+
+Every register group that loads in fewer than about half of the
+workload's cycles is clocked through a ``rxfe_clock_gate`` whose enable is
+the group's load condition. Where the enable is exactly the load
+condition, the register loads unconditionally on the gated clock and its
+hold multiplexer goes. The enable comes from registers through shallow
+logic, because the gate's clock arrives earlier than its flops' clock by
+the subtree below it. The gate's test enable is ``scan_en``, so shift
+clocks every flop, and the gate is open while its domain's reset is
+asserted.
+
+A gate costs about 21 fJ a cycle (``sg13g2_slgcp_1``, 1.8 to 3.0 uW in
+release 2.1) and one clock pin of the tree above it (7 fJ). A flop
+behind it that loads in a share ``s`` of the cycles saves about
+``39 fJ x (1 - s)``, so at ``s`` = 0.5 two flops pay for a gate and at one
+load a sample one flop does. In area the gate and its reset term (about
+38 um2) replace hold multiplexers of 18 um2 each, so a group narrower
+than four flops is left on the free clock. The spare flops stay on the
+free clock (69 flops, about 0.35 mW), because a spare must be usable by a
+change in the metal layers alone without a gate of its own.
+
+The gates of release 3.0 and their open share in the workload run (seed 1,
+441,278 cycles) are below. Where the enable is wider than the load
+condition, the inner condition stays. The gates of the look-back, the lags
+and the context engine also clock the macros behind them, whose read data
+registers are loaded in the cycle after a read, so every read cycle and
+the cycle after it are open.
+
+=================== ======================================= ======= ========
+unit and gate       enable                                  flops   open
+=================== ======================================= ======= ========
+DFE interface       registered ``dfe_valid``                124     6.78 %
+                    gain steps or a restore                 24      0.01 %
+combiner            a counted sample, the STF sums          125     6.78 %
+                    multiply steps 1 to 6                   64      33.9 %
+                    correlation and bound steps             64      13.6 %
+                    a decision, packet and CORDIC request   140     0.5 to 6.8 %
+NCO                 phase step, table and sine/cosine       52      6.3 to 12.6 %
+                    per-packet words and frequency          89      once a packet
+CORDIC              queue and result                        83      0 to 0.01 %
+look-back           buffer banks (with the macros)          96      19.3 %
+                    counters, pointers, read address        77      6.3 to 31.9 %
+LTF lag             two banks (with the macros)             96      20.3 %
+STF lag             one bank (with the macro)               64      27.1 %
+context engine      two banks (with the macros), sweep      134     0.12 %
+framer              queue head, deadline, pending GI        42      0 to 6.3 %
+lanes               gain, STF passes and sums, rotation,    1,719   0.6 to 40.7 %
+                    LTF and late terms, per antenna
+=================== ======================================= ======= ========
+
+Left on the free clock are the port registers, which load every cycle
+(``pin_i``, ``pin_q``, ``pin_valid``, the GI pins), the 4-bit step counter
+of the combiner (68 % of cycles), the packet-control flops of the NCO
+(high in 92 % of the workload's cycles), single strobe and state flops, and
+the spare flops. The register file on ``axi_clk`` is gated as before.
+
+Clock tree plan
+^^^^^^^^^^^^^^^
+
+Release 2.1's ``core_clk`` tree (release-11, ``make clock-tree``) reaches
+its flops through 16 to 19 levels with 2.676 ns of insertion on average at
+the slow corner (2.562 to 2.801 ns). Its trunk from the port in the middle
+of the south edge takes 4 levels of about 300 um. Levels 5 to 15 drive only
+one or two loads each over 45 to 146 um of wire, so they are pairwise
+splits and padding for the skew limit, not distance or fanout. The leaves
+take two levels, and the gates of release 2.1 tap the tree at levels 10 to
+14 and add a subtree of 3 to 5 levels of their own, so every flop at 17 to
+19 levels is behind a gate. ``axi_clk`` has 9 balance buffers at its root.
+
+The floorplan asks for less. The farthest flop is 2,400 um from the port
+(8 segments of 300 um, fewer with ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+on the trunk, which reach the 0.2 ns slew aim at 237 fF, about 1,300 um of
+clock wire), and 4,545 sinks need 5 levels of fanout 8 (Clock trees). The
+plan is a trunk of 2 to 3 levels, a branching of fanout 4 to 8 in 3 to 4
+levels, one leaf level and one gate level, 9 to 11 levels and 1.6 to
+2.0 ns at the slow corner. Each gate stands at the centre of its flops and
+is a sink of the main tree, with its own leaf level below it, so gated and
+free flops arrive within the tree's skew limit of 0.15 ns.
+
+The port budgets count from the mean arrival at the registers (Clocking),
+so a shorter insertion leaves them unchanged. The hold at input ports
+comes from the 5 % early derate on the whole insertion against that mean
+(about 0.1 ns at the fast corner's 1.1 ns) and falls with it.
+
+Hold cells
+^^^^^^^^^^
+
+Release 2.1 has 2,849 hold cells (2,338 buffers, 511 delay cells; ``make
+hold-causes`` on release-11 at the fast corner):
+
+============================= ======= ============ ======================
+cause                         cells   endpoints    slack without the cells
+============================= ======= ============ ======================
+SRAM inputs                   779     344          -0.175 ns (median)
+scan paths (Q to scan input)  1,101   631          +0.096 ns
+register to register          546     306          +0.095 ns
+output ports                  258     157          +0.092 ns
+input ports                   165     76           +0.065 ns
+============================= ======= ============ ======================
+
+Only the SRAM inputs fail without their cells: the macros need 0.385 ns of
+hold on ``A_DIN`` and 0.343 ns on ``A_ADDR`` at the fast corner, and their
+clock pins sit on the register tree. The other 2,070 cells stand on paths
+that hold without them, 1,251 of them within the flow's hold margin of
+0.1 ns and the rest above it. On scan and register paths the capture clock
+is 0.14 to 0.15 ns later than the launch clock at the fast corner, because
+neighbours part early in the deep tree (a free flop against a gated one
+typically), and the 5 % derate falls on about 1 ns of separate path. Of
+the cells, 1,644 came from the repair on the routed database, which reported
+34 failing endpoints before it ran.
+
+The plan cuts each class at its cause. The SRAM clock buffers are driven
+from a tree net about four levels earlier, 0.3 ns earlier at the fast
+corner, which the SRAM read path to the ``DOUT`` registers also gains
+(setup into the macros keeps more than 2.6 ns). Scan and register paths
+gain from gates and leaves that part late in a shallow tree, and the input
+ports from the shorter insertion. The target is at most 1,425 hold cells,
+with hold at the fast corner 0 or more in both modes and the flow's hold
+margin kept.
+
+Expected power
+^^^^^^^^^^^^^^
+
+The shares above and release 2.1's figures per flop give the expected power
+at the workload, before any layout run of release 3.0:
+
+================================================ ========== ===========
+group                                            2.1        3.0 expected
+================================================ ========== ===========
+flops                                            12.57 mW   4.9 mW
+clock tree buffers                               6.61 mW    5.3 mW
+clock gates (about 100)                          0.08 mW    0.26 mW
+other logic                                      3.31 mW    3.3 mW
+SRAMs                                            0.93 mW    0.9 mW
+delay cells, decap, fill, spares                 0.27 mW    0.27 mW
+total                                            23.78 mW   about 15 mW
+================================================ ========== ===========
+
+The flops lose about 7.7 mW (lanes 3.3, combiner, DFE interface, NCO and
+CORDIC 2.5, look-back, lags, context engine and framer 1.9), and the leaf
+buffers below the gates about 1.3 mW. The tree plan lowers the clock
+buffers further, which this table does not count, and the SRAMs' own clock
+power behind the gates is not counted either. The goal is 19.0 mW or
+less.
 
 Grid
 ^^^^
