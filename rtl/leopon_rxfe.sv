@@ -191,6 +191,7 @@ module leopon_rxfe
   rxfe_dfe_if u_dfe_if (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .dfe_valid     (dfe_valid),
     .dfe_i         (dfe_i),
     .dfe_q         (dfe_q),
@@ -334,6 +335,7 @@ module leopon_rxfe
   rxfe_combiner u_combiner (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (scan_en),
     .sample_valid   (sample_valid),
     .sample_index   (sample_index),
     .sample_fill    (sample_fill),
@@ -392,6 +394,7 @@ module leopon_rxfe
   rxfe_nco u_nco (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .detect       (detect),
     .packet_done  (packet_done),
     .freq_tol     (freq_tol),

@@ -3,6 +3,7 @@ module rxfe_combiner
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_enable,
 
   input  logic                                  sample_valid,
   input  logic [INDEX_WIDTH-1:0]                sample_index,
@@ -56,24 +57,50 @@ module rxfe_combiner
   logic                    sample_counted;
   logic [TIMING_WIDTH-1:0] timing_count;
   logic [TIMING_WIDTH-1:0] sample_timing;
+  logic                    strobe_clk;
+  logic                    sample_timing_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aid_strobe <= 1'b0;
       sample_counted <= 1'b0;
-      timing_count <= TIMING_MAX;
-      sample_timing <= TIMING_MAX;
     end else begin
       aid_strobe <= aid_valid;
       sample_counted <= sample_valid;
-      if (aid_strobe) begin
-        timing_count <= '0;
-      end else if (sample_valid && timing_count != TIMING_MAX) begin
-        timing_count <= timing_count + 1'b1;
-      end
-      if (sample_counted) begin
-        sample_timing <= timing_count;
-      end
+    end
+  end
+
+  rxfe_clock_gate u_strobe_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (aid_strobe || sample_valid),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
+  rxfe_clock_gate u_sample_timing_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (sample_counted),
+    .test_enable (test_enable),
+    .gated_clk   (sample_timing_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_count <= TIMING_MAX;
+    end else if (aid_strobe) begin
+      timing_count <= '0;
+    end else if (timing_count != TIMING_MAX) begin
+      timing_count <= timing_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge sample_timing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_timing <= TIMING_MAX;
+    end else begin
+      sample_timing <= timing_count;
     end
   end
 
@@ -115,8 +142,17 @@ module rxfe_combiner
   logic                                 agc_block;
   logic [ANTENNAS-1:0]                  agc_want_down;
   logic [ANTENNAS-1:0]                  agc_want_up;
+  logic                                 sum_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxfe_clock_gate u_sum_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stf_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
       sum_im <= '0;
@@ -128,7 +164,7 @@ module rxfe_combiner
       agc_block <= 1'b0;
       agc_want_down <= '0;
       agc_want_up <= '0;
-    end else if (stf_valid) begin
+    end else begin
       sum_re <= sum_re_next;
       sum_im <= sum_im_next;
       sum_power <= sum_power_next;
@@ -178,7 +214,28 @@ module rxfe_combiner
   logic               rearm;
   logic               above;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // multiplier registers on gated clocks
+  logic               factor_clk;
+  logic               product_clk;
+
+  rxfe_clock_gate u_factor_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (step >= 4'd1 && step <= 4'd5),
+    .test_enable (test_enable),
+    .gated_clk   (factor_clk)
+  );
+
+  rxfe_clock_gate u_product_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (step >= 4'd2 && step <= 4'd6),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  // the gate opens in steps 1 to 5 alone, so step 5 is the default
+  always_ff @(posedge factor_clk or negedge rst_n) begin
     if (!rst_n) begin
       factor_a <= '0;
       factor_b <= '0;
@@ -200,20 +257,18 @@ module rxfe_combiner
           factor_a <= {1'b0, power_square_high};
           factor_b <= scaled_threshold;
         end
-        4'd5: begin
+        default: begin
           factor_a <= scaled_im;
           factor_b <= scaled_im;
-        end
-        default: begin
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-    end else if (step >= 4'd2 && step <= 4'd6) begin
+    end else begin
       product <= factor_a * factor_b;
     end
   end
@@ -242,31 +297,60 @@ module rxfe_combiner
 
   assign detect_waiting = rearm && !busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // metric terms, each on the steps that write it
+  logic power_high_clk;
+  logic correlation_clk;
+  logic bound_clk;
+
+  rxfe_clock_gate u_power_high_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (step == 4'd3),
+    .test_enable (test_enable),
+    .gated_clk   (power_high_clk)
+  );
+
+  rxfe_clock_gate u_correlation_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (step == 4'd4 || step == 4'd7),
+    .test_enable (test_enable),
+    .gated_clk   (correlation_clk)
+  );
+
+  rxfe_clock_gate u_bound_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (step == 4'd5 || step == 4'd6),
+    .test_enable (test_enable),
+    .gated_clk   (bound_clk)
+  );
+
+  always_ff @(posedge power_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_square_high <= '0;
-      correlation_square <= '0;
-      power_bound <= '0;
     end else begin
-      case (step)
-        4'd3: begin
-          power_square_high <= product[29:15];
-        end
-        4'd4: begin
-          correlation_square <= product;
-        end
-        4'd5: begin
-          power_bound <= METRIC_WIDTH'(product[21:0]);
-        end
-        4'd6: begin
-          power_bound <= power_bound + {1'b0, product[21:0], 15'd0};
-        end
-        4'd7: begin
-          correlation_square <= correlation_square + product;
-        end
-        default: begin
-        end
-      endcase
+      power_square_high <= product[29:15];
+    end
+  end
+
+  always_ff @(posedge correlation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_square <= '0;
+    end else if (step[0]) begin
+      correlation_square <= correlation_square + product;
+    end else begin
+      correlation_square <= product;
+    end
+  end
+
+  always_ff @(posedge bound_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_bound <= '0;
+    end else if (step[0]) begin
+      power_bound <= METRIC_WIDTH'(product[21:0]);
+    end else begin
+      power_bound <= power_bound + {1'b0, product[21:0], 15'd0};
     end
   end
 
@@ -302,24 +386,61 @@ module rxfe_combiner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
       detect <= 1'b0;
       busy <= 1'b0;
-      packet_start <= '0;
-      packet_rssi <= '0;
-      packet_timing <= '0;
-      agc_up <= '0;
-      agc_down <= '0;
     end else begin
-      if (decide) begin
-        count <= count_next;
-      end
       detect <= detect_now;
       if (detect_now) begin
         busy <= 1'b1;
       end else if (packet_done) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // plateau count
+  logic plateau_clk;
+
+  rxfe_clock_gate u_plateau_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (decide),
+    .test_enable (test_enable),
+    .gated_clk   (plateau_clk)
+  );
+
+  always_ff @(posedge plateau_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // packet fields and agc steps
+  // The agc step registers are written in every cycle but can only leave 0 in step 9 while
+  // idle, so the gate opens then and in the cycle after a step to clear them.
+  logic packet_clk;
+  logic agc_pending;
+
+  assign agc_pending = agc_up != '0 || agc_down != '0;
+
+  rxfe_clock_gate u_packet_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      ((decide && !busy) || agc_pending),
+    .test_enable (test_enable),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_start <= '0;
+      packet_rssi <= '0;
+      packet_timing <= '0;
+      agc_up <= '0;
+      agc_down <= '0;
+    end else begin
       if (detect_now) begin
         packet_start <= start_next;
         packet_rssi <= (rssi_wide > 12'd255) ? 8'd255 : rssi_wide[7:0];
@@ -338,18 +459,22 @@ module rxfe_combiner
   assign position = sample_index - packet_start;
   assign in_window = busy && !window_passed && (position[INDEX_WIDTH-1:8] == 8'h04);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       ltf_enable <= 1'b0;
       ltf_clear <= 1'b0;
       ltf_last <= 1'b0;
+    end else if (sample_valid) begin
+      ltf_enable <= in_window;
+      ltf_clear <= in_window && (position[7:0] == 8'h00);
+      ltf_last <= in_window && (position[7:0] == 8'hFF);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_passed <= 1'b0;
     end else begin
-      if (sample_valid) begin
-        ltf_enable <= in_window;
-        ltf_clear <= in_window && (position[7:0] == 8'h00);
-        ltf_last <= in_window && (position[7:0] == 8'hFF);
-      end
       if (detect_now) begin
         window_passed <= 1'b0;
       end else if (sample_valid && in_window && position[7:0] == 8'hFF) begin
@@ -372,15 +497,31 @@ module rxfe_combiner
   assign ltf_term_re = ltf_corr_re[fine_antenna*LTF_CORR_WIDTH +: LTF_CORR_WIDTH];
   assign ltf_term_im = ltf_corr_im[fine_antenna*LTF_CORR_WIDTH +: LTF_CORR_WIDTH];
 
+  logic request_clk;
+
+  rxfe_clock_gate u_request_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      ((decide && !busy) || ltf_done || fine_adding),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_request <= 1'b0;
+    end else begin
+      fine_request <= fine_adding && (fine_antenna == 2'd3) && !packet_done;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fine_antenna <= '0;
       fine_adding <= 1'b0;
       cordic_x <= '0;
       cordic_y <= '0;
     end else begin
-      fine_request <= fine_adding && (fine_antenna == 2'd3) && !packet_done;
       if (detect_now) begin
         cordic_x <= LTF_SUM_WIDTH'(sum_re);
         cordic_y <= LTF_SUM_WIDTH'(sum_im);

@@ -68,21 +68,40 @@ module rxfe_cordic
   assign start_x = queued ? queued_x : request_x;
   assign start_y = queued ? queued_y : request_y;
 
+  logic                    queue_load;
+  logic                    queue_clk;
+
+  assign queue_load = !cancel && request && (state != IDLE || queued);
+
+  rxfe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (queue_load),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= 1'b0;
+    end else if (cancel) begin
+      queued <= 1'b0;
+    end else if (queue_load) begin
+      queued <= 1'b1;
+    end else if (start) begin
+      queued <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queued_fine <= 1'b0;
       queued_x <= '0;
       queued_y <= '0;
-    end else if (cancel) begin
-      queued <= 1'b0;
-    end else if (request && (state != IDLE || queued)) begin
-      queued <= 1'b1;
+    end else begin
       queued_fine <= request_fine;
       queued_x <= request_x;
       queued_y <= request_y;
-    end else if (start) begin
-      queued <= 1'b0;
     end
   end
 
@@ -206,20 +225,33 @@ module rxfe_cordic
   // result
   logic        finish;
   logic [15:0] result;
+  logic        result_clk;
 
   assign finish = !cancel && (state == ROTATE) && (iteration == 4'd13);
+
+  rxfe_clock_gate u_result_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (finish),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse_valid <= 1'b0;
       fine_valid <= 1'b0;
-      result <= '0;
     end else begin
       coarse_valid <= finish && !job_fine;
       fine_valid <= finish && job_fine;
-      if (finish) begin
-        result <= z_next;
-      end
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= z_next;
     end
   end
 

@@ -81,6 +81,8 @@ module rxfe_ctx
   logic [TIMING_WIDTH-1:0]    context_timing;
   logic [RSSI_WIDTH-1:0]      context_rssi;
 
+  logic                       sweep_clk;
+  logic                       bank_busy;
   logic                       capture_clk;
   logic                       buffer_clk;
   logic                       result_clk;
@@ -108,18 +110,30 @@ module rxfe_ctx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_seen <= 1'b0;
+    end else begin
+      flush_seen <= flush_pulse;
+    end
+  end
+
+  rxfe_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (sweeping),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_row <= '0;
+    end else if (flush_rise) begin
       sweep_active <= 1'b1;
       sweep_row <= '0;
     end else begin
-      flush_seen <= flush_pulse;
-      if (flush_rise) begin
-        sweep_active <= 1'b1;
-        sweep_row <= '0;
-      end else if (sweep_active) begin
-        sweep_row <= sweep_row + 1'b1;
-        if (&sweep_row) begin
-          sweep_active <= 1'b0;
-        end
+      sweep_row <= sweep_row + 1'b1;
+      if (&sweep_row) begin
+        sweep_active <= 1'b0;
       end
     end
   end
@@ -165,7 +179,12 @@ module rxfe_ctx
   end
 
   // banks
+  // the wrapper clock, which the macro and its DOUT registers share, runs while a bank can be
+  // read, written or swept, and in the cycle after a read, when the DOUT registers take the word
+  assign bank_busy = sweep_active || detect || stage1 || buffer_valid;
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                   bank_clk;
     logic                   reads;
     logic                   writes;
     logic                   enable;
@@ -191,8 +210,16 @@ module rxfe_ctx
       end
     end
 
+    rxfe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (bank_busy),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
     rxfe_sram_1p512x64 u_sram (
-      .clk        (clk),
+      .clk        (bank_clk),
       .enable     (enable),
       .write      (write),
       .address    (address),

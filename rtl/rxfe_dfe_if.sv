@@ -3,6 +3,7 @@ module rxfe_dfe_if
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    test_enable,
 
   input  logic                                    dfe_valid,
   input  logic [ANTENNAS*INPUT_WIDTH-1:0]         dfe_i,
@@ -46,9 +47,26 @@ module rxfe_dfe_if
   end
 
   // sample hold and index
+  logic sample_clk;
+
+  rxfe_clock_gate u_sample_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (pin_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= pin_valid;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_i <= '0;
       sample_q <= '0;
       sample_index <= '0;
@@ -56,25 +74,35 @@ module rxfe_dfe_if
       next_index <= '0;
       next_fill <= '0;
     end else begin
-      sample_valid <= pin_valid;
-      if (pin_valid) begin
-        sample_i <= pin_i;
-        sample_q <= pin_q;
-        sample_index <= next_index;
-        sample_fill <= next_fill;
-        next_index <= next_index + 1'b1;
-        if (next_fill != FILL_FULL) begin
-          next_fill <= next_fill + 1'b1;
-        end
+      sample_i <= pin_i;
+      sample_q <= pin_q;
+      sample_index <= next_index;
+      sample_fill <= next_fill;
+      next_index <= next_index + 1'b1;
+      if (next_fill != FILL_FULL) begin
+        next_fill <= next_fill + 1'b1;
       end
     end
   end
 
   // gain index registers drive the pins
+  logic gain_clk;
+  logic gain_load;
+
+  assign gain_load = (restore_load && restore_hit) || agc_down != '0 || agc_up != '0;
+
+  rxfe_clock_gate u_gain_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (gain_load),
+    .test_enable (test_enable),
+    .gated_clk   (gain_clk)
+  );
+
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_gain
     logic [GAIN_INDEX_WIDTH-1:0] gain;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gain_clk or negedge rst_n) begin
       if (!rst_n) begin
         gain <= GAIN_RESET;
       end else if (restore_load && restore_hit) begin

@@ -152,7 +152,19 @@ module rxfe_framer
   assign drop = head_valid && !head_window && !(head_decision && (fft_valid || gi_valid_pin));
   assign pop = load || drop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue head position
+  // pop needs a queue entry, so the gate opens on a non-empty queue and pop stays inside
+  logic head_clk;
+
+  rxfe_clock_gate u_head_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (detect || head_valid),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol <= '0;
       between <= 1'b0;
@@ -187,13 +199,16 @@ module rxfe_framer
     end
   end
 
+  // guard interval strobes
+  logic pending_load;
+
+  assign pending_load = !detect && active && !ending && gi_valid_pin;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gi_known <= 1'b0;
       mode_short <= 1'b0;
       pending_valid <= 1'b0;
-      pending_short <= 1'b0;
-      pending_from <= '0;
     end else if (detect) begin
       gi_known <= 1'b0;
       mode_short <= 1'b0;
@@ -208,11 +223,29 @@ module rxfe_framer
       if (active && !ending && fft_gi_valid && !fft_end) begin
         gi_known <= 1'b1;
       end
-      if (active && !ending && gi_valid_pin) begin
+      if (pending_load) begin
         pending_valid <= 1'b1;
-        pending_short <= gi_short_pin;
-        pending_from <= {1'b0, gi_symbol_pin};
       end
+    end
+  end
+
+  logic pending_clk;
+
+  rxfe_clock_gate u_pending_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (pending_load),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_short <= 1'b0;
+      pending_from <= '0;
+    end else begin
+      pending_short <= gi_short_pin;
+      pending_from <= {1'b0, gi_symbol_pin};
     end
   end
 
@@ -342,12 +375,22 @@ module rxfe_framer
   end
 
   // slots since the last SIG sample left
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic deadline_clk;
+
+  rxfe_clock_gate u_deadline_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (detect || (single_rate && gained_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (deadline_clk)
+  );
+
+  always_ff @(posedge deadline_clk or negedge rst_n) begin
     if (!rst_n) begin
       deadline <= '0;
     end else if (detect) begin
       deadline <= '0;
-    end else if (single_rate && gained_valid) begin
+    end else begin
       deadline <= deadline + 1'b1;
     end
   end

@@ -169,6 +169,7 @@ module rxfe_lane
   // digital gain, first antenna in c0 and second in c1
   logic                                 gain_slot;
   logic                                 gain_load;
+  logic                                 gain_clk;
   logic signed [INPUT_WIDTH-1:0]        gain_x_i;
   logic signed [INPUT_WIDTH-1:0]        gain_x_q;
   logic signed [DIGITAL_GAIN_WIDTH:0]   gain_factor;
@@ -186,36 +187,60 @@ module rxfe_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_product_valid <= 1'b0;
+    end else begin
+      gain_product_valid <= gain_load;
+    end
+  end
+
+  rxfe_clock_gate u_gain_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (gain_load),
+    .test_enable (test_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gain_product_slot <= 1'b0;
       gain_product_i <= '0;
       gain_product_q <= '0;
     end else begin
-      gain_product_valid <= gain_load;
-      if (gain_load) begin
-        gain_product_slot <= gain_slot;
-        gain_product_i <= gain_x_i * gain_factor;
-        gain_product_q <= gain_x_q * gain_factor;
-      end
+      gain_product_slot <= gain_slot;
+      gain_product_i <= gain_x_i * gain_factor;
+      gain_product_q <= gain_x_q * gain_factor;
     end
   end
 
+  // gained samples, one gate per antenna
   logic signed [SAMPLE_WIDTH-1:0] y_i [SERVED];
   logic signed [SAMPLE_WIDTH-1:0] y_q [SERVED];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < SERVED; j++) begin
-        y_i[j] <= '0;
-        y_q[j] <= '0;
-      end
-    end else if (gain_product_valid) begin
-      for (int j = 0; j < SERVED; j++) begin
-        if (gain_product_slot == j[0]) begin
-          y_i[j] <= saturate_gain(gain_product_i);
-          y_q[j] <= saturate_gain(gain_product_q);
-        end
+  for (genvar j = 0; j < SERVED; j++) begin : g_gained
+    logic                           gained_clk;
+    logic signed [SAMPLE_WIDTH-1:0] value_i;
+    logic signed [SAMPLE_WIDTH-1:0] value_q;
+
+    rxfe_clock_gate u_gained_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (gain_product_valid && (gain_product_slot == 1'(j))),
+      .test_enable (test_enable),
+      .gated_clk   (gained_clk)
+    );
+
+    always_ff @(posedge gained_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_i <= '0;
+        value_q <= '0;
+      end else begin
+        value_i <= saturate_gain(gain_product_i);
+        value_q <= saturate_gain(gain_product_q);
       end
     end
+
+    assign y_i[j] = value_i;
+    assign y_q[j] = value_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -307,6 +332,8 @@ module rxfe_lane
     endcase
   end
 
+  logic                                 stf_operand_clk;
+  logic                                 stf_product_clk;
   logic                                 stf_operand_valid;
   logic                                 stf_operand_slot;
   stf_kind_t                            stf_operand_kind;
@@ -325,13 +352,49 @@ module rxfe_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stf_operand_valid <= 1'b0;
+      stf_product_valid <= 1'b0;
+    end else begin
+      stf_operand_valid <= stf_load;
+      stf_product_valid <= stf_operand_valid;
+    end
+  end
+
+  rxfe_clock_gate u_stf_operand_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stf_load),
+    .test_enable (test_enable),
+    .gated_clk   (stf_operand_clk)
+  );
+
+  always_ff @(posedge stf_operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stf_operand_slot <= 1'b0;
       stf_operand_kind <= STF_FORWARD;
       stf_a <= '0;
       stf_b <= '0;
       stf_c <= '0;
       stf_d <= '0;
-      stf_product_valid <= 1'b0;
+    end else begin
+      stf_operand_slot <= stf_slot;
+      stf_operand_kind <= stf_kind;
+      stf_a <= stf_next_a;
+      stf_b <= stf_next_b;
+      stf_c <= stf_next_c;
+      stf_d <= stf_next_d;
+    end
+  end
+
+  rxfe_clock_gate u_stf_product_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stf_operand_valid),
+    .test_enable (test_enable),
+    .gated_clk   (stf_product_clk)
+  );
+
+  always_ff @(posedge stf_product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stf_product_slot <= 1'b0;
       stf_product_kind <= STF_FORWARD;
       stf_ac <= '0;
@@ -339,24 +402,12 @@ module rxfe_lane
       stf_bc <= '0;
       stf_ad <= '0;
     end else begin
-      stf_operand_valid <= stf_load;
-      if (stf_load) begin
-        stf_operand_slot <= stf_slot;
-        stf_operand_kind <= stf_kind;
-        stf_a <= stf_next_a;
-        stf_b <= stf_next_b;
-        stf_c <= stf_next_c;
-        stf_d <= stf_next_d;
-      end
-      stf_product_valid <= stf_operand_valid;
-      if (stf_operand_valid) begin
-        stf_product_slot <= stf_operand_slot;
-        stf_product_kind <= stf_operand_kind;
-        stf_ac <= stf_a * stf_c;
-        stf_bd <= stf_b * stf_d;
-        stf_bc <= stf_b * stf_c;
-        stf_ad <= stf_a * stf_d;
-      end
+      stf_product_slot <= stf_operand_slot;
+      stf_product_kind <= stf_operand_kind;
+      stf_ac <= stf_a * stf_c;
+      stf_bd <= stf_b * stf_d;
+      stf_bc <= stf_b * stf_c;
+      stf_ad <= stf_a * stf_d;
     end
   end
 
@@ -391,25 +442,58 @@ module rxfe_lane
 
   assign power_next = power_selected + STF_POWER_WIDTH'(stf_term_re);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < SERVED; j++) begin
-        corr_re[j] <= '0;
-        corr_im[j] <= '0;
-        power[j] <= '0;
-      end
-    end else if (stf_product_valid) begin
-      for (int j = 0; j < SERVED; j++) begin
-        if (stf_product_slot == j[0]) begin
-          if (stf_product_kind == STF_POWER) begin
-            power[j] <= power_next;
-          end else begin
-            corr_re[j] <= corr_re_next;
-            corr_im[j] <= corr_im_next;
-          end
-        end
+  // one gate for each antenna's correlation and one for its power
+  logic stf_power_pass;
+
+  assign stf_power_pass = stf_product_kind == STF_POWER;
+
+  for (genvar j = 0; j < SERVED; j++) begin : g_sums
+    logic                              own_pass;
+    logic                              corr_clk;
+    logic                              power_clk;
+    logic signed [STF_CORR_WIDTH-1:0]  corr_re_value;
+    logic signed [STF_CORR_WIDTH-1:0]  corr_im_value;
+    logic [STF_POWER_WIDTH-1:0]        power_value;
+
+    assign own_pass = stf_product_valid && (stf_product_slot == 1'(j));
+
+    rxfe_clock_gate u_corr_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (own_pass && !stf_power_pass),
+      .test_enable (test_enable),
+      .gated_clk   (corr_clk)
+    );
+
+    rxfe_clock_gate u_power_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (own_pass && stf_power_pass),
+      .test_enable (test_enable),
+      .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge corr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        corr_re_value <= '0;
+        corr_im_value <= '0;
+      end else begin
+        corr_re_value <= corr_re_next;
+        corr_im_value <= corr_im_next;
       end
     end
+
+    always_ff @(posedge power_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_value <= '0;
+      end else begin
+        power_value <= power_next;
+      end
+    end
+
+    assign corr_re[j] = corr_re_value;
+    assign corr_im[j] = corr_im_value;
+    assign power[j] = power_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -527,7 +611,7 @@ module rxfe_lane
     end
   end
 
-  // pass control on the free clock
+  // pass valids on the free clock
   logic unit_operand_valid;
   logic unit_operand_ltf;
   logic unit_operand_slot;
@@ -542,30 +626,16 @@ module rxfe_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_operand_valid <= 1'b0;
-      unit_operand_ltf <= 1'b0;
-      unit_operand_slot <= 1'b0;
-      unit_operand_clear <= 1'b0;
-      unit_operand_last <= 1'b0;
       unit_product_valid <= 1'b0;
-      unit_product_ltf <= 1'b0;
-      unit_product_slot <= 1'b0;
-      unit_product_clear <= 1'b0;
-      unit_product_last <= 1'b0;
     end else begin
       unit_operand_valid <= unit_load;
-      unit_operand_ltf <= ltf_load;
-      unit_operand_slot <= unit_next_slot;
-      unit_operand_clear <= ltf_pending_clear;
-      unit_operand_last <= ltf_pending_last;
       unit_product_valid <= unit_operand_valid;
-      unit_product_ltf <= unit_operand_ltf;
-      unit_product_slot <= unit_operand_slot;
-      unit_product_clear <= unit_operand_clear;
-      unit_product_last <= unit_operand_last;
     end
   end
 
   // operand and product registers on gated clocks
+  // the pass tags load with the operands and products, so between passes they
+  // hold stale values, which every reader masks with the pass valid
   logic operand_clk;
   logic product_clk;
   logic signed [SAMPLE_WIDTH-1:0]      unit_a;
@@ -595,11 +665,19 @@ module rxfe_lane
 
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
+      unit_operand_ltf <= 1'b0;
+      unit_operand_slot <= 1'b0;
+      unit_operand_clear <= 1'b0;
+      unit_operand_last <= 1'b0;
       unit_a <= '0;
       unit_b <= '0;
       unit_c <= '0;
       unit_d <= '0;
     end else begin
+      unit_operand_ltf <= ltf_load;
+      unit_operand_slot <= unit_next_slot;
+      unit_operand_clear <= ltf_pending_clear;
+      unit_operand_last <= ltf_pending_last;
       unit_a <= unit_next_a;
       unit_b <= unit_next_b;
       unit_c <= unit_next_c;
@@ -609,11 +687,19 @@ module rxfe_lane
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
+      unit_product_ltf <= 1'b0;
+      unit_product_slot <= 1'b0;
+      unit_product_clear <= 1'b0;
+      unit_product_last <= 1'b0;
       unit_ac <= '0;
       unit_bd <= '0;
       unit_bc <= '0;
       unit_ad <= '0;
     end else begin
+      unit_product_ltf <= unit_operand_ltf;
+      unit_product_slot <= unit_operand_slot;
+      unit_product_clear <= unit_operand_clear;
+      unit_product_last <= unit_operand_last;
       unit_ac <= unit_a * unit_c;
       unit_bd <= unit_b * unit_d;
       unit_bc <= unit_b * unit_c;
@@ -627,22 +713,13 @@ module rxfe_lane
   assign unit_term_re = ROT_TERM_WIDTH'(unit_ac) + ROT_TERM_WIDTH'(unit_bd);
   assign unit_term_im = ROT_TERM_WIDTH'(unit_bc) - ROT_TERM_WIDTH'(unit_ad);
 
-  // ltf sums
-  logic ltf_clk;
+  // ltf sums, one gate per antenna
   logic signed [LTF_CORR_WIDTH-1:0] ltf_re [SERVED];
   logic signed [LTF_CORR_WIDTH-1:0] ltf_im [SERVED];
   logic signed [LTF_CORR_WIDTH-1:0] ltf_re_base;
   logic signed [LTF_CORR_WIDTH-1:0] ltf_im_base;
   logic signed [LTF_CORR_WIDTH-1:0] ltf_re_next;
   logic signed [LTF_CORR_WIDTH-1:0] ltf_im_next;
-
-  rxfe_clock_gate u_ltf_gate (
-    .clk         (clk),
-    .reset_n     (rst_n),
-    .enable      (unit_product_valid && unit_product_ltf),
-    .test_enable (test_enable),
-    .gated_clk   (ltf_clk)
-  );
 
   always_comb begin
     if (unit_product_clear) begin
@@ -660,20 +737,31 @@ module rxfe_lane
   assign ltf_re_next = ltf_re_base + LTF_CORR_WIDTH'(unit_term_re);
   assign ltf_im_next = ltf_im_base + LTF_CORR_WIDTH'(unit_term_im);
 
-  always_ff @(posedge ltf_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < SERVED; j++) begin
-        ltf_re[j] <= '0;
-        ltf_im[j] <= '0;
-      end
-    end else begin
-      for (int j = 0; j < SERVED; j++) begin
-        if (unit_product_slot == j[0]) begin
-          ltf_re[j] <= ltf_re_next;
-          ltf_im[j] <= ltf_im_next;
-        end
+  for (genvar j = 0; j < SERVED; j++) begin : g_ltf
+    logic                             ltf_clk;
+    logic signed [LTF_CORR_WIDTH-1:0] re_value;
+    logic signed [LTF_CORR_WIDTH-1:0] im_value;
+
+    rxfe_clock_gate u_ltf_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (unit_product_valid && unit_product_ltf && (unit_product_slot == 1'(j))),
+      .test_enable (test_enable),
+      .gated_clk   (ltf_clk)
+    );
+
+    always_ff @(posedge ltf_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        re_value <= '0;
+        im_value <= '0;
+      end else begin
+        re_value <= ltf_re_next;
+        im_value <= ltf_im_next;
       end
     end
+
+    assign ltf_re[j] = re_value;
+    assign ltf_im[j] = im_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -684,34 +772,36 @@ module rxfe_lane
     end
   end
 
-  // derotated samples
-  logic rotation_clk;
+  // derotated samples, one gate per antenna
   logic rotation_done;
   logic signed [SAMPLE_WIDTH-1:0] rotation_i [SERVED];
   logic signed [SAMPLE_WIDTH-1:0] rotation_q [SERVED];
 
-  rxfe_clock_gate u_rotation_gate (
-    .clk         (clk),
-    .reset_n     (rst_n),
-    .enable      (unit_product_valid && !unit_product_ltf),
-    .test_enable (test_enable),
-    .gated_clk   (rotation_clk)
-  );
+  for (genvar j = 0; j < SERVED; j++) begin : g_rotation
+    logic                           rotation_clk;
+    logic signed [SAMPLE_WIDTH-1:0] i_value;
+    logic signed [SAMPLE_WIDTH-1:0] q_value;
 
-  always_ff @(posedge rotation_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < SERVED; j++) begin
-        rotation_i[j] <= '0;
-        rotation_q[j] <= '0;
-      end
-    end else begin
-      for (int j = 0; j < SERVED; j++) begin
-        if (unit_product_slot == j[0]) begin
-          rotation_i[j] <= saturate_rotation(unit_term_re);
-          rotation_q[j] <= saturate_rotation(unit_term_im);
-        end
+    rxfe_clock_gate u_rotation_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (unit_product_valid && !unit_product_ltf && (unit_product_slot == 1'(j))),
+      .test_enable (test_enable),
+      .gated_clk   (rotation_clk)
+    );
+
+    always_ff @(posedge rotation_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        i_value <= '0;
+        q_value <= '0;
+      end else begin
+        i_value <= saturate_rotation(unit_term_re);
+        q_value <= saturate_rotation(unit_term_im);
       end
     end
+
+    assign rotation_i[j] = i_value;
+    assign rotation_q[j] = q_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -733,6 +823,7 @@ module rxfe_lane
     assign out_i[1] = rotation_i[1];
     assign out_q[1] = rotation_q[1];
   end else begin : g_one
+    logic                           late_clk;
     logic signed [SAMPLE_WIDTH-1:0] late_i;
     logic signed [SAMPLE_WIDTH-1:0] late_q;
     logic                           late_valid;
@@ -740,14 +831,26 @@ module rxfe_lane
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         late_valid <= 1'b0;
+      end else begin
+        late_valid <= rotation_done;
+      end
+    end
+
+    rxfe_clock_gate u_late_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (rotation_done),
+      .test_enable (test_enable),
+      .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk or negedge rst_n) begin
+      if (!rst_n) begin
         late_i <= '0;
         late_q <= '0;
       end else begin
-        late_valid <= rotation_done;
-        if (rotation_done) begin
-          late_i <= rotation_i[0];
-          late_q <= rotation_q[0];
-        end
+        late_i <= rotation_i[0];
+        late_q <= rotation_q[0];
       end
     end
 

@@ -112,13 +112,6 @@ module rxfe_lookback
       active <= 1'b0;
       playing <= 1'b0;
       halted <= 1'b0;
-      lag <= '0;
-      nominal_lag <= '0;
-      next_position <= '0;
-      next_address <= '0;
-      credits <= '0;
-      slot_reads <= '0;
-      gap <= '0;
       overflow <= 1'b0;
     end else begin
       overflow <= 1'b0;
@@ -127,81 +120,173 @@ module rxfe_lookback
         active <= 1'b1;
         playing <= 1'b0;
         halted <= 1'b0;
-        lag <= start_lag[LAG_WIDTH-1:0];
-        next_position <= '0;
-        next_address <= packet_start[8:0];
-        credits <= CREDIT_WIDTH'(CREDITS);
-        slot_reads <= '0;
-        gap <= '0;
       end else if (packet_done) begin
         active <= 1'b0;
         playing <= 1'b0;
         halted <= 1'b0;
       end else begin
-        lag <= lag_next;
-
-        // nominal lag is the lag after the write of the start cycle
         if (active && ref_ready && !playing) begin
           playing <= 1'b1;
-          nominal_lag <= lag_next;
         end
 
         if (active && !halted && gained_valid && lag_next == LAG_LIMIT) begin
           overflow <= 1'b1;
           halted <= 1'b1;
         end
-
-        credits <= credits - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(credit_return);
-
-        if (gained_valid) begin
-          slot_reads <= {1'b0, issue};
-        end else begin
-          slot_reads <= slot_reads + {1'b0, issue};
-        end
-
-        if (issue) begin
-          gap <= 2'd2;
-        end else if (gap != '0) begin
-          gap <= gap - 1'b1;
-        end
-
-        if (issue) begin
-          next_position <= next_position + 1'b1;
-          next_address <= next_address + 1'b1;
-        end
       end
     end
   end
 
+  // lag, rate and credit counters
+  // each of these holds while no strobe, issue, credit return or gap is pending, so the
+  // gate opens on that superset and the inner conditions stay
+  logic count_clk;
+  logic count_change;
+
+  assign count_change = detect || gained_valid || issue || credit_return != '0 || gap != '0;
+
+  rxfe_clock_gate u_count_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (count_change),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+      credits <= '0;
+      slot_reads <= '0;
+      gap <= '0;
+    end else if (detect) begin
+      lag <= start_lag[LAG_WIDTH-1:0];
+      credits <= CREDIT_WIDTH'(CREDITS);
+      slot_reads <= '0;
+      gap <= '0;
+    end else if (!packet_done) begin
+      lag <= lag_next;
+      credits <= credits - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(credit_return);
+
+      if (gained_valid) begin
+        slot_reads <= {1'b0, issue};
+      end else begin
+        slot_reads <= slot_reads + {1'b0, issue};
+      end
+
+      if (issue) begin
+        gap <= 2'd2;
+      end else if (gap != '0) begin
+        gap <= gap - 1'b1;
+      end
+    end
+  end
+
+  // nominal lag, the lag after the write of the start cycle
+  logic nominal_clk;
+  logic nominal_load;
+
+  assign nominal_load = !detect && !packet_done && active && ref_ready && !playing;
+
+  rxfe_clock_gate u_nominal_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (nominal_load),
+    .test_enable (test_enable),
+    .gated_clk   (nominal_clk)
+  );
+
+  always_ff @(posedge nominal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nominal_lag <= '0;
+    end else begin
+      nominal_lag <= lag_next;
+    end
+  end
+
+  // playback pointers
+  logic pointer_clk;
+
+  rxfe_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (detect || issue),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_position <= '0;
+      next_address <= '0;
+    end else if (detect) begin
+      next_position <= '0;
+      next_address <= packet_start[8:0];
+    end else begin
+      next_position <= next_position + 1'b1;
+      next_address <= next_address + 1'b1;
+    end
+  end
+
   // read registers at the macro inputs
+  logic read_clk;
+
+  rxfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+      read_address <= '0;
+    end else begin
+      position <= next_position;
+      read_address <= next_address;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 1'b0;
-      position <= '0;
-      read_address <= '0;
       fetch <= 1'b0;
       playback_valid <= 1'b0;
     end else begin
       step <= issue;
-      if (issue) begin
-        position <= next_position;
-        read_address <= next_address;
-      end
       fetch <= step;
       playback_valid <= fetch;
     end
   end
 
   // one buffer per antenna, word {8'b0, I, Q} at n mod 512
+  // the wrapper clock, which the macro and its DOUT registers share, runs in write and read
+  // cycles and in the cycle after a read; DOUT changes only on a read, so the registers see
+  // every word that a free clock would give them
+  logic buffer_busy;
+
+  assign buffer_busy = write_enable || step || fetch;
+
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_buffer
+    logic        buffer_clk;
     logic [31:0] write_data;
     logic [31:0] read_data;
     logic [31:0] unused_read;
 
+    rxfe_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (buffer_busy),
+      .test_enable (test_enable),
+      .gated_clk   (buffer_clk)
+    );
+
     assign write_data = {8'd0, write_sample[a*2*SAMPLE_WIDTH +: 2*SAMPLE_WIDTH]};
 
     rxfe_sram_2p512x32 u_buffer (
-      .clk          (clk),
+      .clk          (buffer_clk),
       .a_enable     (write_enable),
       .a_write      (1'b1),
       .a_address    (last_index[8:0]),

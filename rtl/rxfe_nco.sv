@@ -3,6 +3,7 @@ module rxfe_nco
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic                    detect,
   input  logic                    packet_done,
@@ -53,22 +54,17 @@ module rxfe_nco
   assign take_coarse = !hit || magnitude > {1'b0, freq_tol};
   assign fine_offset = fine - frequency[7:0];
 
+  // packet control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet <= 1'b0;
       restore_wait <= '0;
       hit <= 1'b0;
       coarse_known <= 1'b0;
-      coarse <= '0;
       compare_stage <= '0;
-      error <= '0;
-      magnitude <= '0;
       fine_known <= 1'b0;
-      fine <= '0;
       final_known <= 1'b0;
-      final_word <= '0;
       at_sig <= 1'b0;
-      frequency <= '0;
       ref_ready <= 1'b0;
       final_ready <= 1'b0;
     end else if (detect) begin
@@ -91,43 +87,27 @@ module rxfe_nco
       if (restore_wait != '0) begin
         restore_wait <= restore_wait - 1'b1;
       end
-
-      // restored word
       if (packet && restore_load && restore_hit) begin
         hit <= 1'b1;
-        frequency <= restore_word;
       end
-
       if (packet && coarse_valid && !coarse_known) begin
         coarse_known <= 1'b1;
-        coarse <= coarse_word;
       end
-
-      // ref: |wrap(wc - Fr)| against FREQ_TOL over three cycles
       if (compare_start) begin
-        error <= coarse - frequency;
         compare_stage <= 2'd1;
       end
       if (compare_stage == 2'd1) begin
-        magnitude <= error[WORD_WIDTH-1] ? {1'b0, ~error} + 1'b1 : {1'b0, error};
         compare_stage <= 2'd2;
       end
       if (compare_stage == 2'd2) begin
-        if (take_coarse) begin
-          frequency <= coarse;
-        end
         ref_ready <= 1'b1;
         compare_stage <= '0;
       end
-
-      // final word ref + sext8(wrap(wf - ref)), with F still holding ref
       if (packet && fine_valid && !fine_known) begin
         fine_known <= 1'b1;
-        fine <= fine_word[7:0];
       end
       if (fine_known && ref_ready && !final_known) begin
         final_known <= 1'b1;
-        final_word <= frequency + {{(WORD_WIDTH-8){fine_offset[7]}}, fine_offset};
       end
 
       // F takes the final word between the steps of k = 1279 and k = 1280
@@ -135,8 +115,138 @@ module rxfe_nco
         at_sig <= position == LAST_LTF_POSITION;
       end
       if (at_sig && final_known && !final_ready) begin
-        frequency <= final_word;
         final_ready <= 1'b1;
+      end
+    end
+  end
+
+  // word registers on gated clocks
+  logic words_live;
+  logic coarse_load;
+  logic error_load;
+  logic magnitude_load;
+  logic fine_load;
+  logic final_load;
+  logic frequency_load;
+  logic coarse_clk;
+  logic error_clk;
+  logic magnitude_clk;
+  logic fine_clk;
+  logic final_clk;
+  logic frequency_clk;
+
+  assign words_live = !detect && !packet_done;
+  assign coarse_load = words_live && packet && coarse_valid && !coarse_known;
+  assign error_load = words_live && compare_start;
+  assign magnitude_load = words_live && compare_stage == 2'd1;
+  assign fine_load = words_live && packet && fine_valid && !fine_known;
+  assign final_load = words_live && fine_known && ref_ready && !final_known;
+  assign frequency_load = words_live && ((packet && restore_load && restore_hit) || compare_stage == 2'd2
+                                         || (at_sig && final_known && !final_ready));
+
+  rxfe_clock_gate u_coarse_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (coarse_load),
+    .test_enable (test_enable),
+    .gated_clk   (coarse_clk)
+  );
+
+  rxfe_clock_gate u_error_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (error_load),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  rxfe_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (magnitude_load),
+    .test_enable (test_enable),
+    .gated_clk   (magnitude_clk)
+  );
+
+  rxfe_clock_gate u_fine_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (fine_load),
+    .test_enable (test_enable),
+    .gated_clk   (fine_clk)
+  );
+
+  rxfe_clock_gate u_final_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (final_load),
+    .test_enable (test_enable),
+    .gated_clk   (final_clk)
+  );
+
+  rxfe_clock_gate u_frequency_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (frequency_load),
+    .test_enable (test_enable),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge coarse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse <= '0;
+    end else begin
+      coarse <= coarse_word;
+    end
+  end
+
+  // ref: |wrap(wc - Fr)| against FREQ_TOL over three cycles
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error <= '0;
+    end else begin
+      error <= coarse - frequency;
+    end
+  end
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+    end else begin
+      magnitude <= error[WORD_WIDTH-1] ? {1'b0, ~error} + 1'b1 : {1'b0, error};
+    end
+  end
+
+  // final word ref + sext8(wrap(wf - ref)), with F still holding ref
+  always_ff @(posedge fine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine <= '0;
+    end else begin
+      fine <= fine_word[7:0];
+    end
+  end
+
+  always_ff @(posedge final_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_word <= '0;
+    end else begin
+      final_word <= frequency + {{(WORD_WIDTH-8){fine_offset[7]}}, fine_offset};
+    end
+  end
+
+  // restored word, then ref, then the final word at SIG
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+    end else begin
+      if (packet && restore_load && restore_hit) begin
+        frequency <= restore_word;
+      end
+      if (compare_stage == 2'd2 && take_coarse) begin
+        frequency <= coarse;
+      end
+      if (at_sig && final_known && !final_ready) begin
+        frequency <= final_word;
       end
     end
   end
@@ -144,12 +254,22 @@ module rxfe_nco
   // phase accumulator
   logic [WORD_WIDTH-1:0] phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                  phase_clk;
+
+  rxfe_clock_gate u_phase_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (detect || step),
+    .test_enable (test_enable),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (detect) begin
       phase <= '0;
-    end else if (step) begin
+    end else begin
       phase <= phase + frequency;
     end
   end
@@ -178,22 +298,67 @@ module rxfe_nco
       lookup_sine <= 1'b0;
       lookup_cosine <= 1'b0;
       finish_cosine <= 1'b0;
-      table_value <= '0;
-      table_negate <= 1'b0;
-      sin <= '0;
-      cos <= '0;
     end else begin
       lookup_sine <= step || detect;
       lookup_cosine <= lookup_sine;
       finish_cosine <= lookup_cosine;
+    end
+  end
+
+  // table read and outputs on gated clocks
+  // The table registers are read only in the cycle after a lookup, so they load in the two lookup
+  // cycles alone and hold in between.
+  logic table_clk;
+  logic sine_clk;
+  logic cosine_clk;
+
+  rxfe_clock_gate u_table_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (lookup_sine || lookup_cosine),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  rxfe_clock_gate u_sine_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (lookup_cosine),
+    .test_enable (test_enable),
+    .gated_clk   (sine_clk)
+  );
+
+  rxfe_clock_gate u_cosine_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (finish_cosine),
+    .test_enable (test_enable),
+    .gated_clk   (cosine_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_value <= '0;
+      table_negate <= 1'b0;
+    end else begin
       table_value <= table_read;
       table_negate <= phase[15] ^ (phase[14] & lookup_cosine);
-      if (lookup_cosine) begin
-        sin <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
-      end
-      if (finish_cosine) begin
-        cos <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
-      end
+    end
+  end
+
+  always_ff @(posedge sine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sin <= '0;
+    end else begin
+      sin <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
+    end
+  end
+
+  always_ff @(posedge cosine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cos <= '0;
+    end else begin
+      cos <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
     end
   end
 

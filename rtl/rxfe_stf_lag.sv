@@ -67,8 +67,23 @@ module rxfe_stf_lag
   assign b_write_data = {reduced_i[3*REDUCED_WIDTH +: REDUCED_WIDTH], reduced_q[3*REDUCED_WIDTH +: REDUCED_WIDTH],
                          reduced_i[2*REDUCED_WIDTH +: REDUCED_WIDTH], reduced_q[2*REDUCED_WIDTH +: REDUCED_WIDTH]};
 
+  // the wrapper clock, which the macro and its DOUT registers share, runs in c0 to c3; the DOUT
+  // registers take pair 0 at the end of c1 and pair 1 at the end of c2
+  logic macro_busy;
+  logic macro_clk;
+
+  assign macro_busy = sample_valid || phase != '0;
+
+  rxfe_clock_gate u_macro_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (macro_busy),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   rxfe_sram_2p256x32 u_sram (
-    .clk          (clk),
+    .clk          (macro_clk),
     .a_enable     (a_enable),
     .a_write      (a_write),
     .a_address    (a_address),
