@@ -74,3 +74,10 @@ fails = "bench:run/test=workload,seed=1"
 name = "rearm_dropped"
 patch = "tests/faults/rearm_dropped.patch"
 fails = "bench:run/test=rearm,seed=1"
+
+# The RTL with REARM_OFF left out of the wait must fail the run that checks
+# the field.
+[[fault]]
+name = "rearm_off_dropped"
+patch = "tests/faults/rearm_off_dropped.patch"
+fails = "bench:run/test=rearm_off,seed=1"
