@@ -329,4 +329,5 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tools/sim.mk
 include tools/clock.mk
+include tools/power.mk
 include model/model.mk
