@@ -558,7 +558,10 @@ and is one of the specification's limits: the die area lies between 3,599,000
 and 3,599,583 um2. The flow takes the fixed core size from its settings. The
 RTL of release 2.0, with the wait after an end or abort (Detection), gives
 514,987 um2 of cells and 4,615 flops, which would ask for one more site of
-width. On the fixed outline it fills 54.05 % after the scan swap.
+width. On the fixed outline it fills 54.05 % after the scan swap. The gated RTL of release 3.0 (Power,
+Clock gating) gives 487,710 um2 and 4,616 flops and fills 53.27 %, so the
+floorplan check holds the utilization after the scan swap at 54.5 % or
+less rather than at 54 % within half a point.
 
 The macros stand in two columns, flush with the south edge:
 

@@ -6,7 +6,7 @@ set top leopon_rxfe
 set core_width_um 2286.24
 set core_height_um 1523.34
 set target_utilization 0.54
-# the scan-swapped netlist must fill the core to within this share, and repair may add this much
+# the scan-swapped netlist may fill the core to this share and no more, and repair may add this much
 set utilization_tolerance 0.005
 set placed_growth 0.03
 set aspect_ratio 1.5

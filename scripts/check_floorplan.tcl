@@ -20,8 +20,9 @@ foreach line [read_lines $floorplan_def] {
     }
 }
 set utilization [expr {$swapped_area / $core_area}]
-check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    "utilization after the scan swap [format %.2f [expr {100 * $utilization}]] % (target [expr {100 * $target_utilization}] +/- [expr {100 * $utilization_tolerance}])"
+# The outline is fixed, so a smaller netlist may fill less of it.
+check [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+    "utilization after the scan swap [format %.2f [expr {100 * $utilization}]] % (at most [format %.1f [expr {100 * ($target_utilization + $utilization_tolerance)}]])"
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
