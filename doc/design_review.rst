@@ -344,8 +344,8 @@ placement had run. The review stopped at five faults.
 REARM_OFF change
 ----------------
 
-The plan of release 2.1 (Release 2.1 runs, Plan; the specification's REARM_OFF ECO section as committed in
-a3b6dc5) was reviewed from the requirements, the specification and the
+The plan of release 2.1 (Release 2.1 runs, Plan, which was the
+specification's REARM_OFF ECO section as committed in a3b6dc5) was reviewed from the requirements, the specification and the
 plan's files alone, after the first trial routes of the change (run record
 of release 2.1). The review stopped at five faults.
 
@@ -427,3 +427,89 @@ of release 2.1). The review stopped at five faults.
        that needs a multiplexer or an ``axi_clk`` register uses a farther
        group, another gate type, or the base layers.
      - ``make eco-check-spares`` (``note free`` lines)
+
+Power plan
+----------
+
+The plan of release 3.0 (specification, Power, as committed in e3f85c7) was
+reviewed from the requirements and the specification alone, without the
+RTL or the flow, before any layout run of the revision. The review stopped
+at four faults, and found none in scan and ``test_mode`` with the new gates
+or in the workload as a measure of power (it runs all four antennas at the
+full rate and is busy in about 92 % of its cycles). None of the fixes has
+landed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The gating table lets a gate open "once a packet" where a register
+       loads several times in a packet: ``mac_freq`` takes the restored
+       word in cycle 4 of a hit, the reference word after a miss or an
+       offset over the tolerance, and the final word; the NCO phase is
+       cleared at packet start; ``mac_aid_valid`` restarts the timing
+       count between strobes; an end or abort discards the CORDIC's
+       pending request. A gate whose enable misses any of these changes
+       the function, and the testbench's 13 runs may not reach every one.
+     - high
+     - Every gate's enable is the OR of every condition under which the
+       register's ungated next value can differ from its current value,
+       clears and reset included, and a hold multiplexer goes only where
+       that is proved.
+     - open: an equivalence run of release 2.1's RTL against the gated RTL
+       with each gate modelled as a load enable, or an assertion bound to
+       every gated register; directed cases for the five loads above
+   * - P2
+     - The SRAM clock pins now sit behind the gates of the look-back, the
+       lags and the context engine, whose one leaf level lets a macro lead
+       its input registers by about 0.07 ns at the fast corner, while the
+       macros need 0.343 ns (``A_ADDR``) and 0.385 ns (``A_DIN``) of hold.
+       The plan's earlier SRAM clock cannot happen behind such a gate, so
+       the 779 SRAM input hold cells stay. The specification also quotes
+       the macro hold three ways (Clocking, Flow margins, Hold cells).
+     - medium
+     - Leave the macro clocks ungated and tapped early, and gate only the
+       read data registers, or give each macro a gate of its own at the
+       early tap with the registered macro enable. Take one hold figure
+       from the macro Liberty.
+     - open: a trial clock tree run reporting each macro clock's arrival
+       against its input registers at the fast corner, and ``make
+       hold-causes`` before repair
+   * - P3
+     - A shorter insertion moves the block's ports at the chip: with the
+       chip's clocks as for release 2.1, outputs launch 0.2 to 0.4 ns
+       earlier at the fast corner, where they hold by about 0.1 ns, and the
+       block's own sign-off cannot see it. ``axi_clk`` carries 9 balance
+       buffers sized for 2.676 ns, and the plan does not say how it meets
+       the new mean within 50 ps.
+     - high
+     - Publish the new insertion in the timing views and the integration
+       notes so that the chip is re-timed, or hold the mean insertion with
+       a delay at the root; rebalance ``axi_clk`` in the clock stage as
+       before and report both means.
+     - open: the views of both releases compared at the slow and fast
+       corners (clock-to-output and the clock pin's arrival), and the
+       clock stage's balance line
+   * - P4
+     - The tree as planned cannot be built: a 1,300 um trunk segment adds
+       about 0.4 ns of wire delay and 0.55 ns of slew whatever the driver,
+       so segments stay near 500 um and the trunk takes four or five;
+       a gate with one leaf level reaches at most 64 flops within about
+       90 um, while the groups hold 124 to 1,719 flops spread over the
+       core; and release 1.1's tree came out at 17 to 19 levels against a
+       prediction of 9 to 13 with the same builder. For the input ports,
+       5 % of 1.1 ns is 0.055 ns, so a shorter tree gains them about
+       0.015 ns and their 165 cells stay.
+     - medium
+     - Gates split by place, at most eight leaves within about 150 um
+       each; a trunk segment limit of about 500 um; tree figures quoted
+       only from a trial run.
+     - open: a trial clock tree run on a placed database with the gates,
+       recording levels, insertion, trunk slew and the skew between gated
+       and free flops at both corners
