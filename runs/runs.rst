@@ -120,6 +120,8 @@ release-11  clone of 9db883c (release       release (PASS)   +0.524   0.000    +
 record-10   release-11's build, release     sign-off (PASS)  +0.524   0.000    +0.110   n/a        0            37 nets rerouted, no
             2.1's configuration,                                                                                cell changed
             ``--record``
+layout-1    gated RTL of 6ed1362 on         GDS              +0.827   0.000    +0.112   1 edge     0 router     487,710 um2 synth.,
+            release 2.1's flow                                                                                  14.53 mW (sign-off)
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -136,6 +138,7 @@ spares-6, record-7, release-9 and record-8, release 2.0, with ``integration_figu
 ``decap_figures.txt`` from record-7's layout, which release-9 repeated
 exactly), and ``release21.rst`` (eco-t1 to eco-t4, record-9, release-10,
 release-11 and record-10, release 2.1, with ``integration_figures.txt``
-from release-11's views).
+from release-11's views), and ``release30.rst`` (layout-1 onwards,
+release 3.0).
 The change's routes (eco-) report the flow's own extraction of the changed
 layout; overflow does not apply, since only the changed nets are routed.

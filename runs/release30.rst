@@ -1,0 +1,49 @@
+Release 3.0 runs
+================
+
+Release 3.0 is a new base-layer revision for power (specification, Power).
+This record covers the runs of its plan and layouts, with 8 threads unless
+a run says otherwise. Its first layout ran after the review of the Power
+section (design review, Power plan) and before any of the review's fixes.
+
+layout-1
+--------
+
+The gated RTL of 6ed1362 (103 clock gates, 31,620 synthesized cells,
+487,710 um2, 4,616 flops) on release 2.1's flow and floorplan, in the
+working build, with ``make gds THREADS=6``: synthesis to GDS in 59 s, 0
+router violations, 1 global-route edge over capacity. The flow's own
+figures after its ECO stage:
+
+======================== ======================= =======================
+figure                   release 2.1 (record-9)  layout-1
+======================== ======================= =======================
+setup, slow, func        +0.524 ns               +0.827 ns (flow)
+hold, fast, func         +0.110 ns               +0.112 ns (flow)
+utilization, scan swap   54.05 %                 53.27 %
+power at the workload    23.78 mW                14.53 mW
+core_clk levels          10 to 19 (mean 16.5)    8 to 20 (mean 18.3)
+insertion, slow, flops   2.676 ns (mean)         2.750 ns (mean)
+clock buffers            1,068                   1,441
+clock gates              36                      103
+hold cells               2,849                   2,904
+======================== ======================= =======================
+
+The power figure is sign-off's (``signoff run --only power``, 4.8 minutes,
+in its own folder). Read by cell kind from its instance table: flops
+5.33 mW, clock tree buffers 5.31 mW, other logic 3.03 mW, SRAMs 0.30 mW,
+clock gates 0.26 mW, delay, decap, fill and spares 0.31 mW. The plan
+expected about 15 mW, with 4.9 mW of flops and 5.3 mW of clock buffers; the
+SRAMs fall from 0.93 mW because their clock pins now sit behind the gates
+of their banks, which the plan did not count.
+
+The tree and hold figures (``make clock-tree``, ``make hold-causes`` on the
+views of layout-1) show that gating alone deepens the tree: 4,266 of the
+sinks sit behind a gate, the gates tap the tree at levels 8 to 17 and their
+subtrees end at 17 to 20, and the gated branches took 373 more buffers.
+Hold cells by cause: SRAM inputs 802 (slack without them -0.222 ns
+median), scan paths 1,278, register paths 520, inputs 153, outputs 151.
+This is the starting point of the tree and hold work (review P2 to P4).
+
+Not run on layout-1: the full sign-off, the own checks beyond the views'
+checks, and the project's own power table (``make power-groups``).
