@@ -18,8 +18,8 @@ figures after its ECO stage:
 ======================== ======================= =======================
 figure                   release 2.1 (record-9)  layout-1
 ======================== ======================= =======================
-setup, slow, func        +0.524 ns               +0.827 ns (flow)
-hold, fast, func         +0.110 ns               +0.112 ns (flow)
+setup, slow, func        +0.524 ns               +0.831 ns (sign-off)
+hold, fast, func         +0.110 ns               +0.110 ns (sign-off)
 utilization, scan swap   54.05 %                 53.27 %
 power at the workload    23.78 mW                14.53 mW
 core_clk levels          10 to 19 (mean 16.5)    8 to 20 (mean 18.3)
@@ -45,5 +45,9 @@ Hold cells by cause: SRAM inputs 802 (slack without them -0.222 ns
 median), scan paths 1,278, register paths 520, inputs 153, outputs 151.
 This is the starting point of the tree and hold work (review P2 to P4).
 
-Not run on layout-1: the full sign-off, the own checks beyond the views'
+Sign-off's size and slack checks alone (``--only size,slack``, in their own
+folder) pass: 39 of 39 slack items, setup +0.831 ns at the slow corner and
+hold +0.110 ns at the fast corner, 31,611 synthesized cells.
+
+Not run on layout-1: the rest of the sign-off, the own checks beyond the views'
 checks, and the project's own power table (``make power-groups``).
