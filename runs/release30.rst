@@ -12,8 +12,9 @@ layout-1
 The gated RTL of 6ed1362 (103 clock gates, 31,620 synthesized cells,
 487,710 um2, 4,616 flops) on release 2.1's flow and floorplan, in the
 working build, with ``make gds THREADS=6``: synthesis to GDS in 59 s, 0
-router violations, 1 global-route edge over capacity. The flow's own
-figures after its ECO stage:
+router violations, 1 global-route edge over capacity. Setup, hold and
+power below are sign-off's (checks run alone), the rest the flow's and the
+project's scripts:
 
 ======================== ======================= =======================
 figure                   release 2.1 (record-9)  layout-1
