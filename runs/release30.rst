@@ -50,5 +50,17 @@ Sign-off's size and slack checks alone (``--only size,slack``, in their own
 folder) pass: 39 of 39 slack items, setup +0.831 ns at the slow corner and
 hold +0.110 ns at the fast corner, 31,611 synthesized cells.
 
+Excerpts of the two sign-off runs::
+
+    PASS  power        4 of 4 items passed, 285 s
+    figures: power_mw=14.53
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  slack        39 of 39 items passed, 72 s
+    figures: synth_cells=31611 period_ns=8.474 setup_slack_ns=0.83136 hold_slack_ns=0.10996
+
+.. image:: leopon_rxfe_layout1.png
+   :width: 480
+   :alt: layout-1, the gated RTL routed on release 2.1's flow, spare groups in magenta
+
 Not run on layout-1: the rest of the sign-off, the own checks beyond the views'
 checks, and the project's own power table (``make power-groups``).
