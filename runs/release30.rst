@@ -9,7 +9,7 @@ section (design review, Power plan) and before any of the review's fixes.
 layout-1
 --------
 
-The gated RTL of 6ed1362 (103 clock gates, 31,620 synthesized cells,
+The sources of fbd2a51, whose RTL is 6ed1362's (103 clock gates, 31,620 synthesized cells,
 487,710 um2, 4,616 flops) on release 2.1's flow and floorplan, in the
 working build, with ``make gds THREADS=6``: synthesis to GDS in 59 s, 0
 router violations, 1 global-route edge over capacity. Setup, hold and
