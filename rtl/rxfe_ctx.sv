@@ -185,6 +185,7 @@ module rxfe_ctx
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic                   bank_clk;
+    logic                   array_clk;
     logic                   reads;
     logic                   writes;
     logic                   enable;
@@ -218,8 +219,17 @@ module rxfe_ctx
       .gated_clk   (bank_clk)
     );
 
+    rxfe_clock_gate u_array_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (bank_busy),
+      .test_enable (test_enable),
+      .gated_clk   (array_clk)
+    );
+
     rxfe_sram_1p512x64 u_sram (
       .clk        (bank_clk),
+      .macro_clk  (array_clk),
       .enable     (enable),
       .write      (write),
       .address    (address),

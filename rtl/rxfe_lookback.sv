@@ -262,8 +262,8 @@ module rxfe_lookback
   end
 
   // one buffer per antenna, word {8'b0, I, Q} at n mod 512
-  // the wrapper clock, which the macro and its DOUT registers share, runs in write and read
-  // cycles and in the cycle after a read; DOUT changes only on a read, so the registers see
+  // the macro clock and the DOUT register clock run in write and read cycles and in the
+  // cycle after a read; DOUT changes only on a read, so the registers see
   // every word that a free clock would give them
   logic buffer_busy;
 
@@ -271,6 +271,7 @@ module rxfe_lookback
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_buffer
     logic        buffer_clk;
+    logic        array_clk;
     logic [31:0] write_data;
     logic [31:0] read_data;
     logic [31:0] unused_read;
@@ -283,10 +284,19 @@ module rxfe_lookback
       .gated_clk   (buffer_clk)
     );
 
+    rxfe_clock_gate u_array_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (buffer_busy),
+      .test_enable (test_enable),
+      .gated_clk   (array_clk)
+    );
+
     assign write_data = {8'd0, write_sample[a*2*SAMPLE_WIDTH +: 2*SAMPLE_WIDTH]};
 
     rxfe_sram_2p512x32 u_buffer (
       .clk          (buffer_clk),
+      .macro_clk    (array_clk),
       .a_enable     (write_enable),
       .a_write      (1'b1),
       .a_address    (last_index[8:0]),

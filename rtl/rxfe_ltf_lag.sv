@@ -37,7 +37,7 @@ module rxfe_ltf_lag
   assign write = phase[2];
   assign row = sample_index[7:0];
 
-  // the wrapper clock, which the macros and their DOUT registers share, runs in c0, c1 and c3;
+  // the macro clocks and the DOUT register clocks run in c0, c1 and c3;
   // the DOUT registers take the read data at the end of c1, and the held registers take it
   // from them at the end of c2
   logic macro_busy;
@@ -59,6 +59,7 @@ module rxfe_ltf_lag
     localparam int A1 = 2 * m + 1;
 
     logic        macro_clk;
+    logic        array_clk;
     logic [31:0] a_write_data;
     logic [31:0] a_read_data;
     logic [31:0] b_write_data;
@@ -72,11 +73,20 @@ module rxfe_ltf_lag
       .gated_clk   (macro_clk)
     );
 
+    rxfe_clock_gate u_array_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (macro_busy),
+      .test_enable (test_enable),
+      .gated_clk   (array_clk)
+    );
+
     assign a_write_data = {{PAD{1'b0}}, gained_i[A0*SAMPLE_WIDTH +: SAMPLE_WIDTH], gained_q[A0*SAMPLE_WIDTH +: SAMPLE_WIDTH]};
     assign b_write_data = {{PAD{1'b0}}, gained_i[A1*SAMPLE_WIDTH +: SAMPLE_WIDTH], gained_q[A1*SAMPLE_WIDTH +: SAMPLE_WIDTH]};
 
     rxfe_sram_2p512x32 u_sram (
       .clk          (macro_clk),
+      .macro_clk    (array_clk),
       .a_enable     (enable),
       .a_write      (write),
       .a_address    ({1'b0, row}),

@@ -1,5 +1,8 @@
 module rxfe_sram_1p512x64 (
   input  logic        clk,
+  // same enable as clk, on a gate of its own, so that the layout can clock
+  // the macro ahead of the registers that drive its inputs
+  input  logic        macro_clk,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -10,7 +13,7 @@ module rxfe_sram_1p512x64 (
   logic [63:0] macro_dout;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (enable),
     .A_WEN       (enable & write),
     .A_REN       (enable & ~write),

@@ -1,5 +1,8 @@
 module rxfe_sram_2p256x32 (
   input  logic        clk,
+  // same enable as clk, on a gate of its own, so that the layout can clock
+  // the macro ahead of the registers that drive its inputs
+  input  logic        macro_clk,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [7:0]  a_address,
@@ -16,7 +19,7 @@ module rxfe_sram_2p256x32 (
   logic [31:0] b_dout;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (a_enable),
     .A_WEN       (a_enable & a_write),
     .A_REN       (a_enable & ~a_write),
@@ -33,7 +36,7 @@ module rxfe_sram_2p256x32 (
     .A_BIST_ADDR (8'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (macro_clk),
     .B_MEN       (b_enable),
     .B_WEN       (b_enable & b_write),
     .B_REN       (b_enable & ~b_write),

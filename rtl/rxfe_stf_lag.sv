@@ -67,10 +67,11 @@ module rxfe_stf_lag
   assign b_write_data = {reduced_i[3*REDUCED_WIDTH +: REDUCED_WIDTH], reduced_q[3*REDUCED_WIDTH +: REDUCED_WIDTH],
                          reduced_i[2*REDUCED_WIDTH +: REDUCED_WIDTH], reduced_q[2*REDUCED_WIDTH +: REDUCED_WIDTH]};
 
-  // the wrapper clock, which the macro and its DOUT registers share, runs in c0 to c3; the DOUT
+  // the macro clock and the DOUT register clock run in c0 to c3; the DOUT
   // registers take pair 0 at the end of c1 and pair 1 at the end of c2
   logic macro_busy;
   logic macro_clk;
+  logic array_clk;
 
   assign macro_busy = sample_valid || phase != '0;
 
@@ -82,8 +83,17 @@ module rxfe_stf_lag
     .gated_clk   (macro_clk)
   );
 
+  rxfe_clock_gate u_array_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (macro_busy),
+    .test_enable (test_enable),
+    .gated_clk   (array_clk)
+  );
+
   rxfe_sram_2p256x32 u_sram (
     .clk          (macro_clk),
+    .macro_clk    (array_clk),
     .a_enable     (a_enable),
     .a_write      (a_write),
     .a_address    (a_address),
