@@ -42,12 +42,12 @@ $(PNR_DIR)/4_place.def: $(PNR_DIR)/place.sha
 ROUTE_TIMEOUT ?= 2h
 
 $(PNR_DIR)/5_cts.def: $(PNR_DIR)/cts.sha
-	$(call run_logged,CTS_HOOK=tools/cts_hook.tcl laypnr -exit flow/cts.tcl,$(PNR_DIR)/cts.log)
+	$(call run_logged,CTS_HOOK=tools/cts_hook.tcl REPAIR_HOOK=tools/repair_hook.tcl laypnr -exit flow/cts.tcl,$(PNR_DIR)/cts.log)
 	@$(call no_dropped_constraints,$(PNR_DIR)/cts.log)
 	@grep -h -E '^(cts|5_cts):' $(PNR_DIR)/cts.log
 
 $(PNR_DIR)/6_grt.def: $(PNR_DIR)/grt.sha
-	$(call run_logged,laypnr -exit flow/global_route.tcl,$(PNR_DIR)/grt.log)
+	$(call run_logged,REPAIR_HOOK=tools/repair_hook.tcl laypnr -exit flow/global_route.tcl,$(PNR_DIR)/grt.log)
 	@$(call no_dropped_constraints,$(PNR_DIR)/grt.log)
 	@grep -h -E '^6_grt.*:' $(PNR_DIR)/grt.log
 
@@ -57,7 +57,7 @@ $(PNR_DIR)/7_route.def: $(PNR_DIR)/route.sha
 	@grep -h -E '^7_route:' $(PNR_DIR)/route.log
 
 $(PNR_DIR)/8_eco.def: $(PNR_DIR)/eco.sha
-	$(call run_logged,timeout $(ROUTE_TIMEOUT) laypnr -exit flow/eco.tcl,$(PNR_DIR)/eco.log)
+	$(call run_logged,REPAIR_HOOK=tools/repair_hook.tcl timeout $(ROUTE_TIMEOUT) laypnr -exit flow/eco.tcl,$(PNR_DIR)/eco.log)
 	@$(call no_dropped_constraints,$(PNR_DIR)/eco.log)
 	@grep -h -E '^(eco|8_eco.*):' $(PNR_DIR)/eco.log
 
