@@ -17,10 +17,10 @@ INCLUDE_DIRS := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc)
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl tools/cts_hook.tcl
-GRT_SCRIPTS := flow/settings.tcl flow/common.tcl flow/global_route.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl tools/cts_hook.tcl tools/repair_hook.tcl
+GRT_SCRIPTS := flow/settings.tcl flow/common.tcl flow/global_route.tcl tools/repair_hook.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/detail_route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl tools/repair_hook.tcl
 FINAL_DIR := $(BUILD)/final
 ROUTED_PICTURE := runs/$(TOP)_route.png
 

@@ -7,6 +7,12 @@ set sdc_file $::env(SDC_FILE)
 file mkdir $results/reports
 set_thread_count $::env(THREADS)
 
+# A hook of the layout tool may add its own options to hold repair.
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_HOOK)]} {
+    source $::env(REPAIR_HOOK)
+}
+
 proc read_lines {path} {
     set channel [open $path]
     set lines [split [string trim [read $channel]] \n]

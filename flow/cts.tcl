@@ -9,9 +9,8 @@ load_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # sram clock buffers
-# Left as sinks of their own, the SRAM clock pins get a tree of their own
-# that runs well ahead of the DOUT registers. A buffer beside each macro's
-# clock pins makes them one more sink of the register tree.
+# A buffer beside each macro's clock pins keeps the wire from the macro's
+# gate short and its edge sharp.
 set halo [to_dbu $macro_halo_um]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
@@ -47,6 +46,89 @@ foreach inst [$block getInsts] {
 puts "cts: $index SRAM clock buffers"
 detailed_placement
 
+# macro clock gates
+# Each macro's clock pins hang on a gate of their own, with the enable of the
+# gate of its DOUT registers. The tree builder would balance that gate with
+# the registers, which makes the macro inputs miss hold by about the macro's
+# hold time, so the gate is taken off the tree here and joined to it after
+# the build, some levels ahead of the DOUT gate.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && ([[$iterm getMTerm] getName] eq "CLK" || [[$inst getMaster] getName] ni $::clock_gate_cells)} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match sram_clock_buffer_* [[lindex $loads 0] getName]]} {
+        continue
+    }
+    set buffer_net [[[lindex $loads 0] findITerm X] getNet]
+    set macro ""
+    foreach iterm [$buffer_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro [$iterm getInst]
+        }
+    }
+    if {$macro eq ""} {
+        fail "[$inst getName] drives an SRAM clock buffer without a macro"
+    }
+    set dout_gate ""
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {[$load isInputSignal] && [[$flop getMaster] isSequential]} {
+                set net [[$flop findITerm CLK] getNet]
+                while {$net ne "NULL" && $dout_gate eq ""} {
+                    set driver [driver_iterm $net]
+                    if {$driver eq "NULL"} {
+                        break
+                    }
+                    if {[[[$driver getInst] getMaster] getName] in $clock_gate_cells} {
+                        set dout_gate [$driver getInst]
+                    }
+                    set net [[clock_input [$driver getInst]] getNet]
+                }
+                break
+            }
+        }
+        if {$dout_gate ne ""} {
+            break
+        }
+    }
+    if {$dout_gate eq ""} {
+        fail "no DOUT register gate found for [$macro getName]"
+    }
+    [$inst findITerm CLK] disconnect
+    lappend macro_gates [list $inst $macro $dout_gate]
+}
+puts "cts: [llength $macro_gates] macro clock gates off the tree"
+
 # trees
 # A hook of the layout tool may add its own options for skew and slew. A
 # clock-path transition limit in their place held every trunk net to the
@@ -59,29 +141,133 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance_um \
     {*}$cts_tool_options
 
-# balance the two trees
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set padding 0
-while {1} {
-    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
-    puts "cts: core_clk arrives [format %.3f $gap] ns after axi_clk"
-    if {abs($gap) <= $clock_balance_ns} {
+
+# macro clock gates join the tree
+# Each tries the nets from the DOUT gate's own up towards the root and keeps
+# the first at which the macro inputs hold with the aim before repair, as
+# long as their setup keeps its reserve.
+proc macro_slack {macro corner min_max} {
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni $::sram_clock_pins} {
+            lappend pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set paths [find_timing_paths -path_delay $min_max -corner $corner -to $pins -group_path_count 1]
+    if {![llength $paths]} {
+        fail "no $min_max path into [$macro getName]"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set taps {}
+foreach entry $macro_gates {
+    lassign $entry gate macro dout_gate
+    set nets {}
+    set net [[$dout_gate findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength $nets] <= $macro_tap_levels_max} {
+        lappend nets $net
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set net [[clock_input [$driver getInst]] getNet]
+    }
+    dict set taps [$gate getName] $nets
+}
+set chosen [dict create]
+set last [dict create]
+for {set level 0} {$level <= $macro_tap_levels_max} {incr level} {
+    set open 0
+    foreach entry $macro_gates {
+        lassign $entry gate macro dout_gate
+        set nets [dict get $taps [$gate getName]]
+        if {[dict exists $chosen [$gate getName]] || $level >= [llength $nets]} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL"} {
+            $clock_pin disconnect
+        }
+        $clock_pin connect [lindex $nets $level]
+        incr open
+    }
+    if {!$open} {
         break
     }
+    estimate_parasitics -placement
+    foreach entry $macro_gates {
+        lassign $entry gate macro dout_gate
+        if {[dict exists $chosen [$gate getName]] || $level >= [llength [dict get $taps [$gate getName]]]} {
+            continue
+        }
+        set hold [macro_slack $macro fast min]
+        set setup [macro_slack $macro slow max]
+        if {$setup < $macro_setup_reserve_ns && $level > 0} {
+            dict set chosen [$gate getName] [dict get $last [$gate getName]]
+        } elseif {$hold >= $macro_hold_aim_ns || $level == [llength [dict get $taps [$gate getName]]] - 1
+                || $level == $macro_tap_levels_max} {
+            dict set chosen [$gate getName] [list $level $hold $setup]
+        }
+        dict set last [$gate getName] [list $level $hold $setup]
+    }
+}
+foreach entry $macro_gates {
+    lassign $entry gate macro dout_gate
+    lassign [dict get $chosen [$gate getName]] level hold setup
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex [dict get $taps [$gate getName]] $level]
+    puts "cts: [$macro getName] clocked $level levels ahead of its DOUT gate, hold [format %.3f $hold] ns, setup [format %.3f $setup] ns"
+}
+detailed_placement
+
+# balance the two trees
+# The earlier tree is delayed at its port by the slowest cell of the list
+# that does not overshoot, so that a few cells make up the gap.
+estimate_parasitics -placement
+proc clock_gap {} {
+    return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+}
+set padding 0
+set gap [clock_gap]
+while {abs($gap) > $clock_balance_ns} {
+    puts "cts: core_clk arrives [format %.3f $gap] ns after axi_clk"
     if {$padding >= $clock_balance_max_buffers} {
-        fail "the clock trees stay [format %.3f $gap] ns apart after $padding buffers"
+        fail "the clock trees stay [format %.3f $gap] ns apart after $padding cells"
     }
     set early [expr {$gap > 0 ? "axi_clk" : "core_clk"}]
     set port [$block findBTerm $early]
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set y [expr {[microns [[$block getCoreArea] yMin]] + 5.0}]
-    insert_buffer -buffer_cell $clock_balance_buffer -net [get_nets $early] -location [list $x $y] \
-        -buffer_name clock_balance_$padding -net_name clock_balance_$padding
-    incr padding
+    set name clock_balance_$padding
+    insert_buffer -buffer_cell [lindex $clock_balance_cells 0] -net [get_nets $early] -location [list $x $y] \
+        -buffer_name $name -net_name $name
+    set cell_name ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[string match ${name}* [[$iterm getInst] getName]]} {
+            set cell_name [[$iterm getInst] getName]
+        }
+    }
+    if {$cell_name eq ""} {
+        fail "no balance cell $name at the $early port"
+    }
     estimate_parasitics -placement
+    set last_gap $gap
+    set gap [clock_gap]
+    foreach cell [lrange $clock_balance_cells 1 end] {
+        if {$gap * $last_gap >= 0 || abs($gap) <= $clock_balance_ns} {
+            break
+        }
+        replace_cell [get_cells $cell_name] $cell
+        estimate_parasitics -placement
+        set gap [clock_gap]
+    }
+    incr padding
 }
+puts "cts: core_clk arrives [format %.3f $gap] ns after axi_clk, $padding balance cells"
 
 # clock nets from a port through buffers, inverters and gates
 proc clock_nets {port} {
@@ -156,7 +342,7 @@ report_stage 5_cts_tree placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns {*}$hold_repair_options
 detailed_placement
 check_placement -verbose -report_file_name $results/reports/cts_placement.rpt
 global_connect

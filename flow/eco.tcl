@@ -34,7 +34,7 @@ if {$setup < 0 || $hold < $hold_margin_ns || $limit_violations > 0} {
     global_route -start_incremental
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $hold_margin_ns
+    repair_timing -hold -hold_margin $hold_margin_ns {*}$hold_repair_options
     detailed_placement
 
     # Nets of new, resized or moved cells lose their wires, so that the

@@ -41,7 +41,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns {*}$hold_repair_options
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

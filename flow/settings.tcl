@@ -135,23 +135,29 @@ set spare_grid_um 10.0
 set spare_iterations 12
 
 # clock tree
-# sizes derived in the specification, Clocking
+# sizes derived in the specification, Clocking and Clock tree plan
 set cts_cluster_size 8
-set cts_buffer_distance_um 300.0
+set cts_buffer_distance_um 600.0
 set cts_max_slew_ns 0.2
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew_ns 0.15
 set cts_useful_skew_ns 0.0
 # axi_clk registers exchange data with core_clk registers on aligned edges,
-# so the earlier tree is delayed at its root until the mean arrivals agree
+# so the earlier tree is delayed at its root until the mean arrivals agree,
+# by the slowest cells of this list that do not overshoot
 set clock_balance_ns 0.05
-set clock_balance_buffer sg13g2_buf_8
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
 set clock_balance_max_buffers 20
-# each SRAM clock pin pair hangs on a buffer of its own, which the tree
-# builder balances as one more register-tree sink
+# each SRAM clock pin pair hangs on a buffer of its own behind the macro's gate
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_pins {A_CLK B_CLK}
+# the macro clock gates tap the tree up to this many levels ahead of the DOUT
+# gate, aiming at this hold slack at the macro inputs before repair and
+# keeping this much setup there, see the specification, Clock tree plan
+set macro_tap_levels_max 6
+set macro_hold_aim_ns 0.15
+set macro_setup_reserve_ns 1.0
 set clock_ports {core_clk axi_clk}
 
 # timing repair
