@@ -1,0 +1,47 @@
+# directed tests for the mutation check's survivors
+SURVIVOR_DIR ?= $(BUILD)/survivors
+SURVIVOR_TOP = rxfe_survivor_tb
+SURVIVOR_BENCH = tests/survivors/rxfe_survivor_tb.sv
+SURVIVOR_THREADS ?= 3
+
+# mutant:test
+SURVIVOR_CASES = 12:freq_tol 29:overflow_lag
+
+SURVIVOR_SIM = poppy sim --timescale 1ns/1ps --threads $(SURVIVOR_THREADS) --top $(SURVIVOR_TOP)
+
+.PHONY: survivor-tests
+
+$(SURVIVOR_DIR)/rtl/files.f: $(SIM_RTL) $(SRAM_MODELS) $(CELL_MODEL) $(SURVIVOR_BENCH)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(SIM_RTL) $(SRAM_MODELS) $(CELL_MODEL) $(SURVIVOR_BENCH) > $@
+
+# the mutated module replaces its RTL file in the list
+$(SURVIVOR_DIR)/mutant%/files.f: tests/survivors/mutant%.patch $(SURVIVOR_DIR)/rtl/files.f
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)rtl
+	module=$$(sed -n 's#^+++ b/rtl/\(.*\)\.sv.*#\1#p' $<); \
+	cp rtl/$$module.sv $(dir $@)rtl/ && patch -s -p1 -d $(dir $@) < $< \
+	  && sed "s#^rtl/$$module.sv\$$#$(dir $@)rtl/$$module.sv#" $(SURVIVOR_DIR)/rtl/files.f > $@.tmp \
+	  && ! cmp -s $(SURVIVOR_DIR)/rtl/files.f $@.tmp
+	@mv $@.tmp $@
+
+# A run passes when the simulator exits 0 and the bench's last line is TEST
+# PASS. A mutant counts as caught only when the bench itself reports TEST FAIL,
+# so that a build error or an RTL assertion cannot stand in for the check.
+survivor-tests: $(SURVIVOR_DIR)/rtl/files.f $(foreach case,$(SURVIVOR_CASES),$(SURVIVOR_DIR)/mutant$(word 1,$(subst :, ,$(case)))/files.f)
+	@status=0; \
+	for case in $(SURVIVOR_CASES); do \
+	  mutant=$${case%%:*}; test=$${case##*:}; \
+	  for build in rtl mutant$$mutant; do \
+	    log=$(SURVIVOR_DIR)/$$build/$$test.log; start=$$(date +%s.%N); \
+	    $(SURVIVOR_SIM) --cache $(SURVIVOR_DIR)/$$build/cache -f $(SURVIVOR_DIR)/$$build/files.f +test=$$test > $$log 2>&1; \
+	    code=$$?; seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    last=$$(grep -E '^TEST (PASS|FAIL)$$' $$log | tail -n 1); \
+	    if [ $$build = rtl ]; then \
+	      if [ $$code -eq 0 ] && [ "$$last" = "TEST PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    else \
+	      if [ "$$last" = "TEST FAIL" ] && grep -q 'ERROR' $$log; then verdict=caught; else verdict=MISSED; status=1; fi; \
+	    fi; \
+	    printf '%-8s %-12s %-13s %6.1f s  %s\n' $$verdict $$test $$build $$seconds "$$(grep -m 1 'ERROR' $$log)"; \
+	  done; \
+	done; \
+	exit $$status
