@@ -207,7 +207,7 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
-	scan-shift reset-sim
+	scan-shift reset-sim $(if $(wildcard tools/survivors.mk),survivor-tests)
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The
