@@ -478,9 +478,15 @@ landed yet.
        read data registers, or give each macro a gate of its own at the
        early tap with the registered macro enable. Take one hold figure
        from the macro Liberty.
-     - open: a trial clock tree run reporting each macro clock's arrival
-       against its input registers at the fast corner, and ``make
-       hold-causes`` before repair
+     - fixed in a984c1f (a gate of its own for each macro's clock pins, on
+       the enable of its read data gate) and 7c0e795 (the gate joins the
+       tree up to six levels ahead of the read data gate). Layout-2's clock
+       stage: the nine macros tap 1 to 5 levels ahead and their inputs
+       hold by 0.15 to 0.29 ns at the fast corner before repair; ``make
+       hold-causes``: the macro clock leads its input registers by 0.38 ns
+       at the fast corner, and the class has 19 cells against 779. The
+       specification quotes the macro hold once, from the Liberty
+       (Clocking)
    * - P3
      - A shorter insertion moves the block's ports at the chip: with the
        chip's clocks as for release 2.1, outputs launch 0.2 to 0.4 ns
@@ -510,6 +516,9 @@ landed yet.
      - Gates split by place, at most eight leaves within about 150 um
        each; a trunk segment limit of about 500 um; tree figures quoted
        only from a trial run.
-     - open: a trial clock tree run on a placed database with the gates,
-       recording levels, insertion, trunk slew and the skew between gated
-       and free flops at both corners
+     - run: ten trials of the clock stage on layout-1's placement (run
+       records, release 3.0, Clock stage trials) and layout-2, whose tree
+       has 8 to 11 levels and 1.77 to 2.26 ns at the slow corner with trunk
+       cells up to 600 um apart (``make clock-tree``). Gates are not split
+       by place; each keeps a subtree of its own. The input ports fell from
+       153 hold cells to 54, more than this finding foretold

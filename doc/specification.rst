@@ -498,11 +498,19 @@ scan and test   south   50 %      in both modes
 Clock gates (``rxfe_clock_gate``, a latch-based gate with ``scan_en`` on its
 test enable) hold every register group that loads in fewer than about half
 of the cycles, and the SRAMs of the look-back, the lags and the context
-engine (Power, Clock gating). Each SRAM read port is registered by
-flops at its outputs. The 512-word macros give data 6.4 to 6.7 ns after the
-clock at the slow corner, which leaves about 0.85 ns after derate, uncertainty
-and a scan flop's setup. The macro inputs need up to 1.4 ns of hold at the
-slow corner, so every live macro input gets hold buffers (see Flow margins).
+engine (Power, Clock gating). Each macro's clock pins have a gate of their
+own, on the enable of the gate of its read data registers, so that the
+layout can clock the macro ahead of the registers that drive its inputs.
+Each SRAM read port is registered by flops at its outputs. The 512-word
+macros give data 6.4 to 6.7 ns after the clock at the slow corner, which
+leaves about 0.85 ns after derate, uncertainty and a scan flop's setup when
+the macro and its read data registers share a clock arrival. The macros'
+Liberty asks for up to 1.20 ns of hold on ``A_DIN`` and 1.38 ns on
+``A_ADDR`` at the slow corner and up to 0.48 and 0.64 ns at the fast corner,
+rising with the slews. At the slews of the layout the timer reads 0.31 to
+0.42 ns at the fast corner, so a macro clocked with its input registers
+needs hold cells on every live input, and one clocked about 0.3 ns earlier
+at the fast corner needs almost none (Power, Clock tree plan).
 
 Clock trees
 ^^^^^^^^^^^
@@ -515,23 +523,28 @@ about 90 um) load a ``sg13g2_buf_4`` with 35 fF, which it drives with an
 only on the trunk, where a ``sg13g2_buf_4`` reaches it at 116 fF (about
 650 um of clock wire) and a ``sg13g2_buf_8`` at 237 fF.
 
-Buffers stand at most 300 um apart. At the platform's clock wire figures
-(2.49 ohm and 0.145 fF per um) such a segment into a ``sg13g2_buf_8`` input
-adds 22 ps of Elmore delay and about 31 ps of slew, and the stage takes about
-0.17 ns at the slow corner. With 100 um between buffers and the library's
-84 ps slew aim, ``core_clk`` needed 28 to 30 levels and 3.9 ns (run cts-a).
+Trunk cells stand at most 600 um apart. At the platform's clock wire figures
+(2.49 ohm and 0.145 fF per um) such a segment carries 87 fF and adds about
+70 ps of Elmore delay into a ``sg13g2_buf_8`` input. The tree builder uses
+the distance as a bound, not a spacing: with 300 um it joined far cells in
+pairs and built 17 to 20 levels (layout-1), and with 100 um and the
+library's 84 ps slew aim ``core_clk`` needed 28 to 30 levels and 3.9 ns
+(run cts-a).
 
 ``core_clk`` has 4,501 sinks (4,485 flops and 16 SRAM clock pins), which
 need 5 levels of fanout 8, and its farthest flop lies 2,400 um (Manhattan)
 from the port, which needs 8 segments. A tree of 9 to 13 levels at 0.17 to
 0.23 ns each, 1.6 to 2.6 ns at the slow corner, was expected, with more
-levels behind the clock gates. The routed tree of release 1.1 has 17 to 19
+levels behind the clock gates. Release 3.0's tree meets that (Power, Clock
+tree plan). The routed tree of release 1.1 had 17 to 19
 levels of 0.14 ns on average, since most segments are far shorter than
 300 um (135 um of wire per buffer on average), and 997 buffers. Its latency
-to the flops is 2.699 ns on average at the slow corner (2.606 to 2.804 ns).
-``axi_clk`` has 129 flops, which need 3 levels and 6 segments. Its tree has
-11 levels, and the clock stage adds 7 buffers at its root until its mean
-register arrival is within 50 ps of ``core_clk``'s (13 ps in release 1.1).
+to the flops was 2.699 ns on average at the slow corner (2.606 to 2.804 ns).
+``axi_clk`` has 143 flops, which need 3 levels and 6 segments. The clock
+stage delays its root until its mean register arrival is within 50 ps of
+``core_clk``'s, with the slowest cell of a list (``sg13g2_dlygate4sd3_1`` to
+``sg13g2_buf_8``) that does not overshoot, one delay cell in release 3.0
+where release 1.1 took 7 buffers and release 2.1 nine.
 
 The tree builder may spend no skew on purpose, so that the port registers
 stay near the mean arrival that the port budgets count from, and the skew it
@@ -674,10 +687,11 @@ change in the metal layers alone without a gate of its own.
 
 The gates of release 3.0 and their open share in the workload run (seed 1,
 441,278 cycles) are below. Where the enable is wider than the load
-condition, the inner condition stays. The gates of the look-back, the lags
-and the context engine also clock the macros behind them, whose read data
-registers are loaded in the cycle after a read, so every read cycle and
-the cycle after it are open.
+condition, the inner condition stays. The look-back, the lags and the
+context engine have two gates on one enable for each macro, one for the
+macro's clock pins and one for its read data registers, which are loaded in
+the cycle after a read, so every read cycle and the cycle after it are
+open.
 
 =================== ======================================= ======= ========
 unit and gate       enable                                  flops   open
@@ -689,7 +703,7 @@ combiner            a counted sample, the STF sums          125     6.78 %
                     correlation and bound steps             64      13.6 %
                     a decision, packet and CORDIC request   140     0.5 to 6.8 %
 NCO                 phase step, table and sine/cosine       52      6.3 to 12.6 %
-                    per-packet words and frequency          89      once a packet
+                    per-packet words and frequency          89      0.002 to 0.006 %
 CORDIC              queue and result                        83      0 to 0.01 %
 look-back           buffer banks (with the macros)          96      19.3 %
                     counters, pointers, read address        77      6.3 to 31.9 %
@@ -720,20 +734,46 @@ take two levels, and the gates of release 2.1 tap the tree at levels 10 to
 14 and add a subtree of 3 to 5 levels of their own, so every flop at 17 to
 19 levels is behind a gate. ``axi_clk`` has 9 balance buffers at its root.
 
-The floorplan asks for less. The farthest flop is 2,400 um from the port
-(8 segments of 300 um, fewer with ``sg13g2_buf_8`` and ``sg13g2_buf_16``
-on the trunk, which reach the 0.2 ns slew aim at 237 fF, about 1,300 um of
-clock wire), and 4,545 sinks need 5 levels of fanout 8 (Clock trees). The
-plan is a trunk of 2 to 3 levels, a branching of fanout 4 to 8 in 3 to 4
-levels, one leaf level and one gate level, 9 to 11 levels and 1.6 to
-2.0 ns at the slow corner. Each gate stands at the centre of its flops and
-is a sink of the main tree, with its own leaf level below it, so gated and
-free flops arrive within the tree's skew limit of 0.15 ns.
+The floorplan asks for less. The farthest flop is 2,400 um from the port,
+and 4,545 sinks need 5 levels of fanout 8 (Clock trees). The plan was a
+trunk of 2 to 3 levels, a branching of fanout 4 to 8 in 3 to 4 levels, one
+leaf level and one gate level, 9 to 11 levels and 1.6 to 2.0 ns at the slow
+corner. The review of the plan (Design review, Power plan, P4) showed that a
+trunk segment stays near 500 um whatever its driver, and that a gate with
+one leaf level cannot reach groups spread over the core. The tree is
+therefore left to the builder, with trunk cells up to 600 um apart and each
+gate over a subtree of its own. A trial of the clock stage alone on
+layout-1's placement read 8 to 10 levels with that bound and the other
+settings unchanged, against 17 to 20 at 300 um, and the full layout
+confirmed it (run records, release 3.0).
+
+Release 3.0's tree (layout-2, ``make clock-tree``) reaches the ``core_clk``
+flops through 8 to 11 levels, 9.6 on average, with 1.77 to 2.26 ns of
+insertion at the slow corner (2.04 ns on average), and has 989 buffers
+against 1,441 in layout-1 and 1,068 in release 2.1. 196 flops (4 %) sit at
+8 levels, one below the derived range. The 110 clock gates tap the tree at levels 1 to 8. ``axi_clk``'s 143
+flops sit at 7 and 8 levels, 1.86 to 1.96 ns, behind one balance delay
+cell.
+
+Each macro's clock gate is taken off the tree before it is built, then
+joined to the tree at the first net, from that of the macro's read data
+gate towards the root, at which the macro inputs hold by 0.15 ns before
+repair at the fast corner and keep 1.0 ns of setup at the slow one. In
+layout-2 the nine macros tap 1 to 5 levels ahead of their read data gates,
+and their clock pins arrive 0.85 to 1.61 ns after the port at the slow
+corner (1.13 ns on average), against 2.04 ns for the flops. The read path
+from a macro to its data registers gains that lead, and the setup into the
+macros keeps 2.68 ns or more before repair.
 
 The port budgets count from the mean arrival at the registers (Clocking),
-so a shorter insertion leaves them unchanged. The hold at input ports
-comes from the 5 % early derate on the whole insertion against that mean
-(about 0.1 ns at the fast corner's 1.1 ns) and falls with it.
+so a shorter insertion leaves them unchanged inside the block. At the
+chip the block's ports move with it: release 3.0's registers are clocked
+about 0.64 ns earlier than release 2.1's at the slow corner, and outputs
+launch and inputs are captured that much earlier. The timing views and the
+integration notes give the new insertion, against which the chip's clock
+is balanced (Design review, Power plan, P3). The hold at input ports comes
+from the 5 % early derate on the whole insertion against that mean and
+falls with it.
 
 Hold cells
 ^^^^^^^^^^
@@ -762,14 +802,30 @@ typically), and the 5 % derate falls on about 1 ns of separate path. Of
 the cells, 1,644 came from the repair on the routed database, which reported
 34 failing endpoints before it ran.
 
-The plan cuts each class at its cause. The SRAM clock buffers are driven
-from a tree net about four levels earlier, 0.3 ns earlier at the fast
-corner, which the SRAM read path to the ``DOUT`` registers also gains
-(setup into the macros keeps more than 2.6 ns). Scan and register paths
-gain from gates and leaves that part late in a shallow tree, and the input
-ports from the shorter insertion. The target is at most 1,425 hold cells,
-with hold at the fast corner 0 or more in both modes and the flow's hold
-margin kept.
+Each class is cut at its cause in release 3.0. The macro clocks tap the
+tree ahead of their input registers (Clock tree plan), 0.38 ns at the fast
+corner. Hold repair mends only the ends that miss the 0.1 ns margin and
+leaves those that meet it: on layout-1's routed database the earlier repair
+added 1,660 cells for 79 such ends. The shallower tree parts neighbours
+later and shortens the insertion that the input ports' derate falls on.
+Layout-2 has 781 hold cells (518 buffers, 263 delay cells; ``make
+hold-causes``), against 2,849 in release 2.1 and a target of at most 1,424:
+
+============================= ======= ============ ======================
+cause                         cells   endpoints    slack without the cells
+============================= ======= ============ ======================
+SRAM inputs                   19      16           +0.102 ns (median)
+scan paths (Q to scan input)  470     440          +0.073 ns
+register to register          180     168          +0.081 ns
+output ports                  58      53           +0.028 ns
+input ports                   54      53           +0.076 ns
+============================= ======= ============ ======================
+
+The scan and register classes remain the largest. Their capture clock is
+still 0.15 ns later than the launch clock at the fast corner on those
+paths, so chain order along the clock leaves, not only along the rows,
+would cut them further. Hold at the fast corner stays at 0.1 ns or more in
+the flow, in both modes.
 
 Expected power
 ^^^^^^^^^^^^^^
@@ -1119,8 +1175,8 @@ sign-off.
 Hold is repaired to a margin of 0.1 ns at both corners after the tree, after
 global routing and again on the routed database. The fast corner binds,
 since the cells are 2.28 times faster there than at the slow corner, so a
-delay sized for one corner is far off at the other. The SRAM data inputs
-need 0.95 ns of hold at the slow corner and 0.35 ns at the fast one. The
+delay sized for one corner is far off at the other. The SRAMs are clocked
+early enough that their inputs hold with few cells (Clocking). The
 margin covers what the flow's parasitics miss: on the routed layout the
 fast corner's worst hold slack fell from +0.101 ns on global routes to
 +0.036 ns, and sign-off's fast corner takes the capacitance times 0.88 on top.

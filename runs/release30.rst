@@ -64,3 +64,86 @@ Excerpts of the two sign-off runs::
 
 Not run on layout-1: the rest of the sign-off, the own checks beyond the views'
 checks, and the project's own power table (``make power-groups``).
+
+Clock stage trials
+------------------
+
+The clock stage of layout-1 logs that the builder joins far cells in pairs
+once a tree is deep, and that ``core_clk`` reaches a gate 1.5 ns before its
+last register. The stage alone was run again on layout-1's placement with
+one change at a time, each with its repair at the stage (4 or 3 threads,
+about 40 s each). Levels and buffers are counted from the port to the flop
+clock pins, the latency and skew are the builder's estimate at the slow
+corner, and the hold ends are those under 0.1 ns at the fast corner before
+repair:
+
+================================ ========== ============ ======= ====== =========
+change                           levels     latency (ns) skew    hold   setup
+                                 (mean)                  (ps)    ends   repaired
+================================ ========== ============ ======= ====== =========
+none (layout-1)                  17 to 20   2.66 - 2.78  124     690    +0.726
+                                 (18.4)
+gate copies allowed              17 to 20   2.66 - 2.78  124     690    +0.726
+gates marked as leaves           18 to 21   3.18 - 3.35  169     887    +0.674
+no insertion delay counted       15 to 28   2.31 - 4.26  1,954   1,616  +0.047
+``sg13g2_buf_16`` trunk          15 to 19   2.16 - 2.36  199     695    +0.668
+trunk cells up to 450 um,        12 to 14   1.97 - 2.18  209     545    +0.665
+``sg13g2_buf_16``
+trunk cells up to 600 um         8 to 10    1.65 - 1.80  155     504    +0.754
+                                 (9.0)
+600 um, ``sg13g2_buf_16``        9 to 12    1.80 - 2.01  201     802    +0.386
+trunk cells up to 800 um         7 to 10    1.81 - 1.96  146     840    +0.837
+trunk cells up to 1,000 um       8 to 9     1.94 - 2.13  193     531    +0.803
+================================ ========== ============ ======= ====== =========
+
+The bound of 600 um gives the fewest levels and the shortest latency with
+the fewest hold ends, and longer bounds give no more. It was taken
+alone.
+
+Hold repair on the routed database
+----------------------------------
+
+A first full layout with the 600 um bound and a ``sg13g2_buf_16`` trunk
+still had 2,881 hold cells, 1,628 of them from the repair on the routed
+database, which had found 80 ends under the 0.1 ns margin. The repair was
+run again alone on that database, with the stage's own steps and the
+extracted parasitics, counting the ends under the margin after each step.
+No step before the hold repair moved the count (80: 12 macro inputs, 19
+register paths, 37 outputs, 12 scan paths). The hold repair added 1,628
+cells and left the worst end at +0.114 ns; the layout tool's option to mend
+only the ends under the margin added 68 and left the worst at +0.100 ns. The
+repair had been padding ends that already held by more than the margin
+(run log excerpt)::
+
+    [INFO RSZ-0046] Found 80 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |   0.060 | ...
+        final |     174 |    1628 |            0 |    +0.6% |   0.114 | ...
+
+The option is given to every hold repair of the flow through a hook.
+
+Trial layouts
+-------------
+
+Full layouts in a trial build from the sources of 51e31cc with the changes
+listed, each row from the second on adding to the one above it, all with the
+600 um bound (6 or 8 threads, about 40 s from placement to GDS each):
+
+========================================= ======== ========= ======== =======
+trial                                     hold     setup,    hold,    macro
+                                          cells    slow      fast     class
+========================================= ======== ========= ======== =======
+``sg13g2_buf_16`` trunk, repair as before 2,881    +0.737    +0.114   n/a
+hold repair mends misses at the routed    877      +0.702    +0.100   n/a
+database only
+hold repair mends misses at every stage   818      +0.766    +0.098   n/a
+and each macro on its own gate, tapped    786      +0.742    +0.100   15
+early (RTL of a984c1f)
+and one balance delay cell for axi_clk    781      +0.646    +0.100   19
+========================================= ======== ========= ======== =======
+
+The last is layout-2's flow. The hold cells of the last two are counted by
+``make hold-causes``, the others from the stage logs. The early macro taps
+cut the SRAM input class from about 800 cells to 15 to 19; scan paths (456
+to 470) and register paths (177 to 180) remain the largest classes. With
+the eight balance buffers of the earlier flow ``axi_clk`` had 14 to 15
+levels; the one delay cell gives 7 to 8.
