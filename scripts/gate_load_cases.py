@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Sums the load cases of the lock-step logs for each design.
+
+usage: gate_load_cases.py LOG...
+
+Each case must be reached, with the same loads and changes in the gated RTL
+as in the reference.
+"""
+
+import re
+import sys
+
+if len(sys.argv) < 2:
+    print(__doc__.strip().splitlines()[2], file=sys.stderr)
+    sys.exit(2)
+
+totals = {}
+line_format = re.compile(r"^LOAD CASE (\S+) (\S+) loads (\d+) changes (\d+)$")
+for path in sys.argv[1:]:
+    with open(path) as log:
+        for line in log:
+            match = line_format.match(line.strip())
+            if not match:
+                continue
+            case, scope, loads, changes = match.groups()
+            design = "reference" if ".u_reference." in scope else "gated"
+            entry = totals.setdefault(case, {}).setdefault(design, [0, 0, set()])
+            entry[0] += int(loads)
+            entry[1] += int(changes)
+            entry[2].add(path)
+
+status = 0
+print("%-20s %18s %18s" % ("case", "reference", "gated"))
+for case in sorted(totals):
+    reference = totals[case].get("reference", [0, 0, set()])
+    gated = totals[case].get("gated", [0, 0, set()])
+    verdict = "ok"
+    if reference[:2] != gated[:2]:
+        verdict = "DIFFERS"
+    elif reference[0] == 0:
+        verdict = "NOT REACHED"
+    if verdict != "ok":
+        status = 1
+    print("%-20s %8d / %-7d %8d / %-7d %s" % (case, reference[0], reference[1], gated[0], gated[1], verdict))
+if len(totals) == 0:
+    print("gate_load_cases: no load case in the logs")
+    status = 1
+sys.exit(status)
