@@ -330,4 +330,5 @@ include tools/flow.mk
 -include tools/sim.mk
 include tools/clock.mk
 include tools/power.mk
+include tools/proof.mk
 include model/model.mk
