@@ -15,6 +15,7 @@ LOCKSTEP_VERILATOR = verilator $(filter-out --top-module $(BENCH_TOP),$(VERILATO
 GATE_FAULT = tests/faults/gate_enable_dropped.patch
 
 .PHONY: gate-proof gate-lockstep gate-proof-fault
+.SECONDARY: $(LOCKSTEP_DIR)/rxfe_tb/compare.sv $(LOCKSTEP_DIR)/rxfe_lockstep_tb/compare.sv
 
 # reference sources, and a copy with every module name prefixed for the
 # side-by-side simulation
