@@ -331,4 +331,5 @@ include tools/flow.mk
 include tools/clock.mk
 include tools/power.mk
 include tools/survivors.mk
+include tools/proof.mk
 include model/model.mk
