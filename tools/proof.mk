@@ -3,6 +3,9 @@ PROOF_DIR ?= build/proof
 PROOF_REFERENCE ?= b4d34f1
 PROOF_LIMIT ?= 900
 PROOF_BOXES = tests/gate_proof/boxes.sv
+# the SRAM wrappers stand only inside these units, whose proofs take them in
+PROOF_WITHIN = rxfe_sram_1p512x64:rxfe_ctx rxfe_sram_2p512x32:rxfe_ltf_lag rxfe_sram_2p512x32:rxfe_lookback \
+	rxfe_sram_2p256x32:rxfe_stf_lag
 PROOF_RTL = $(shell tclsh scripts/design_files.tcl design.json files)
 PROOF_UNITS ?= rxfe_dfe_if rxfe_stf_lag rxfe_ltf_lag rxfe_cordic rxfe_framer rxfe_ctx rxfe_lookback rxfe_nco rxfe_combiner \
   rxfe_lane_0 rxfe_lane_1 rxfe_lane_2
@@ -65,7 +68,11 @@ gate-proof: $(foreach unit,$(PROOF_UNITS),$(PROOF_DIR)/units/$(unit)/verdict.txt
 	@changed=$$(for file in $(PROOF_RTL); do cmp -s $$file $(PROOF_DIR)/reference/$$file || basename $$file .sv; done); \
 	status=0; for unit in $$changed; do \
 	  test $$unit = leopon_rxfe && continue; \
-	  grep -q "^$$unit" $(PROOF_DIR)/verdicts.tsv || { echo "$$unit changed and is not proved"; status=1; }; \
+	  grep -q "^$$unit" $(PROOF_DIR)/verdicts.tsv && continue; \
+	  within=$$(printf '%s\n' $(PROOF_WITHIN) | sed -n "s/^$$unit://p"); \
+	  if [ -n "$$within" ] && for outer in $$within; do grep -q "^$$outer	Networks are equivalent" $(PROOF_DIR)/verdicts.tsv || exit 1; done; then \
+	    echo "$$unit proved within" $$within; continue; fi; \
+	  echo "$$unit changed and is not proved"; status=1; \
 	done; \
 	if grep -v -q 'Networks are equivalent' $(PROOF_DIR)/verdicts.tsv; then status=1; fi; \
 	echo "$$(grep -c 'Networks are equivalent' $(PROOF_DIR)/verdicts.tsv) of $(words $(PROOF_UNITS)) unit proofs pass"; \
