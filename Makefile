@@ -214,7 +214,8 @@ ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault 
 # checks are held to the stamps of this build, so that they judge the layout
 # that sign-off judged even if a source changes meanwhile. The reset run
 # takes the routed netlist here, and the synthesized one in CI.
-OWN_CHECKS := check-floorplan check-spares check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim gate-bench)
+OWN_CHECKS := check-floorplan check-spares check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim gate-bench) \
+	$(if $(wildcard tools/proof.mk),gate-proof)
 STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,floorplan.sha place.sha cts.sha grt.sha \
 	route.sha eco.sha)
 LAYOUT_CHECKS :=

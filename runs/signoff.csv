@@ -16,20 +16,3 @@ leopon_rxfe,setup_slack_ns,0.675993
 leopon_rxfe,synth_cells,34963
 leopon_rxfe,timed_endpoints,28779
 leopon_rxfe,wire_length_um,2.64796e+06
-leopon_rxfe_rearm_off,bench_cycles_per_sample,14.75
-leopon_rxfe_rearm_off,bench_lost_samples,0
-leopon_rxfe_rearm_off,bench_restore_latency_bank0_cycles,4
-leopon_rxfe_rearm_off,bench_restore_latency_bank1_cycles,4
-leopon_rxfe_rearm_off,cell_area_um2,697366
-leopon_rxfe_rearm_off,core_area_um2,3.48272e+06
-leopon_rxfe_rearm_off,die_area_um2,3.59958e+06
-leopon_rxfe_rearm_off,excepted_endpoints,8690
-leopon_rxfe_rearm_off,exceptions,6
-leopon_rxfe_rearm_off,hold_slack_ns,0.110003
-leopon_rxfe_rearm_off,max_delays_ns,8.474
-leopon_rxfe_rearm_off,period_ns,8.474
-leopon_rxfe_rearm_off,power_mw,23.7781
-leopon_rxfe_rearm_off,setup_slack_ns,0.524002
-leopon_rxfe_rearm_off,synth_cells,34958
-leopon_rxfe_rearm_off,timed_endpoints,28781
-leopon_rxfe_rearm_off,wire_length_um,2.65007e+06

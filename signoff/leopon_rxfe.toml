@@ -81,3 +81,11 @@ fails = "bench:run/test=rearm,seed=1"
 name = "rearm_off_dropped"
 patch = "tests/faults/rearm_off_dropped.patch"
 fails = "bench:run/test=rearm_off,seed=1"
+
+# A gate enable that misses a load of its registers must fail the proof of
+# the gated RTL against release 2.1's.
+[[fault]]
+name = "gate_enable_dropped"
+patch = "tests/faults/gate_enable_dropped.patch"
+command = "make gate-proof"
+says = "NOT EQUIVALENT"
