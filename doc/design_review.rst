@@ -436,8 +436,8 @@ reviewed from the requirements and the specification alone, without the
 RTL or the flow, before any layout run of the revision. The review stopped
 at four faults, and found none in scan and ``test_mode`` with the new gates
 or in the workload as a measure of power (it runs all four antennas at the
-full rate and is busy in about 92 % of its cycles). None of the fixes has
-landed yet.
+full rate and is busy in about 92 % of its cycles). The fixes and runs of
+release 3.0 stand in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +462,19 @@ landed yet.
        register's ungated next value can differ from its current value,
        clears and reset included, and a hold multiplexer goes only where
        that is proved.
-     - open: an equivalence run of release 2.1's RTL against the gated RTL
-       with each gate modelled as a load enable, or an assertion bound to
-       every gated register; directed cases for the five loads above
+     - run, no miss found: ``make gate-proof`` proves each changed unit
+       of the gated RTL equal to release 2.1's, every gated flop modelled
+       as a flop on the free clock with the gate's enable as its load
+       enable and each macro as a register on its pins (12 of 12, the lane
+       at each of its three parameter values, the SRAM wrappers within
+       their units; unchanged files by identical text, the top by a diff
+       that shows only the new test enables). ``make gate-lockstep`` runs
+       both RTLs side by side over the 13 bench runs and three random
+       runs (0 port and 0 register mismatches) and counts the five loads:
+       all but the CORDIC's discard of a queued request are reached, which
+       the bench never queues (testbench README, Known survivors), so the
+       target fails and that load rests on the unit proof alone. The
+       planted fault ``gate_enable_dropped`` fails the proof
    * - P2
      - The SRAM clock pins now sit behind the gates of the look-back, the
        lags and the context engine, whose one leaf level lets a macro lead
@@ -499,9 +509,14 @@ landed yet.
        notes so that the chip is re-timed, or hold the mean insertion with
        a delay at the root; rebalance ``axi_clk`` in the clock stage as
        before and report both means.
-     - open: the views of both releases compared at the slow and fast
-       corners (clock-to-output and the clock pin's arrival), and the
-       clock stage's balance line
+     - published: the integration notes give release 3.0's clock
+       arrivals beside release 2.1's (0.637 ns earlier at the slow corner,
+       0.227 ns at the fast) and the new window of root skew (-0.317 to
+       +0.130 ns), and the timing views carry the new tree latency.
+       ``axi_clk`` is balanced in the clock stage by one delay cell
+       (``core_clk`` 0.026 ns earlier at the slow corner before routing;
+       0.096 ns later on the routed layout). The clock-to-output of the
+       views of both releases was not compared
    * - P4
      - The tree as planned cannot be built: a 1,300 um trunk segment adds
        about 0.4 ns of wire delay and 0.55 ns of slew whatever the driver,

@@ -4,10 +4,8 @@ Hand-off views
 leopon-rxfe is handed to chip integration as one hard block, ``leopon_rxfe``,
 described by the views below. All of them are built from the routed layout
 that is handed over by ``make views``, which writes them into
-``build/views/`` and checks them. For release 2.1 that is the REARM_OFF
-change's layout (``build/eco/rearm_off/final/leopon_rxfe.def`` and its GDS),
-which the release run passes to the views; ``make views`` alone builds them
-from release 2.0's layout (``build/flow/final/leopon_rxfe.def``). They
+``build/views/`` and checks them. For release 3.0 that is the layout of
+``make gds`` (``build/flow/final/leopon_rxfe.def`` and its GDS). They
 are build products and are not kept in the repository. The tools that run each
 step are listed in ``tools/README.rst``.
 
@@ -200,12 +198,10 @@ are not compared with the GDS. DRC and LVS of the GDS belong to sign-off.
 Metal-only changes
 ------------------
 
-Release 2.1 is such a change (Release 2.1 runs, Plan). Its spare map
-marks each cell ``used`` or ``free`` in a last column (``state``): nine
-spares are used, in groups 53, 55 and 56. Its masks are Metal1 to Metal5 and
-Via1 to Via4 (``make eco-masks`` compares the two GDS files layer by layer);
-every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
-release 2.0.
+Release 2.1 was such a change on release 2.0 (Release 2.1 runs, Plan),
+built from commit 9db883c. Release 3.0 is a new base-layer revision, whose
+spare map lists 1,315 cells in 62 groups, 1,067 spares and 248 tie cells,
+none used (``state`` column).
 
 A later logic change is made in the metal and via masks alone from the spare
 map. For each new gate or register the change takes a spare of that cell from
@@ -227,10 +223,11 @@ layout.
 Rebuilding
 ----------
 
-Release 2.0's layout builds from ``main`` with ``make gds``, and release
-2.1's change on it with ``make eco-layout eco-gds``. ``make release`` builds
-both, judges both configurations and builds and checks the views in the
-release run, after the
+Release 3.0's layout builds from ``main`` with ``make gds``. Releases 2.0
+and 2.1 build from commit 9db883c (``make gds``, then ``make eco-layout
+eco-gds`` for the change). ``make release`` builds the layout, judges it
+with the release bars and builds and checks the views in the release run,
+after the
 sign-off command and from the same layout, together with the figures of the
 integration notes (``make integration-figures``). On its own, ``make views``
 rebuilds the final layout and GDS first when their inputs have changed, then

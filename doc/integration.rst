@@ -18,9 +18,8 @@ Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
-``make integration-figures`` on the views of release 2.1, built from the
-REARM_OFF change's layout in release-11, which reads
-the hand-off views: the scan
+``make integration-figures`` on the views of release 3.0 (layout-2), which
+reads the hand-off views: the scan
 netlist, the SPEF of each corner and the block's constraints, one timer
 session for each corner and mode. The summary it writes is kept in the run
 records as ``runs/integration_figures.txt``, and the decap figures of
@@ -40,20 +39,38 @@ compared with these figures.
 ====== ========== ============ ===== ======= ======= =======
 corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
-slow   core_clk   flops        4545  2.676   2.562   2.801
-slow   core_clk   SRAM clocks  16    2.627   2.567   2.675
-slow   axi_clk    flops        140   2.679   2.594   2.698
-typ    core_clk   flops        4545  1.660   1.577   1.745
-typ    core_clk   SRAM clocks  16    1.618   1.580   1.652
-typ    axi_clk    flops        140   1.676   1.603   1.693
-fast   core_clk   flops        4545  1.100   1.040   1.162
-fast   core_clk   SRAM clocks  16    1.067   1.042   1.088
-fast   axi_clk    flops        140   1.124   1.066   1.139
+slow   core_clk   flops        4548  2.039   1.767   2.257
+slow   core_clk   SRAM clocks  16    1.131   0.849   1.613
+slow   axi_clk    flops        143   1.943   1.861   1.959
+typ    core_clk   flops        4548  1.296   1.120   1.429
+typ    core_clk   SRAM clocks  16    0.722   0.552   1.022
+typ    axi_clk    flops        143   1.209   1.148   1.223
+fast   core_clk   flops        4548  0.873   0.756   0.964
+fast   core_clk   SRAM clocks  16    0.486   0.374   0.692
+fast   axi_clk    flops        143   0.790   0.746   0.801
 ====== ========== ============ ===== ======= ======= =======
 
-The two trees are balanced inside the block: the mean arrivals of
-``core_clk`` and ``axi_clk`` differ by 3 ps at the slow corner, 16 ps at
-typical and 24 ps at fast. The flop counts include the spare flops.
+Release 3.0 clocks its flops 0.637 ns earlier than release 2.1 at the slow
+corner (2.039 against 2.676 ns on average), 0.364 ns at typical and
+0.227 ns at fast, so every port of the block launches and captures that
+much earlier against the chip's clock. A chip tree balanced to release
+2.1's views must be balanced again to these, which the timing models carry.
+The SRAM clock pins run ahead of the flops on purpose (specification,
+Clock tree plan), and no pin, port or macro moved.
+
+The two trees are balanced inside the block at the clock stage, to within
+50 ps at the slow corner before routing. On the routed layout the mean
+arrivals of ``core_clk`` and ``axi_clk`` differ by 96 ps at the slow
+corner, 87 ps at typical and 83 ps at fast, ``core_clk`` the later. The
+flop counts include the spare flops.
+
+Most registers are clocked through clock gates (``rxfe_clock_gate``, 112 in
+all) that open only in the cycles in which their registers load. The gates
+take ``scan_en`` on their test enable, so every flop sees every shift
+clock, and they stay open while their domain's reset is asserted. The
+supply current therefore follows the block's activity more closely than
+in release 2.1: 12.28 mW at the workload in sign-off's power run against
+23.78 mW.
 
 Skew between the clock roots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -69,35 +86,38 @@ and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.341           0.550           5.017           0.658           -0.658 to +0.550
-slow   shift 32.867          0.550           2.341           0.658           -0.658 to +0.550
-typ    func  3.918           0.348           6.256           0.373           -0.373 to +0.348
-typ    shift 35.444          0.348           4.704           0.373           -0.373 to +0.348
-fast   func  5.404           0.237           6.953           0.210           -0.210 to +0.237
-fast   shift 36.930          0.237           6.010           0.210           -0.210 to +0.237
+slow   func  1.347           0.557           4.136           0.732           -0.732 to +0.557
+slow   shift 32.874          0.557           1.939           0.732           -0.732 to +0.557
+typ    func  3.993           0.288           5.687           0.464           -0.464 to +0.288
+typ    shift 35.519          0.288           4.409           0.464           -0.464 to +0.288
+fast   func  5.548           0.130           6.545           0.317           -0.317 to +0.130
+fast   shift 37.074          0.130           5.777           0.317           -0.317 to +0.130
 ====== ===== =============== =============== =============== =============== ===================
 
-Over all corners and modes d may lie between -0.210 and +0.237 ns, so the
-chip may leave at most 0.210 ns of skew between the two roots, either way, on
-top of the uncertainty that the block already assumes. Hold sets the bound in
-both directions, at the fast corner: from the threshold register
-(``u_regs.threshold_field``) to ``u_combiner.factor_b`` (axi to core) and
-from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
-to axi).
+Over all corners and modes d may lie between -0.317 and +0.130 ns, so the
+chip may let ``core_clk`` arrive at most 0.130 ns after ``axi_clk`` and at
+most 0.317 ns before it, on top of the uncertainty that the block already
+assumes. Release 2.1 allowed -0.210 to +0.237 ns, so the window is as wide
+but lies 0.107 ns further towards an early ``core_clk``, since ``core_clk``
+arrives later than ``axi_clk`` inside the block by about as much. Hold sets
+the bound in both directions, at the fast corner: from the threshold
+register (``u_regs.threshold_field``) to ``u_combiner.factor_b`` (axi to
+core) and from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core to
+axi).
 
 The same sessions give the worst slack of each mode, which agrees within
-1 ps with sign-off's on the same layout (record-9) at every
-corner and mode:
+2 ps with sign-off's on the same layout (layout-2) at every corner and
+mode:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
 ====== ===== ================= =================
-slow   func  +0.524            +0.342
-slow   shift +1.080            +0.342
-typ    func  +1.763            +0.184
-typ    shift +3.912            +0.184
-fast   func  +2.099            +0.110
-fast   shift +5.516            +0.110
+slow   func  +0.780            +0.155
+slow   shift +0.896            +0.155
+typ    func  +1.737            +0.121
+typ    shift +3.731            +0.121
+fast   func  +2.128            +0.066
+fast   shift +5.288            +0.066
 ====== ===== ================= =================
 
 Each SPEF view carries its corner's capacitance (1.12, 1.0 and 0.88 times
@@ -174,22 +194,21 @@ chains.
 ===== ====== ===========
 chain flops  clock
 ===== ====== ===========
-0     648    ``core_clk``
+0     649    ``core_clk``
 1     649    ``core_clk``
-2     648    ``core_clk``
+2     649    ``core_clk``
 3     649    ``core_clk``
-4     648    ``core_clk``
+4     649    ``core_clk``
 5     649    ``core_clk``
 6     649    ``core_clk``
-7     138    ``axi_clk``
+7     141    ``axi_clk``
 ===== ====== ===========
 
 The chains include the spare flops (specification, Spare cells), one
-``core_clk`` flop in each of the 59 spare groups and one ``axi_clk`` flop in
-11 of them, so the ``core_clk`` chains hold 59 flops and the ``axi_clk``
-chain 11 flops more than in release 1.2. In release 2.1 one of the
-``axi_clk`` spare flops (``spare_g53_flop_axi``) holds ``CTRL.REARM_OFF``
-and keeps its place in chain 7, so the chains are those of release 2.0.
+``core_clk`` flop in each of the 62 spare groups of release 3.0 and one
+``axi_clk`` flop in 13 of them. ``CTRL.REARM_OFF`` is an ordinary register
+from release 3.0, since release 2.1's change is in the RTL, and every spare
+flop is free again.
 
 No chain changes clock, so none has a lockup latch, and the shift clock must
 reach both clock ports together, within the window of d above.
@@ -240,38 +259,39 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release 2.0 (record-7) the block's
-drop reads 1.13 mV (0.09 %) on ``VDD`` and 0.63 mV on ``VSS``, with the grid
-fed over all its TopMetal1 stripes, so the figure holds only where the
-chip's TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end
-to end and carries about 0.65 mA, so straps at both ends of each stripe add
-about 1.2 mV. The block takes 23.77 mW at the typical corner in the
-testbench's workload run, the decap cells' leakage included.
+own drop above the block adds to it. In release 3.0 (record-11) the block's
+drop reads 1.13 mV (0.09 %) on ``VDD`` and 0.81 mV on ``VSS``, as in release
+2.0 (1.13 and 0.63 mV), with the grid fed over all its TopMetal1 stripes, so
+the figure holds only where the chip's TopMetal2 straps reach every stripe.
+One stripe is 14.6 ohm from end to end and carries about 0.34 mA, so straps
+at both ends of each stripe add about 0.6 mV. The block takes 12.28 mW at
+the typical corner in the testbench's workload run, the decap cells'
+leakage included (23.77 mW in release 2.1).
 
 The block holds its own decoupling in every gap of four or more sites, sized
 in the specification (Power). From ``make decap-figures`` on the layout of
-release 2.0 (record-7):
+release 3.0 (layout-2):
 
 =========== ============================ ============ ============ ============
 figure      cells                        slow         typical      fast
 =========== ============================ ============ ============ ============
-capacitance 95,038 ``sg13g2_decap_8``,   3.34 nF      3.51 nF      3.65 nF
-            7,898 ``sg13g2_decap_4``
-            (1.26 mm2)
-leakage     the same cells               19.5 uW      78.3 uW      290.7 uW
+capacitance 99,216 ``sg13g2_decap_8``,   3.47 nF      3.65 nF      3.79 nF
+            7,252 ``sg13g2_decap_4``
+            (1.31 mm2)
+leakage     the same cells               20.3 uW      81.4 uW      302.1 uW
 =========== ============================ ============ ============ ============
 
 The capacitance is an AC analysis of the kit's cell netlists at each corner's
 supply and temperature, since the kit states none, and the leakage comes
 from the kit's Liberty. The cells' own capacitance and the SRAMs' are not
-counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 53,940
+counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 47,496
 um2 of gaps that no decap cell fits.
 
 Spare cells
 -----------
 
-From release 2.0 the block holds 59 groups of tied spare cells, spread by
-the density of its logic, so that a logic fix can be made in the block's
+From release 2.0 the block holds groups of tied spare cells (62 in release
+3.0, 59 in releases 2.0 and 2.1), spread by the density of its logic, so that a logic fix can be made in the block's
 metal and via masks alone (specification, Spare cells). The spare map,
 ``leopon_rxfe_spares.tsv``, is a hand-off view: it lists every spare cell
 with its group, the group's centre and outline, and its place. A metal-only
@@ -295,7 +315,7 @@ What the chip must provide
   the kit's density rules were not run on it; the chip's fill and density
   check must cover the block's area.
 * Decoupling beyond the block's own. Every free site that a decap cell fits
-  holds ``sg13g2_decap_8`` or ``sg13g2_decap_4``, about 3.5 nF in all (see
+  holds ``sg13g2_decap_8`` or ``sg13g2_decap_4``, about 3.65 nF in all (see
   Supplies), sized in the specification (Power). The chip's decoupling for
   its supply network and package comes on top.
 * SRAM pin antennas. The kit's SRAM LEFs give no antenna gate or diffusion

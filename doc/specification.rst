@@ -852,6 +852,14 @@ buffers further, which this table does not count, and the SRAMs' own clock
 power behind the gates is not counted either. The goal is 19.0 mW or
 less.
 
+Layout-2 reads 12.28 mW in sign-off's power run. ``make power-groups``
+with OpenROAD's power analysis on the same activity reads 12.22 mW: flops
+5.31 mW (4,371 of 4,691 behind a gate), clock tree buffers 3.16 mW, clock
+gates 0.28 mW, hold buffers and delay cells 0.16 mW, other logic 2.94 mW,
+SRAMs 0.29 mW and decap, fill, ties and spare gates 0.08 mW. The flops
+came out as expected, the clock buffers 2.1 mW under it with the shallower
+tree, and the SRAMs 0.6 mW under it behind their gates.
+
 Grid
 ^^^^
 
@@ -945,6 +953,12 @@ under the bound above, which is an upper bound. Their leakage is 19.5 uW at
 the slow corner, 78.3 uW at typical and 290.7 uW at fast (the kit's Liberty;
 the simulations agree within 2 %). Sign-off's power figure at typical
 includes it: 23.77 mW, of which the decap's leakage is 0.33 %.
+
+In release 3.0 (layout-2) the gated RTL and the smaller repair leave more
+sites: 99,216 ``sg13g2_decap_8`` and 7,252 ``sg13g2_decap_4`` (1.31 mm2)
+with 47,496 um2 of plain fill, 3.47 nF at the slow corner, 3.65 nF at
+typical and 3.79 nF at fast, and 20.3, 81.4 and 302.1 uW of leakage.
+Sign-off's power figure at typical, 12.28 mW, includes it (0.66 %).
 
 Test
 ----
