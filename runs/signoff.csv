@@ -3,16 +3,16 @@ leopon_rxfe,bench_cycles_per_sample,14.75
 leopon_rxfe,bench_lost_samples,0
 leopon_rxfe,bench_restore_latency_bank0_cycles,4
 leopon_rxfe,bench_restore_latency_bank1_cycles,4
-leopon_rxfe,cell_area_um2,697366
+leopon_rxfe,cell_area_um2,658103
 leopon_rxfe,core_area_um2,3.48272e+06
 leopon_rxfe,die_area_um2,3.59958e+06
-leopon_rxfe,excepted_endpoints,8690
+leopon_rxfe,excepted_endpoints,8854
 leopon_rxfe,exceptions,6
-leopon_rxfe,hold_slack_ns,0.109722
+leopon_rxfe,hold_slack_ns,0.067411
 leopon_rxfe,max_delays_ns,8.474
 leopon_rxfe,period_ns,8.474
-leopon_rxfe,power_mw,23.7745
-leopon_rxfe,setup_slack_ns,0.675993
-leopon_rxfe,synth_cells,34963
-leopon_rxfe,timed_endpoints,28779
-leopon_rxfe,wire_length_um,2.64796e+06
+leopon_rxfe,power_mw,12.2795
+leopon_rxfe,setup_slack_ns,0.780061
+leopon_rxfe,synth_cells,31580
+leopon_rxfe,timed_endpoints,28949
+leopon_rxfe,wire_length_um,2.42503e+06
