@@ -147,3 +147,58 @@ cut the SRAM input class from about 800 cells to 15 to 19; scan paths (456
 to 470) and register paths (177 to 180) remain the largest classes. With
 the eight balance buffers of the earlier flow ``axi_clk`` had 14 to 15
 levels; the one delay cell gives 7 to 8.
+
+layout-2
+--------
+
+The sources of 7c0e795 (RTL of a984c1f, flow of 7c0e795) in the working
+build, ``make gds THREADS=8``: synthesis to GDS in 41 s, 31,589 synthesized
+cells (488,448 um2, 4,616 flops), 0 router violations, 1 global-route edge
+over capacity after repair. Its final DEF (MD5 eb2f94f7e23a71ac45ffe5237c0bbfd9)
+equals that of trial 4, built with 6 threads in the trial build. The full
+``make signoff`` (48 minutes) passed every check but the record, since
+``runs/signoff.csv`` still held release 2.1's figures (power 12.28 against
+23.77 mW, cell area 658,103 against 697,366 um2, 31,580 against 34,963
+synthesized cells, 2,425,031 against 2,647,955 um of wire), and every own
+check passed. Its worst hold end at the fast corner is the input
+``dfe_i[9]`` into ``u_dfe_if.pin_i[9]`` at +0.067 ns, where the flow reads
++0.100 ns: the repair now stops at the margin, and sign-off's port timing
+reads about 0.03 ns less there than the flow's.
+
+``make clock-tree`` and ``make hold-causes`` on its views: ``core_clk``
+flops at 8 to 11 levels (9.57 mean), 1.767 to 2.257 ns at the slow corner
+(2.039 mean), 989 buffers, 110 gates tapping at levels 1 to 8, SRAM clock
+pins at 0.849 to 1.613 ns; ``axi_clk`` flops at 7 to 8 levels, 1.943 ns
+mean, 38 buffers with the one balance cell; 781 hold cells (SRAM inputs 19,
+scan 470, register 180, outputs 58, inputs 54). ``make power-groups
+POWER_TOOL=openroad`` reads 12.22 mW (flops 5.31, clock buffers 3.16,
+gates 0.28, hold cells 0.16, other logic 2.94, SRAMs 0.29, the rest
+0.08 mW), and release 2.1's layout with its own workload activity 23.72 mW
+in the same script.
+
+record-11
+---------
+
+``make signoff RECORD=1 THREADS=8`` in the working build at f7da03f (the
+layout of layout-2, unchanged; gate proof among the own checks and
+``gate_enable_dropped`` among the planted faults): SIGNOFF PASS, 30 passed,
+in 48 minutes, then every own check passed (floorplan, spares, macro
+release, scan shift, reset run on the routed netlist, gate-level bench,
+gate proof 12 of 12). It renewed ``runs/signoff.csv``, from which release
+2.1's rows had been taken out with its configuration. Excerpt::
+
+    PASS  slack        39 of 39 items passed, 168 s
+    PASS  power        4 of 4 items passed, 734 s
+    PASS  drc          3 of 3 items passed, 1983 s
+    PASS  mutants      2 of 2 items passed, 2198 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 412 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS leopon_rxfe: 30 passed; not applicable: frozen, rebuilt, levels, record
+    figures: ... cell_area_um2=6.581e+05 wire_length_um=2.425e+06 power_mw=12.28
+      period_ns=8.474 setup_slack_ns=0.78006 hold_slack_ns=0.067411 ...
+
+Mutants: 27 of 30 caught (90 %), control 20 of 20; coverage 99.54 % of
+lines and 97.92 % of branches. ``make gate-lockstep`` in the same build:
+16 runs with 0 port and 0 register mismatches, and the target fails because
+the CORDIC's discard of a queued request is not reached in any run.

@@ -122,6 +122,16 @@ record-10   release-11's build, release     sign-off (PASS)  +0.524   0.000    +
             ``--record``
 layout-1    gated RTL of 6ed1362 on         GDS              +0.827   0.000    +0.112   1 edge     0 router     487,710 um2 synth.,
             release 2.1's flow                                                                                  14.53 mW (sign-off)
+cts-t       layout-1's placement, clock     clock stage      +0.754   0.000    +0.100   n/a        n/a          600 um bound: 8 to 10
+            stage alone, ten settings       and repair       (600 um)                                           levels, 504 hold ends
+trial-1..4  600 um bound, hold repair,      GDS              +0.646   0.000    +0.100   0 to 2     0 router     hold cells 2,881 to
+            macro gates, balance cell       (trial build)    to                         edges                   781
+                                                             +0.766
+layout-2    7c0e795 (a984c1f's RTL), the    GDS; sign-off    +0.780   0.000    +0.067   1 edge     0            12.28 mW, 781 hold
+            working build                   (FAIL: record                                                       cells, 8 to 11 levels
+                                            only)
+record-11   layout-2's build, f7da03f,      sign-off (PASS)  +0.780   0.000    +0.067   1 edge     0            renewed signoff.csv;
+            ``make signoff RECORD=1``                                                                           own checks passed
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
