@@ -202,3 +202,30 @@ Mutants: 27 of 30 caught (90 %), control 20 of 20; coverage 99.54 % of
 lines and 97.92 % of branches. ``make gate-lockstep`` in the same build:
 16 runs with 0 port and 0 register mismatches, and the target fails because
 the CORDIC's discard of a queued request is not reached in any run.
+
+release-12
+----------
+
+``make release THREADS=8`` in a fresh clone of 258561d (release 3.0) at
+``/work``, beside the locked files, with an empty build folder and an
+empty HOME, while CI ran on the same commit: exit 0 in 65.6 minutes
+(3,935 s). SIGNOFF PASS with ``--release``: 31 passed, the record among
+them (19 of 19 figures within their bounds of record-11's), faults 5 of 5;
+frozen, rebuilt and levels not applicable. Every own check passed (100
+floorplan checks, 78 spare checks twice, macro release, scan shift, reset
+run, gate-level bench, gate proof 12 of 12), the views and their checks
+at every corner and mode, the six bad views, and the integration and decap
+figures with their bad inputs. The final DEF's MD5,
+eb2f94f7e23a71ac45ffe5237c0bbfd9, equals record-11's and layout-2's; the
+integration and decap figures equal the committed files byte for byte; no
+committed file changed in the clone. The GDS differs from the working
+build's in its MD5 only through the stream's time stamps. Excerpt::
+
+    PASS  faults       5 of 5 items passed, 759 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
+    figures: ... cell_area_um2=6.581e+05 wire_length_um=2.425e+06 power_mw=12.28
+      period_ns=8.474 setup_slack_ns=0.78006 hold_slack_ns=0.067411 ...
+
+CI (``.ci/run`` in another fresh clone of 258561d, empty HOME) passed in
+383 s.

@@ -132,6 +132,9 @@ layout-2    7c0e795 (a984c1f's RTL), the    GDS; sign-off    +0.780   0.000    +
                                             only)
 record-11   layout-2's build, f7da03f,      sign-off (PASS)  +0.780   0.000    +0.067   1 edge     0            renewed signoff.csv;
             ``make signoff RECORD=1``                                                                           own checks passed
+release-12  clone of 258561d (release       release (PASS)   +0.780   0.000    +0.067   1 edge     0            658,103 um2, 12.28 mW;
+            3.0) beside the locked files,                                                                       DEF equals record-11's
+            empty build
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
