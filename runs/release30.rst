@@ -229,3 +229,12 @@ build's in its MD5 only through the stream's time stamps. Excerpt::
 
 CI (``.ci/run`` in another fresh clone of 258561d, empty HOME) passed in
 383 s.
+
+record-12
+---------
+
+``make signoff RECORD=1 THREADS=8`` in release-12's build after the release
+passed, with an empty HOME: SIGNOFF PASS, 30 passed (record not applicable
+in a recording run), every own check passed, gate proof 12 of 12, in 54.9
+minutes. The ``runs/signoff.csv`` that it wrote is byte-identical to the
+committed one from record-11, so the clone's tree stayed clean.

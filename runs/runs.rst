@@ -135,6 +135,8 @@ record-11   layout-2's build, f7da03f,      sign-off (PASS)  +0.780   0.000    +
 release-12  clone of 258561d (release       release (PASS)   +0.780   0.000    +0.067   1 edge     0            658,103 um2, 12.28 mW;
             3.0) beside the locked files,                                                                       DEF equals record-11's
             empty build
+record-12   release-12's build, ``make      sign-off (PASS)  +0.780   0.000    +0.067   1 edge     0            signoff.csv equal to
+            signoff RECORD=1``                                                                                  record-11's
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -151,7 +153,9 @@ spares-6, record-7, release-9 and record-8, release 2.0, with ``integration_figu
 ``decap_figures.txt`` from record-7's layout, which release-9 repeated
 exactly), and ``release21.rst`` (eco-t1 to eco-t4, record-9, release-10,
 release-11 and record-10, release 2.1, with ``integration_figures.txt``
-from release-11's views), and ``release30.rst`` (layout-1 onwards,
-release 3.0).
+from release-11's views), and ``release30.rst`` (layout-1, the clock
+stage trials, trial-1 to trial-4, layout-2, record-11, release-12 and
+record-12, release 3.0, with ``integration_figures.txt`` and
+``decap_figures.txt`` from layout-2, which release-12 repeated exactly).
 The change's routes (eco-) report the flow's own extraction of the changed
 layout; overflow does not apply, since only the changed nets are routed.
