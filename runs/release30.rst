@@ -238,3 +238,18 @@ passed, with an empty HOME: SIGNOFF PASS, 30 passed (record not applicable
 in a recording run), every own check passed, gate proof 12 of 12, in 54.9
 minutes. The ``runs/signoff.csv`` that it wrote is byte-identical to the
 committed one from record-11, so the clone's tree stayed clean.
+
+Excerpt of record-12::
+
+    PASS  slack        39 of 39 items passed, 326 s
+    PASS  power        4 of 4 items passed, 1446 s
+    PASS  drc          3 of 3 items passed, 2115 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 456 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS leopon_rxfe: 30 passed; not applicable: frozen, rebuilt, levels, record
+    figures: ... cell_area_um2=6.581e+05 wire_length_um=2.425e+06 power_mw=12.28
+      period_ns=8.474 setup_slack_ns=0.78006 hold_slack_ns=0.067411 ...
+
+The routed picture of the release layout is ``runs/leopon_rxfe_route.png``
+(layout-2, whose DEF release-12 and record-12 rebuilt exactly).
