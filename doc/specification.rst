@@ -1210,3 +1210,186 @@ Decap
 
 The decap amount is derived under Power (Decoupling): every gap of four or
 more sites.
+
+Single-port derivative
+----------------------
+
+The single-port derivative is the same block for a cost-reduced chip. It
+keeps the function, the ports, the clocks, the modes, the port budgets and
+the sign-off bars of the base, and replaces the seven two-port macros by
+single-port macros of the same depth and width on a smaller outline. Its
+sign-off configuration is ``leopon_rxfe_1p``, with its own design list and
+build folder. The top module stays ``leopon_rxfe``, so the testbench runs on
+it unchanged. The base is built from the same files and is not changed by
+the derivative.
+
+Memories
+^^^^^^^^
+
+============= ======================================= ======================================= ===============
+memory        base                                    derivative                              size (um)
+============= ======================================= ======================================= ===============
+context banks 2 x ``RM_IHPSG13_1P_512x64_c2_bm_bist`` unchanged                               784.48 x 191.34
+look-back     4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 4 x ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 416.64 x 191.34
+LTF lag       2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 2 x ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 416.64 x 191.34
+STF lag       1 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 1 x ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 416.64 x 118.78
+============= ======================================= ======================================= ===============
+
+The macros take 828,012 um2 instead of 1,300,372 um2. The withdrawn
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` stays out of both configurations.
+
+The derivative's units keep the cycle timing of the base at every unit
+output. A lag line shows the same lagged samples in the same cycles, and
+the look-back's playback data arrive in the same cycles, so the lanes,
+the combiner and the framer do not change, and neither do the throughput,
+the latency and the restore figures of the testbench. Only the lag units
+and the look-back's macro wrapper have files of their own in the
+derivative.
+
+Accesses in a slot
+^^^^^^^^^^^^^^^^^^
+
+Strobes of ``dfe_valid`` are at least 14 cycles apart (interface document,
+DFE), so a sample slot has at least 14 cycles. Cycle ``c0`` is the slot's
+``sample_valid`` cycle, as in the lanes. The gained samples ``y`` are stable
+from ``c3`` and the reduced samples ``s`` from ``c3`` for every value of
+``LANES``, until ``c1`` of the next slot.
+
+=============== ============================ =================================== ===================================
+macro           base, per slot               derivative, per slot                worst burst on the one port
+=============== ============================ =================================== ===================================
+look-back       1 write, up to 2 reads       same                                a read and the write in one cycle,
+                                                                                 then one free cycle
+LTF lag, each   2 reads in ``c0``,           2 writes (``c3``, ``c4``),           4 accesses in ``c3`` to ``c6``
+                2 writes in ``c3``           2 reads (``c5``, ``c6``)
+STF lag         4 reads in ``c0``, ``c1``,   2 reads (``c0``, ``c1``), 2 writes   6 accesses in ``c0`` to ``c6``
+                2 writes in ``c3``           (``c3``, ``c4``), 2 reads (``c5``,
+                                             ``c6``)
+context banks   unchanged                    unchanged                           unchanged
+=============== ============================ =================================== ===================================
+
+The schedules do not depend on the traffic. A packet start with playback
+above the nominal lag gives the look-back its largest load, two reads and a
+write in a slot, which the port serves in at most four of the slot's
+cycles. A context restore, the framer's request for single rate and a stall
+on the FFT side only use the context banks or lower the number of
+look-back reads. A core reset in mid-traffic clears every schedule and
+pending write. An access cut by the reset may leave its row undefined,
+which is harmless, because the lag lines treat every row as unwritten
+until ``sample_fill`` passes its lag and the look-back reads only samples
+written after its detection. The AXI reset does not reach these units.
+
+Lag lines
+^^^^^^^^^
+
+A lag line reads the oldest sample of a row before the new sample
+overwrites it. The base reads the row of sample ``n`` in ``c0`` of slot
+``n``. With one port, the derivative reads the row of sample ``n + 1`` in
+slot ``n``, after that slot's writes, and keeps the word in a prefetch
+register until slot ``n + 1`` needs it. This works because
+``sample_index`` counts strobes and the next sample's row is the current
+row plus one. The prefetched word is the one the base would read, because
+no write reaches that row between the prefetch and the next slot. After a
+core reset nothing was prefetched for sample 0, and the prefetch register
+reads zero, which the lanes ignore since the row is unwritten.
+
+The LTF lag keeps antenna ``2m`` of macro ``m`` in rows 0 to 255 and antenna
+``2m + 1`` in rows 256 to 511, as the base does. In slot ``n`` it writes
+``y[n]`` of the first antenna in ``c3`` and of the second in ``c4``, and
+reads ``y[n - 255]`` of the first and second antenna in ``c5`` and ``c6``.
+The read data register takes them at the ends of ``c6`` and ``c7``. The first
+word moves to a prefetch register at the end of ``c7``, and the second stays
+in the read data register. Both pass to the held registers at the end of
+``c2`` of the next slot, the same cycle as in the base.
+
+The STF lag keeps antennas 0 and 1 in rows 0 to 127 and antennas 2 and 3 in
+rows 128 to 255. In slot ``n`` it reads ``s[n - 64]`` of the first and the
+second pair in ``c0`` and ``c1``, writes ``s[n]`` of the two pairs in ``c3``
+and ``c4``, and reads ``s[n - 127]`` of the two pairs in ``c5`` and ``c6``
+into two prefetch registers. The first pair's held registers take their
+lag-64 word from the read data register and their lag-128 word from its
+prefetch register at the end of ``c2``, and the second pair's at the end of
+``c3``, as in the base.
+
+Look-back write buffer
+^^^^^^^^^^^^^^^^^^^^^^
+
+The look-back's wrapper keeps the two-port interface of the base on one
+single-port macro. A write goes to the macro at once unless a read takes
+the port in the same cycle. Then the write waits in a one-entry buffer and
+goes in the next clocked cycle. The look-back's write registers hold the
+address and the data until the next sample, at least 14 cycles later, so
+the buffer holds only a pending flag. A read never waits, so the playback
+data arrive in the same cycles as in the base. The macro's clock runs in
+the cycle after each read (the look-back's ``fetch``), and the pending
+write uses that cycle. No read can fall in it, because reads are at least
+three cycles apart, and no write either, because writes are at least 14
+cycles apart. The buffer therefore never holds more than one write.
+
+Playback catch-up is the same as in the base (Look-back and playback).
+Above the nominal lag the playback reads two samples per slot against one
+write, so the lag falls by one per slot and a stall of ``S`` slots is won
+back in ``S`` slots. A stall of up to ``510 - nominal lag`` slots is
+absorbed before the write that would make the lag 511 aborts the packet.
+
+Hazards
+^^^^^^^
+
+Each hazard of the single port is covered by an assertion in the RTL,
+which the testbench runs in every run, and by the runs themselves, which
+compare every output with the model.
+
+=============================================== ==================================================
+hazard                                          cover
+=============================================== ==================================================
+a read of an address whose write is pending     the wrapper asserts that a read never names the
+                                                pending address, and the lag rule keeps every read
+                                                at least one sample behind the write
+a write and a read of one address in one cycle  the wrapper asserts that their addresses differ,
+                                                as the base's two-port wrapper does
+a buffer that could fill                        the wrapper asserts that no write arrives while
+                                                one is pending and a read takes the port
+write data or address changing while pending    the wrapper asserts that both are unchanged until
+                                                the pending write goes
+a slot too short for a lag line's schedule      each lag unit asserts that ``sample_valid`` comes
+                                                only with its schedule idle
+a next sample that is not in the prefetched row each lag unit asserts that ``sample_index`` at
+                                                ``sample_valid`` is the prefetched row's sample
+a read and a write of the lag port in one cycle each lag unit asserts that its read and write
+                                                cycles never overlap
+=============================================== ==================================================
+
+The order of a write and a read in one cycle is the base wrapper's: the
+read returns the old word, since their addresses differ. In the derivative
+the read goes first and the write follows one cycle later.
+
+Floorplan of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan follows the base (Floorplan) with the new macro shapes. The
+columns keep their macros, their order from the south edge, their
+orientations and their channels. Column A is as wide as a context bank
+(784.48 um), and the narrower lag macros are placed at its west edge, so
+the space east of them joins the centre band. Column B is as wide as a
+look-back macro (416.64 um). The channel heights follow the base's rule
+with the same bound shares of the units, over the new column widths. The
+bands beside the columns keep their shares of the free width (west 0.35,
+centre 0.40, east 0.25). Pins are on the same edges in the same order.
+
+The outline comes from the Floorplan formula at the derivative's RTL
+freeze, at 1.5 to 1 and 54 %, with the same 15 um margin, and is then fixed.
+
+The grid, the spare groups and the decap follow the base's rules (Grid,
+Spare cells, Decoupling) on the new outline.
+
+Expected power
+^^^^^^^^^^^^^^
+
+The kit's Liberty gives a single-port macro the same energy per access as
+a two-port one of the same shape (42.3 pJ a write and 36.0 pJ a read at
+512 by 32, 33.4 and 26.0 pJ at 256 by 32), and the derivative makes the
+same number of accesses per slot, so the SRAM group stays near the base's
+0.29 mW. Macro leakage falls from 2.9 to 2.1 uW. The lag units change a
+few dozen flops on gated clocks, and the smaller outline shortens the
+clock tree and the signal wires. The derivative is expected at about the
+base's 12.28 mW, within the goal of 12.5 mW.
