@@ -1,28 +1,41 @@
 TOP := leopon_rxfe
-DESIGN_JSON ?= design.json
 LANES ?= 3
 THREADS ?= 8
 
-BUILD ?= build/flow
+# The base, or with CONFIG=1p the single-port derivative, which has its own
+# design list, flow settings, sign-off configuration and build folders.
+CONFIG ?= base
+ifeq ($(CONFIG),base)
+VARIANT :=
+else ifeq ($(CONFIG),1p)
+VARIANT := _1p
+else
+$(error CONFIG is base or 1p, not $(CONFIG))
+endif
+export FLOW_VARIANT := $(CONFIG)
+VARIANT_SETTINGS := $(if $(VARIANT),flow/settings$(VARIANT).tcl)
+
+DESIGN_JSON ?= $(if $(VARIANT),designs/$(TOP)$(VARIANT).json,design.json)
+BUILD ?= build/flow$(VARIANT)
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 FAULT_DIR := $(BUILD)/faults
 SDC_FILE := constraints/leopon_rxfe.sdc
-SIGNOFF_CONFIG := signoff/leopon_rxfe.toml
-PICTURE := runs/$(TOP)_place.png
+SIGNOFF_CONFIG := signoff/$(TOP)$(VARIANT).toml
+PICTURE := runs/$(TOP)$(VARIANT)_place.png
 
 RTL_FILES := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files)
 INCLUDE_DIRS := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc)
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl tools/cts_hook.tcl tools/repair_hook.tcl
-GRT_SCRIPTS := flow/settings.tcl flow/common.tcl flow/global_route.tcl tools/repair_hook.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/detail_route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl tools/repair_hook.tcl
+PLACE_SCRIPTS := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl flow/cts.tcl tools/cts_hook.tcl tools/repair_hook.tcl
+GRT_SCRIPTS := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl flow/global_route.tcl tools/repair_hook.tcl
+ROUTE_SCRIPTS := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl flow/detail_route.tcl
+ECO_SCRIPTS := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl flow/eco.tcl tools/repair_hook.tcl
 FINAL_DIR := $(BUILD)/final
-ROUTED_PICTURE := runs/$(TOP)_route.png
+ROUTED_PICTURE := runs/$(TOP)$(VARIANT)_route.png
 
 export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
@@ -176,10 +189,12 @@ check-spares: $(FINAL_DIR)/$(TOP).def
 # The floorplan check must fail on a placement whose first SRAM is turned
 # over, and the spare check on one without the group that alone serves the
 # most logic cells.
+TURNED_MACRO := $(if $(VARIANT),RM_IHPSG13_1P_512x32_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist)
+
 check-floorplan-fault: $(PNR_DIR)/4_place.def
 	@mkdir -p $(FAULT_DIR)
-	awk '!done && / RM_IHPSG13_2P_512x32_c2_bm_bist .*\) FS \+/ { sub(/\) FS \+/, ") N +"); done = 1 } \
-		!done && / RM_IHPSG13_2P_512x32_c2_bm_bist .*\) N \+/ { sub(/\) N \+/, ") FS +"); done = 1 } { print }' \
+	awk '!done && / $(TURNED_MACRO) .*\) FS \+/ { sub(/\) FS \+/, ") N +"); done = 1 } \
+		!done && / $(TURNED_MACRO) .*\) N \+/ { sub(/\) N \+/, ") FS +"); done = 1 } { print }' \
 		$(PNR_DIR)/4_place.def > $(FAULT_DIR)/turned_macro.def
 	@! cmp -s $(PNR_DIR)/4_place.def $(FAULT_DIR)/turned_macro.def
 	! PLACE_DEF=$(FAULT_DIR)/turned_macro.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULT_DIR)/turned_macro.log 2>&1
@@ -230,7 +245,7 @@ signoff: $(FINAL_DIR)/$(TOP).gds $(ROUTED_PICTURE) equivalence equivalence-route
 
 # Clock, supply and scan figures of the hand-off views for the integration
 # notes: one timer session for each corner and mode, then a summary.
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= build/views$(VARIANT)
 FIGURE_CORNERS := slow typ fast
 FIGURE_MODES := func shift
 FIGURE_FILES := $(foreach corner,$(FIGURE_CORNERS),$(foreach mode,$(FIGURE_MODES),$(VIEWS_DIR)/work/figures_$(corner)_$(mode).txt))

@@ -192,3 +192,8 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 # views
 # corner factors over the nominal extraction, see the specification, Flow margins
 set view_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# the single-port derivative's own settings
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne "base"} {
+    source flow/settings_$::env(FLOW_VARIANT).tcl
+}
