@@ -537,3 +537,79 @@ release 3.0 stand in the last column.
        cells up to 600 um apart (``make clock-tree``). Gates are not split
        by place; each keeps a subtree of its own. The input ports fell from
        153 hold cells to 54, more than this finding foretold
+
+Single-port derivative
+----------------------
+
+The plan of the single-port derivative (specification, Single-port
+derivative, as first committed in ef92d7e) was reviewed from the
+requirements and the specification alone, without RTL or flow, before the
+derivative's RTL was written. The review stopped at five faults. It found
+the access bursts, stale data around the buffer and the prefetch, the
+playback's catch-up, the DFE port budget, the hold at the macro inputs and
+the outline's arithmetic sound (core 1959.84 by 1307.88 um, die 2,662,167
+um2, column A 1,275 um and column B 1,221 um high at the base's synthesis
+figures), with one wording fix on the catch-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan does not say over which width a channel beside a narrow
+       lag macro is sized. Over the macro's 416.64 um the LTF 1 channel
+       needs 321 um and column A would stand 117 um above the core. Over
+       the full column it fits, but only 33 um remain north of column A
+       and 87 um north of column B (173 and 358 um in the base), where the
+       context engine's output registers and the AXI slave sat.
+     - medium
+     - Channels are bands across the full column width. The output
+       registers and the AXI slave sit in the bands beside the columns'
+       north ends (specification, Floorplan of the derivative).
+     - the floorplan check's channel report and utilization bound, and
+       the placement growth of the derivative's layout run
+   * - S2
+     - Expected power keeps the SRAM group at 0.29 mW, while the quoted
+       access energies give 653 pJ a slot, or 5.2 mW at 8 Msps. If the
+       read data gates of the lag units opened in every macro cycle, they
+       would add about 0.22 mW, the whole margin to the 12.5 mW goal.
+     - medium
+     - The SRAM figure is stated as the power run's reading, not a
+       measure of access energy, and listed open. Read data registers are
+       clocked only after reads, fewer flop-cycles than the base. The read
+       enable is low on every write.
+     - the derivative's sign-off power run and the power by group of its
+       layout
+   * - S3
+     - Nothing named makes a playback read meet a write, so the buffer
+       and its assertions might never be exercised, and mutants of the
+       buffer would survive.
+     - medium
+     - Cover properties for a write that waits and one that goes. Unit
+       lockstep benches against the base's units, with a stall released at
+       each of the 14 phases of a slot, the smallest nominal lag and a core
+       reset with a write pending. A planted fault drops the buffer.
+     - ``make unit-lockstep`` (collision count per run, fails at 0), the
+       fault ``write_buffer_dropped``, mutants on the derivative's RTL
+   * - S4
+     - The plan said the look-back reads only samples written after its
+       detection. Playback starts up to 255 samples before it (``p0 = d -
+       OFFSET``), and the gates are open during reset, so the macros see
+       their clock then.
+     - low
+     - The reason is restated: indices count from the reset, so every
+       read sample is written after it. The registers that drive the macro
+       enables are reset, and each lag unit asserts no enable in reset.
+     - the lag units' reset assertion in every testbench run; the reset
+       cases of ``make unit-lockstep``
+   * - S5
+     - The interface document's row for a two-port macro does not cover
+       the derivative, whose look-back read and write meet on one port.
+     - low
+     - A row for the derivative (interface document, Where requests meet).
+     - ``make unit-lockstep``

@@ -272,6 +272,10 @@ two-port macro, both ports on one address        never happens: lag schedules re
                                                  word in an earlier cycle than they write the
                                                  newest at that address, and playback stays
                                                  clear of the write address (lag below 512)
+single-port derivative, a look-back read and     the read goes first and the write one cycle
+write in one cycle                               later, from a one-entry buffer; the addresses
+                                                 differ as above, and the lag lines never put
+                                                 a read and a write in one cycle
 AXI read and write of one register, same cycle   the read returns the value before the write
 AXI access while either domain is in reset       not accepted: every ready is low
 AXI valid first raised in the first open         accepted as in any cycle: ``axi_awready`` or

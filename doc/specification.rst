@@ -1274,10 +1274,13 @@ write in a slot, which the port serves in at most four of the slot's
 cycles. A context restore, the framer's request for single rate and a stall
 on the FFT side only use the context banks or lower the number of
 look-back reads. A core reset in mid-traffic clears every schedule and
-pending write. An access cut by the reset may leave its row undefined,
-which is harmless, because the lag lines treat every row as unwritten
-until ``sample_fill`` passes its lag and the look-back reads only samples
-written after its detection. The AXI reset does not reach these units.
+pending write, and the registers that drive the macro enables are reset,
+so no macro is accessed while the reset is asserted. An access cut by the
+reset may leave its row undefined. That is harmless, because the lag lines
+treat every row as unwritten until ``sample_fill`` passes its lag, and the
+look-back reads only samples whose index counts from the reset (``p0`` is
+at least 0), which are all written after it. The AXI reset does not reach
+these units.
 
 Lag lines
 ^^^^^^^^^
@@ -1326,11 +1329,14 @@ write uses that cycle. No read can fall in it, because reads are at least
 three cycles apart, and no write either, because writes are at least 14
 cycles apart. The buffer therefore never holds more than one write.
 
-Playback catch-up is the same as in the base (Look-back and playback).
-Above the nominal lag the playback reads two samples per slot against one
-write, so the lag falls by one per slot and a stall of ``S`` slots is won
-back in ``S`` slots. A stall of up to ``510 - nominal lag`` slots is
-absorbed before the write that would make the lag 511 aborts the packet.
+Playback catch-up is the same as in the base (Look-back and playback),
+since every read and the overflow abort fall in the same cycles. Above the
+nominal lag the playback reads two samples per slot against one write, so
+the lag falls by one per slot and a stall of ``S`` slots is won back in
+``S`` slots, except in the single-rate window after SIG and while the
+playback waits for the final word, where it reads at most one. A stall of
+up to ``510 - nominal lag`` slots is absorbed before the write that would
+make the lag 511 aborts the packet.
 
 Hazards
 ^^^^^^^
@@ -1363,6 +1369,16 @@ The order of a write and a read in one cycle is the base wrapper's: the
 read returns the old word, since their addresses differ. In the derivative
 the read goes first and the write follows one cycle later.
 
+The write buffer is used only when a playback read meets the write of a
+new sample, which the testbench's runs reach at random phases. The wrapper
+has cover properties for a write that waits and for a pending write that
+goes. The unit lockstep benches run each changed unit beside the base's
+unit on the same legal traffic and compare every output in every cycle,
+with directed look-back cases: a long stall on the FFT side released at
+each of the 14 phases of a slot, the smallest nominal lag, and a core
+reset in the cycle in which a write is pending. Each lag unit also asserts
+that no macro enable is high while the core reset is asserted.
+
 Floorplan of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1372,9 +1388,18 @@ orientations and their channels. Column A is as wide as a context bank
 (784.48 um), and the narrower lag macros are placed at its west edge, so
 the space east of them joins the centre band. Column B is as wide as a
 look-back macro (416.64 um). The channel heights follow the base's rule
-with the same bound shares of the units, over the new column widths. The
-bands beside the columns keep their shares of the free width (west 0.35,
-centre 0.40, east 0.25). Pins are on the same edges in the same order.
+with the same bound shares of the units, over the full column width, as
+a channel is a band across its column. The bands beside the columns keep
+their shares of the free width (west 0.35, centre 0.40, east 0.25). Pins
+are on the same edges in the same order.
+
+The smaller core leaves less room north of the columns than the base's
+173 um (column A) and 358 um (column B). The context engine's output
+registers and the AXI slave with the register file then sit in the bands
+beside the columns' north ends, which are free of macros, and the MAC and
+AXI pins stay over their columns. The floorplan check bounds the
+utilization after the scan swap, and the placement's growth is read from
+the layout run.
 
 The outline comes from the Floorplan formula at the derivative's RTL
 freeze, at 1.5 to 1 and 54 %, with the same 15 um margin, and is then fixed.
@@ -1387,9 +1412,21 @@ Expected power
 
 The kit's Liberty gives a single-port macro the same energy per access as
 a two-port one of the same shape (42.3 pJ a write and 36.0 pJ a read at
-512 by 32, 33.4 and 26.0 pJ at 256 by 32), and the derivative makes the
-same number of accesses per slot, so the SRAM group stays near the base's
-0.29 mW. Macro leakage falls from 2.9 to 2.1 uW. The lag units change a
-few dozen flops on gated clocks, and the smaller outline shortens the
-clock tree and the signal wires. The derivative is expected at about the
-base's 12.28 mW, within the goal of 12.5 mW.
+512 by 32, 33.4 and 26.0 pJ at 256 by 32, with the read enable low on a
+write), and the derivative makes the same number of accesses per slot.
+Those energies give about 653 pJ a slot, or 5.2 mW at 8 Msps, while the
+sign-off power run of release 3.0 reads 0.29 mW for the nine macros. The
+run weighs the macros' clock-pin energies by its own activity of their
+enable pins, so its SRAM figure is not a measure of their access energy,
+and this is listed as open. Either way the derivative does not change
+it. Macro leakage falls from 2.9 to 2.1 uW.
+
+The read data registers of the lag units are clocked only after reads:
+the LTF lag's 32 per macro in two cycles a slot and its 24 prefetch flops
+in one (the base clocks 64 per macro in three), the STF lag's 32 in four
+cycles and its 64 prefetch flops in one (the base clocks 64 in four). The
+macros' own clock pins run in every access cycle, which is four cycles a
+slot for an LTF macro (three in the base) and six for the STF macro (four).
+The smaller outline shortens the clock tree and the signal wires. The
+derivative is expected at about the base's 12.28 mW, within the goal of
+12.5 mW, with about 0.2 mW of margin.
