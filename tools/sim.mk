@@ -4,9 +4,10 @@ SRAM_MODELS_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 BENCH_TOP = rxfe_tb
 BENCH_FILES = tb/rxfe_model.sv tb/rxfe_tb.sv
-SIM_RTL = $(shell tclsh scripts/design_files.tcl design.json files)
+SIM_RTL = $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files)
 SRAM_MODELS = $(addprefix $(SRAM_MODELS_DIR)/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(if $(VARIANT),RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v))
 CELL_MODEL = $(SIM_DIR)/cells/sg13g2_slgcp_1.v
 
 # test:seed, one signoff run each
