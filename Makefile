@@ -17,6 +17,10 @@ VARIANT_SETTINGS := $(if $(VARIANT),flow/settings$(VARIANT).tcl)
 
 DESIGN_JSON ?= $(if $(VARIANT),designs/$(TOP)$(VARIANT).json,design.json)
 BUILD ?= build/flow$(VARIANT)
+CHECKS_DIR ?= build/checks$(VARIANT)
+CLOCK_DIR ?= build/clock$(VARIANT)
+POWER_DIR ?= build/power$(VARIANT)
+SIM_DIR ?= build/tb$(VARIANT)
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
@@ -222,7 +226,8 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault check-macros check-macros-fault \
-	scan-shift reset-sim $(if $(wildcard tools/survivors.mk),survivor-tests)
+	scan-shift reset-sim $(if $(wildcard tools/survivors.mk),survivor-tests) \
+	$(if $(VARIANT),$(if $(wildcard tools/single_port.mk),unit-lockstep))
 
 # Every stage is rebuilt as its inputs require, then the sign-off command and
 # the project's own checks all run, and any failure fails the target. The
@@ -230,7 +235,7 @@ ci: signoff-bench place equivalence early check-floorplan check-floorplan-fault 
 # that sign-off judged even if a source changes meanwhile. The reset run
 # takes the routed netlist here, and the synthesized one in CI.
 OWN_CHECKS := check-floorplan check-spares check-macros $(if $(wildcard tools/checks.mk),scan-shift reset-sim gate-bench) \
-	$(if $(wildcard tools/proof.mk),gate-proof)
+	$(if $(VARIANT),$(if $(wildcard tools/single_port.mk),unit-lockstep),$(if $(wildcard tools/proof.mk),gate-proof))
 STAMPS := $(KIT_DIR)/inputs.sha $(SYNTH_DIR)/inputs.sha $(addprefix $(PNR_DIR)/,floorplan.sha place.sha cts.sha grt.sha \
 	route.sha eco.sha)
 LAYOUT_CHECKS :=
@@ -348,4 +353,5 @@ include tools/clock.mk
 include tools/power.mk
 include tools/survivors.mk
 include tools/proof.mk
+-include tools/single_port.mk
 include model/model.mk
