@@ -45,7 +45,7 @@ export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture spare-map equivalence equivalence-routed check-spares check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
-	integration-figures integration-figures-fault decap-figures decap-figures-fault clean FORCE
+	integration-figures integration-figures-fault decap-figures decap-figures-fault release release-one clean FORCE
 
 all: place
 
@@ -331,11 +331,26 @@ signoff: SIGNOFF_FLAGS += $(if $(RECORD),--record)
 # own checks, and the hand-off views with their checks and figures, all from
 # the same layout.
 RELEASE_CHECKS := views views-fault integration-figures integration-figures-fault decap-figures decap-figures-fault
-release: SIGNOFF_FLAGS += --release
-release: LAYOUT_CHECKS += $(RELEASE_CHECKS)
-release: signoff
+release-one: SIGNOFF_FLAGS += --release
+release-one: LAYOUT_CHECKS += $(RELEASE_CHECKS)
+release-one: signoff
 
-ifneq ($(filter release,$(MAKECMDGOALS)),)
+# Both configurations are released side by side, each in its own build
+# folders and with its own log, at the same thread count as alone.
+RELEASE_LOGS := build/release
+
+release:
+	@mkdir -p $(RELEASE_LOGS)
+	@echo "release: base and single-port derivative, logs in $(RELEASE_LOGS)"
+	@$(MAKE) --no-print-directory release-one CONFIG=base > $(RELEASE_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory release-one CONFIG=1p > $(RELEASE_LOGS)/1p.log 2>&1 & derivative=$$!; \
+	status=0; \
+	wait $$base && echo "release: base passed" || { echo "release: base failed"; status=1; }; \
+	wait $$derivative && echo "release: derivative passed" || { echo "release: derivative failed"; status=1; }; \
+	for config in base 1p; do echo "== $$config"; grep -E '^SIGNOFF|passed|failed|as it must' $(RELEASE_LOGS)/$$config.log | tail -n 40; done; \
+	exit $$status
+
+ifneq ($(filter release release-one,$(MAKECMDGOALS)),)
 ifneq ($(RECORD),)
 $(error the release run compares its figures with the record: write it with make signoff RECORD=1)
 endif
