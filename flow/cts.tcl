@@ -71,6 +71,27 @@ proc clock_input {inst} {
     return NULL
 }
 
+# loads of a DOUT net, through the buffers that placement repair may put
+# between the pin and its register
+proc dout_loads {net {depth 0}} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {$depth < 4 && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend loads {*}[dout_loads [$output getNet] [expr {$depth + 1}]]
+            }
+        } else {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_gate_cells} {
@@ -100,7 +121,7 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
+        foreach load [dout_loads [$iterm getNet]] {
             set flop [$load getInst]
             if {[$load isInputSignal] && [[$flop getMaster] isSequential]} {
                 set net [[$flop findITerm CLK] getNet]
