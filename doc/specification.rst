@@ -1403,6 +1403,26 @@ the layout run.
 
 The outline comes from the Floorplan formula at the derivative's RTL
 freeze, at 1.5 to 1 and 54 %, with the same 15 um margin, and is then fixed.
+At ``LANES`` = 3 the synthesis of the frozen derivative gives 493,056 um2 of
+cells and 4,662 flops, and the nine macros take 828,013 um2, so the core is
+2,571,693 um2, or 1964.16 by 1307.88 um on the site grid (each side rounded
+to the nearest site or row, as in the base). The die is 1994.88 by 1338.12
+um (2,669,389 um2), 25.8 % below the base's, and the scan-swapped netlist
+fills 54.06 % of the core. The channels are then:
+
+=============== ============ ============================== ==========
+channel         column       cell area bound (um2)          height (um)
+=============== ============ ============================== ==========
+STF and LTF 0   A            23,326                         100
+LTF 1           A            73,982                         158
+context         A            34,844                         100
+derotators 0, 1 B            47,157                         189
+derotators 2, 3 B            47,157                         189
+=============== ============ ============================== ==========
+
+The bound areas count the hold cells of the facing macros' live inputs, as
+in the base. Column A ends 45.7 um and column B 144.5 um below the north
+core edge.
 
 The grid, the spare groups and the decap follow the base's rules (Grid,
 Spare cells, Decoupling) on the new outline.

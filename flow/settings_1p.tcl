@@ -1,7 +1,7 @@
 # floorplan
 # The outline is fixed at the derivative's RTL freeze, sized as the
 # specification's Floorplan section derives it, with its own macros.
-set core_width_um 1959.84
+set core_width_um 1964.16
 set core_height_um 1307.88
 
 # macros
