@@ -175,6 +175,49 @@ module lookback_lockstep_tb;
     waiting <= rst_n && u_single.g_buffer[0].u_buffer.b_enable && (collision || waiting);
   end
 
+  // each macro write of the derivative goes with a write request that met no read,
+  // or in the first clocked cycle after one that met a read
+  int write_requests [ANTENNAS];
+  int macro_writes [ANTENNAS];
+  int dropped_writes [ANTENNAS];
+  int write_errors = 0;
+  logic [ANTENNAS-1:0] owed = '0;
+
+  task automatic write_error(input int macro, input string message);
+    write_errors++;
+    if (write_errors <= 20) $display("[%0d] ERROR macro g_buffer[%0d] %s", cycle, macro, message);
+  endtask
+
+  for (genvar m = 0; m < ANTENNAS; m++) begin : g_writes
+    logic request;
+    logic read;
+    logic write;
+
+    assign request = u_single.g_buffer[m].u_buffer.a_enable;
+    assign read = u_single.g_buffer[m].u_buffer.b_enable;
+    assign write = u_single.g_buffer[m].u_buffer.u_macro.A_MEN && u_single.g_buffer[m].u_buffer.u_macro.A_WEN;
+
+    always @(posedge u_single.g_buffer[m].u_buffer.u_macro.A_CLK) begin
+      if (rst_n === 1'b1 && $isunknown({request, read, write})) write_error(m, "has an unknown enable");
+      if (request === 1'b1) write_requests[m]++;
+      if (write === 1'b1) macro_writes[m]++;
+      if (write === 1'b1 && rst_n !== 1'b1) write_error(m, "writes during a core reset");
+
+      if (owed[m] && request === 1'b1 && read !== 1'b1) write_error(m, "has two writes due in one cycle");
+      if (write === 1'b1 && !owed[m] && !(request === 1'b1 && read !== 1'b1))
+        write_error(m, "writes with no write request in this or the last clocked cycle");
+      if (write !== 1'b1 && request === 1'b1 && read !== 1'b1) write_error(m, "misses a write request that met no read");
+      // The macro clock runs during a core reset, so a buffered write that the
+      // reset drops is missing in the first cycle of the reset.
+      if (write !== 1'b1 && owed[m]) begin
+        if (rst_n === 1'b0) dropped_writes[m]++;
+        else write_error(m, "misses the write that met a read in the last clocked cycle");
+      end
+
+      owed[m] <= request === 1'b1 && read === 1'b1;
+    end
+  end
+
   // directed resets: in the cycle of a collision, or in the cycle after it, when the write is pending
   int   pending_resets = 0;
   int   collision_resets = 0;
@@ -477,12 +520,29 @@ module lookback_lockstep_tb;
     random_resets = 1'b1;
     repeat (20000) @(posedge clk);
 
-    $display("unit rxfe_lookback cycles %0d strobes %0d resets %0d packets %0d played %0d overflows %0d collisions %0d waited writes %0d mismatches %0d",
-             cycle, strobes, resets, packets, played, overflows, collisions, waited_writes, errors);
+    // a write still buffered at the end counts as written, and every reset in
+    // the cycle of a pending write drops one write on each macro
+    for (int m = 0; m < ANTENNAS; m++) begin
+      if (macro_writes[m] + dropped_writes[m] + int'(owed[m]) != write_requests[m]) begin
+        write_error(m, $sformatf("wrote %0d times for %0d write requests, %0d dropped by a reset",
+                                 macro_writes[m], write_requests[m], dropped_writes[m]));
+      end
+      if (dropped_writes[m] < pending_resets) begin
+        write_error(m, $sformatf("dropped %0d writes in %0d resets with a write pending", dropped_writes[m], pending_resets));
+      end
+    end
+
+    $display("unit rxfe_lookback cycles %0d strobes %0d resets %0d packets %0d played %0d overflows %0d collisions %0d waited writes %0d write requests %0d macro writes %0d dropped by reset %0d write errors %0d mismatches %0d",
+             cycle, strobes, resets, packets, played, overflows, collisions, waited_writes,
+             write_requests.sum(), macro_writes.sum(), dropped_writes.sum(), write_errors, errors);
+    for (int m = 0; m < ANTENNAS; m++) begin
+      $display("macro g_buffer[%0d]: write requests %0d, macro writes %0d, dropped by reset %0d",
+               m, write_requests[m], macro_writes[m], dropped_writes[m]);
+    end
     $display("stalls released in slot cycles 0 to 13: %0d of 14, collisions in each %p", phases_done, section_collisions);
     $display("smallest nominal lag %0d over %0d packets started at the newest sample", nominal_low, small_lag_packets);
     $display("resets in a collision cycle %0d, in the cycle of a pending write %0d", collision_resets, pending_resets);
-    if (errors == 0 && collisions > 0 && phases_done == SLOT && pending_resets >= 4 && collision_resets >= 4 && overflows > 0) begin
+    if (errors == 0 && write_errors == 0 && collisions > 0 && phases_done == SLOT && pending_resets >= 4 && collision_resets >= 4 && overflows > 0) begin
       $display("LOCKSTEP PASS");
     end else begin
       $display("LOCKSTEP FAIL");
