@@ -6,6 +6,7 @@ SINGLE_PORT_THREADS ?= 2
 UNIT_LOCKSTEP_SEEDS ?= 1 2 3
 UNIT_LOCKSTEP_BENCHES = ltf_lag stf_lag lookback
 SINGLE_PORT_FAULT = tests/faults/write_buffer_dropped.patch
+SINGLE_PORT_MUTANT = tests/single_port/mutant_waiting.patch
 
 # base units and their wrappers under new names, beside the derivative's
 SINGLE_PORT_CHANGED = rxfe_ltf_lag rxfe_stf_lag rxfe_lookback rxfe_sram_2p512x32 rxfe_sram_2p256x32
@@ -64,14 +65,22 @@ unit-lockstep: $(SINGLE_PORT_DIR)/rtl/files.f
 	$(call unit_lockstep_runs,$(SINGLE_PORT_DIR)/rtl)
 
 # Each check must fail on its bad input: the derivative's wrapper without the
-# buffered write, and base lag units whose held registers load a cycle late.
+# buffered write or with the mutation check's survivor in it, and base lag
+# units whose held registers load a cycle late.
 SINGLE_PORT_LATE = tests/single_port/ltf_hold_late.patch tests/single_port/stf_hold_late.patch
 
+define single_port_patched
+@rm -rf $(@D) && mkdir -p $(@D)/rtl/single_port
+cp $(addprefix $(SINGLE_PORT_RTL)/,$(addsuffix .sv,$(SINGLE_PORT_UNITS))) $(@D)/rtl/single_port/
+patch -s -p1 -d $(@D) < $<
+$(call single_port_list,$(@D)/rtl/single_port,$@,$(SINGLE_PORT_BASE))
+endef
+
 $(SINGLE_PORT_DIR)/fault/files.f: $(SINGLE_PORT_FAULT) $(SINGLE_PORT_DIR)/rtl/files.f
-	@rm -rf $(@D) && mkdir -p $(@D)/rtl/single_port
-	cp $(addprefix $(SINGLE_PORT_RTL)/,$(addsuffix .sv,$(SINGLE_PORT_UNITS))) $(@D)/rtl/single_port/
-	patch -s -p1 -d $(@D) < $<
-	$(call single_port_list,$(@D)/rtl/single_port,$@,$(SINGLE_PORT_BASE))
+	$(single_port_patched)
+
+$(SINGLE_PORT_DIR)/mutant/files.f: $(SINGLE_PORT_MUTANT) $(SINGLE_PORT_DIR)/rtl/files.f
+	$(single_port_patched)
 
 $(SINGLE_PORT_DIR)/late/files.f: $(SINGLE_PORT_LATE) $(SINGLE_PORT_DIR)/rtl/files.f
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/base
@@ -81,17 +90,22 @@ $(SINGLE_PORT_DIR)/late/files.f: $(SINGLE_PORT_LATE) $(SINGLE_PORT_DIR)/rtl/file
 	$(call single_port_list,$(SINGLE_PORT_RTL),$@,$(subst $(SINGLE_PORT_DIR)/base/rxfe_ltf_lag_base.sv,$(@D)/base/rxfe_ltf_lag_base.sv,\
 	  $(subst $(SINGLE_PORT_DIR)/base/rxfe_stf_lag_base.sv,$(@D)/base/rxfe_stf_lag_base.sv,$(SINGLE_PORT_BASE))))
 
-unit-lockstep-faults: $(SINGLE_PORT_DIR)/fault/files.f $(SINGLE_PORT_DIR)/late/files.f
+# folder:bench:report, where report is the bench's own line that must name
+# the fault, so that an RTL assertion alone does not count as caught
+SINGLE_PORT_FAULT_CASES = fault:lookback:MISMATCH mutant:lookback:ERROR.macro late:ltf_lag:MISMATCH late:stf_lag:MISMATCH
+
+unit-lockstep-faults: $(SINGLE_PORT_DIR)/fault/files.f $(SINGLE_PORT_DIR)/mutant/files.f $(SINGLE_PORT_DIR)/late/files.f
 	@status=0; \
-	for case in fault:lookback late:ltf_lag late:stf_lag; do \
-	  folder=$${case%%:*}; bench=$${case##*:}; \
+	for case in $(SINGLE_PORT_FAULT_CASES); do \
+	  folder=$${case%%:*}; report=$${case##*:}; bench=$${case#*:}; bench=$${bench%%:*}; \
+	  log=$(SINGLE_PORT_DIR)/$$folder/$$bench-1.log; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit-lockstep-one UNIT_LOCKSTEP_FOLDER=$(SINGLE_PORT_DIR)/$$folder \
 	       UNIT_LOCKSTEP_BENCHES=$$bench UNIT_LOCKSTEP_SEEDS=1 > $(SINGLE_PORT_DIR)/$$folder-$$bench.txt 2>&1; then \
 	    echo "NOT CAUGHT  $$folder $$bench"; status=1; \
-	  elif grep -q MISMATCH $(SINGLE_PORT_DIR)/$$folder/$$bench-1.log; then \
-	    echo "caught      $$folder $$bench: $$(grep -m 1 MISMATCH $(SINGLE_PORT_DIR)/$$folder/$$bench-1.log)"; \
+	  elif grep -q -E "$$report" $$log; then \
+	    echo "caught      $$folder $$bench: $$(grep -m 1 -E "$$report" $$log)"; \
 	  else \
-	    echo "NOT CAUGHT  $$folder $$bench (failed without a mismatch)"; status=1; \
+	    echo "NOT CAUGHT  $$folder $$bench (failed without $$report)"; status=1; \
 	  fi; \
 	done; exit $$status
 
