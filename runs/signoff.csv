@@ -16,3 +16,20 @@ leopon_rxfe,setup_slack_ns,0.780061
 leopon_rxfe,synth_cells,31580
 leopon_rxfe,timed_endpoints,28949
 leopon_rxfe,wire_length_um,2.42503e+06
+leopon_rxfe_1p,bench_cycles_per_sample,14.75
+leopon_rxfe_1p,bench_lost_samples,0
+leopon_rxfe_1p,bench_restore_latency_bank0_cycles,4
+leopon_rxfe_1p,bench_restore_latency_bank1_cycles,4
+leopon_rxfe_1p,cell_area_um2,643649
+leopon_rxfe_1p,core_area_um2,2.56889e+06
+leopon_rxfe_1p,die_area_um2,2.66939e+06
+leopon_rxfe_1p,excepted_endpoints,9056
+leopon_rxfe_1p,exceptions,6
+leopon_rxfe_1p,hold_slack_ns,0.094136
+leopon_rxfe_1p,max_delays_ns,8.474
+leopon_rxfe_1p,period_ns,8.474
+leopon_rxfe_1p,power_mw,12.3844
+leopon_rxfe_1p,setup_slack_ns,0.857365
+leopon_rxfe_1p,synth_cells,31864
+leopon_rxfe_1p,timed_endpoints,28983
+leopon_rxfe_1p,wire_length_um,2.22825e+06
