@@ -45,7 +45,7 @@ export KIT_DIR SYNTH_DIR PNR_DIR SDC_FILE THREADS FINAL_DIR
 
 .PHONY: all kit synth floorplan place cts grt route eco final gds picture routed-picture spare-map equivalence equivalence-routed check-spares check-macros \
 	check-macros-fault check-floorplan check-floorplan-fault signoff-bench signoff-timing early ci signoff release \
-	integration-figures integration-figures-fault decap-figures decap-figures-fault release release-one clean FORCE
+	integration-figures integration-figures-fault decap-figures decap-figures-fault release release-one pin-spans clean FORCE
 
 all: place
 
@@ -271,6 +271,16 @@ $(INTEGRATION_FIGURES): $(FIGURE_FILES) scripts/integration_figures.tcl $(VIEWS_
 	@cat $@
 
 integration-figures: $(INTEGRATION_FIGURES)
+
+# pin positions of the abstract by port group and edge
+PIN_SPANS := $(VIEWS_DIR)/pin_spans.txt
+
+$(PIN_SPANS): $(VIEWS_DIR)/$(TOP).lef scripts/pin_spans.tcl
+	tclsh scripts/pin_spans.tcl $< > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
+pin-spans: $(PIN_SPANS)
 
 # The summary must refuse a figure file with a line that it cannot read and
 # one without the hold slack from axi_clk to core_clk.
