@@ -4,8 +4,11 @@ Hand-off views
 leopon-rxfe is handed to chip integration as one hard block, ``leopon_rxfe``,
 described by the views below. All of them are built from the routed layout
 that is handed over by ``make views``, which writes them into
-``build/views/`` and checks them. For release 3.0 that is the layout of
-``make gds`` (``build/flow/final/leopon_rxfe.def`` and its GDS). They
+``build/views/`` and checks them. For release 4.0 that is the layout of
+``make gds`` (``build/flow/final/leopon_rxfe.def`` and its GDS), and for
+its single-port derivative that of ``make gds CONFIG=1p``, whose views
+``make views CONFIG=1p`` writes into ``build/views_1p/`` with the same names
+and checks. They
 are build products and are not kept in the repository. The tools that run each
 step are listed in ``tools/README.rst``.
 
@@ -223,7 +226,14 @@ layout.
 Rebuilding
 ----------
 
-Release 3.0's layout builds from ``main`` with ``make gds``. Releases 2.0
+Release 4.0 has two configurations, which build from ``main`` side by side:
+the base with ``make gds`` and the single-port derivative with ``make gds
+CONFIG=1p``. Every target takes ``CONFIG=1p`` for the derivative, whose
+layout lies in ``build/flow_1p/`` and whose views go to ``build/views_1p/``,
+with the same files and checks as the base's. ``make release`` releases
+both configurations side by side, each with its own log in
+``build/release/``, and ``make release-one`` releases the one that
+``CONFIG`` names. Releases 2.0
 and 2.1 build from commit 9db883c (``make gds``, then ``make eco-layout
 eco-gds`` for the change). ``make release`` builds the layout, judges it
 with the release bars and builds and checks the views in the release run,
@@ -239,7 +249,9 @@ a copy that all later sessions read, so that every view comes from one layout.
 ============== ============== =============================================
 variable       default        use
 ============== ============== =============================================
-VIEWS_DIR      build/views    where the views are written
+CONFIG         base           ``1p`` for the single-port derivative
+VIEWS_DIR      build/views    where the views are written (``build/views_1p``
+                              for the derivative)
 VIEWS_THREADS  4              threads of each layout tool session
 VIEWS_DATABASE see above      routed layout that the views are made from
 ============== ============== =============================================

@@ -361,3 +361,135 @@ the SPEF values with sign-off's extraction, or the abstract's shapes with the
 GDS. Flat timing of the netlist and SPEF views is set beside sign-off's
 slacks under Clocks above.
 ``make views-fault`` shows each check failing on a bad view.
+
+Single-port derivative
+----------------------
+
+The single-port derivative (``leopon_rxfe`` built with ``CONFIG=1p``) is
+the same block on a smaller outline, with single-port SRAMs in place of the
+seven two-port ones (specification, Single-port derivative). It keeps every
+port, register, clock, mode, port budget and reset of the base, and
+everything above holds for it except the figures in this section. It is
+built and handed over as its own set of views (``make views CONFIG=1p``,
+into ``build/views_1p/``), which the release run builds and checks as it
+does the base's. The figures come from ``make integration-figures``,
+``make decap-figures`` and ``make pin-spans`` with ``CONFIG=1p`` on the
+views of record-13's layout, and are kept as
+``runs/integration_figures_1p.txt``, ``runs/decap_figures_1p.txt`` and
+``runs/pin_spans_1p.txt``.
+
+Outline, pins and macros
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die is 1994.88 by 1338.12 um (2,669,389 um2, 25.8 % below the base's),
+with the core 15.36 um in from the west and east edges and 15.12 um from
+the south and north edges. The pins keep the base's edges, layers and
+order, at positions that follow the smaller outline, in um along the edge
+from the die's lower left corner:
+
+====== ================================================= ===================
+edge   ports                                             span (um)
+====== ================================================= ===================
+west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   312.90 to 333.90
+west   antenna 1, with ``dfe_valid`` at 649.74           647.22 to 669.06
+west   antenna 2                                         707.70 to 1003.38
+west   antenna 3                                         1004.22 to 1055.46
+east   ``fft_data``                                      532.14 to 835.38
+east   the other ``fft_*`` ports                         863.94 to 902.58
+north  ``mac_*`` (over column A)                         506.40 to 1067.04
+north  ``axi_*`` (over column B)                         1372.32 to 1788.00
+south  ``core_clk``, ``axi_clk``                         885.60, 1296.48
+south  resets, ``test_mode``, ``scan_en``, ``scan_out``  986.40 to 1184.16
+south  ``scan_in``                                       2.40 to 1990.56
+====== ================================================= ===================
+
+The macros are two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (context banks),
+six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (four look-back banks, two LTF lag
+banks) and one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (STF lag), 828,013 um2
+in all. Their BIST ports are tied inactive, as in the base.
+
+Clocks
+^^^^^^
+
+====== ========== ============ ===== ======= ======= =======
+corner clock      clock pins   count mean ns min ns  max ns
+====== ========== ============ ===== ======= ======= =======
+slow   core_clk   flops        4573  2.483   2.349   2.592
+slow   core_clk   SRAM clocks  9     1.539   1.387   1.870
+slow   axi_clk    flops        140   2.334   2.263   2.356
+typ    core_clk   flops        4573  1.534   1.436   1.599
+typ    core_clk   SRAM clocks  9     0.931   0.841   1.134
+typ    axi_clk    flops        140   1.454   1.395   1.467
+fast   core_clk   flops        4573  0.992   0.923   1.046
+fast   core_clk   SRAM clocks  9     0.587   0.532   0.714
+fast   axi_clk    flops        140   0.958   0.913   0.966
+====== ========== ============ ===== ======= ======= =======
+
+The derivative clocks its flops 0.444 ns later than the base at the slow
+corner (2.483 against 2.039 ns on average), 0.238 ns at typical and
+0.119 ns at fast, so a chip tree balanced to the base's views must be
+balanced again to the derivative's. Its tree is one level shallower (8 to 9
+levels to the flops), but its upper stages are longer. A single-port macro
+has one clock pin, so there are 9 SRAM clock pins against the base's 16.
+
+====== ===== =============== =============== =============== =============== ===================
+corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
+             setup (ns)      hold (ns)       setup (ns)      hold (ns)
+====== ===== =============== =============== =============== =============== ===================
+slow   func  1.233           0.620           5.286           0.716           -0.716 to +0.620
+slow   shift 32.759          0.620           3.275           0.716           -0.716 to +0.620
+typ    func  3.859           0.359           6.455           0.417           -0.417 to +0.359
+typ    shift 35.385          0.359           5.293           0.417           -0.417 to +0.359
+fast   func  5.377           0.215           7.115           0.247           -0.247 to +0.215
+fast   shift 36.903          0.215           6.423           0.247           -0.247 to +0.215
+====== ===== =============== =============== =============== =============== ===================
+
+Over all corners and modes d (the ``core_clk`` root arrival minus the
+``axi_clk`` one, as above) may lie between -0.247 and +0.215 ns. The worst
+slack of each mode from the same sessions agrees with sign-off's on the
+same layout (record-13) to within 3 ps:
+
+====== ===== ================= =================
+corner mode  setup (ns)        hold (ns)
+====== ===== ================= =================
+slow   func  +0.857            +0.279
+slow   shift +0.956            +0.279
+typ    func  +1.817            +0.172
+typ    shift +3.854            +0.172
+fast   func  +2.148            +0.094
+fast   shift +5.502            +0.094
+====== ===== ================= =================
+
+Scan, supplies and spares
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+===== ====== ===========
+chain flops  clock
+===== ====== ===========
+0     652    ``core_clk``
+1     653    ``core_clk``
+2     652    ``core_clk``
+3     653    ``core_clk``
+4     652    ``core_clk``
+5     653    ``core_clk``
+6     653    ``core_clk``
+7     138    ``axi_clk``
+===== ====== ===========
+
+The chains hold the spare flops of the derivative's 41 spare groups, and
+the tester's values and clocks are the base's (Scan test).
+
+The supply pins are 26 ``VDD`` and 26 ``VSS`` stripes on TopMetal1, 2.20 um
+wide at a pitch of 75.60 um. The ``VDD`` stripes' left edges lie at
+x = 70.96 + 75.60 k and the ``VSS`` ones' at x = 33.16 + 75.60 k (k 0 to
+25), from y = 14.49 or 14.90 to 1323.22 or 1323.63 um. Sign-off reads a
+static drop of 1.355 mV (0.11 %) on ``VDD`` at the workload's 12.38 mW, with
+the grid fed over all its stripes. The decap cells (67,709
+``sg13g2_decap_8`` and 7,748 ``sg13g2_decap_4``, 0.92 mm2) give an estimated
+2.42, 2.54 and 2.64 nF and leak 14.1, 56.6 and 210.3 uW at the slow,
+typical and fast corners.
+
+The spare map of the derivative, ``leopon_rxfe_spares.tsv`` among its
+views, lists 871 spare and tie cells in 41 groups, placed by the base's
+rules on the derivative's logic. What the chip must provide is as for the
+base, for the derivative's nine macros.
