@@ -137,6 +137,17 @@ release-12  clone of 258561d (release       release (PASS)   +0.780   0.000    +
             empty build
 record-12   release-12's build, ``make      sign-off (PASS)  +0.780   0.000    +0.067   1 edge     0            signoff.csv equal to
             signoff RECORD=1``                                                                                  record-11's
+base-1      base after the configuration    GDS              +0.780   0.000    +0.067   1 edge     0            DEF MD5 eb2f94f7,
+            switch, working build                                                                               release 3.0's
+trial-d1    derivative floorplan, stand-in  clock stage      n/a      n/a      n/a      n/a        n/a          no DOUT gate found
+            RTL (not committed)             (stopped)                                                           through buffers
+trial-d2    the same, clock stage following GDS              +0.867   0.000    +0.101   0 edges    0 router     flow figures only
+            buffers from DOUT pins
+layout-d1   derivative RTL as first         GDS              +0.845   0.000    +0.101   0 edges    0 router     493,056 um2 synth.,
+            written, estimated outline                                                                          54.18 %
+record-13   derivative, frozen RTL and      sign-off (PASS)  +0.857   0.000    +0.094   0 edges    0            12.38 mW, 2,669,389
+            outline, ``make signoff                                                                             um2 die, 378 hold
+            CONFIG=1p RECORD=1``                                                                                cells
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -156,6 +167,11 @@ release-11 and record-10, release 2.1, with ``integration_figures.txt``
 from release-11's views), and ``release30.rst`` (layout-1, the clock
 stage trials, trial-1 to trial-4, layout-2, record-11, release-12 and
 record-12, release 3.0, with ``integration_figures.txt`` and
-``decap_figures.txt`` from layout-2, which release-12 repeated exactly).
+``decap_figures.txt`` from layout-2, which release-12 repeated exactly). And
+``release40.rst`` holds base-1, trial-d1, trial-d2, layout-d1, record-13,
+ci-17 and the release runs of release 4.0, with
+``integration_figures_1p.txt``, ``decap_figures_1p.txt`` and
+``pin_spans_1p.txt`` of the single-port derivative, whose own outline and
+RTL its rows use.
 The change's routes (eco-) report the flow's own extraction of the changed
 layout; overflow does not apply, since only the changed nets are routed.

@@ -1,0 +1,133 @@
+Release 4.0 runs
+================
+
+Release 4.0 adds the single-port derivative (specification, Single-port
+derivative) beside the unchanged base of release 3.0. This record covers
+the runs that decided something, with 8 threads unless a run says
+otherwise. The derivative's plan was reviewed (design review, Single-port
+derivative) before its RTL was written, and its first layout ran on the
+flow of the base with its own settings.
+
+base-1
+------
+
+The base rebuilt in the working build after the configuration switch
+(``CONFIG``, the settings hook at the end of the flow settings): synthesis
+to GDS in 54 s, 31,589 cells and 488,448 um2 at synthesis, final DEF MD5
+eb2f94f7e23a71ac45ffe5237c0bbfd9, release 3.0's. After the clock stage
+learned to find a macro's DOUT registers through placement's buffers
+(below), the clock stage ran again and wrote the same DEF, so no later
+stage ran and the MD5 stayed.
+
+trial-d1 and trial-d2
+---------------------
+
+Before the derivative's RTL was written, a throwaway stand-in (the base's
+lag units on a single-port macro with a plain port multiplexer, wrong in
+function and never committed) took the derivative's floorplan through
+the whole flow, to find what the flow itself lacked. The outline was the
+plan's estimate from the base's synthesis (1959.84 by 1307.88 um).
+
+trial-d1 stopped in the clock stage: ``no DOUT register gate found`` for
+an LTF macro. Placement repair had put buffers (``rebuffer*``) between
+the macro's DOUT pins and their registers, and the stage looked only at
+the pins' direct loads. The stage now follows buffers from the pins
+(flow/cts.tcl, ``dout_loads``), which base-1 showed leaves the base
+unchanged. trial-d2 then reached GDS with 0 router violations, setup
++0.867 ns and hold +0.101 ns in the flow's own reports, 9 macro clock gates
+tapped 2 to 4 levels ahead of their DOUT gates, and no global-route
+overflow. The picture showed the plan's columns and bands.
+
+layout-d1
+---------
+
+The derivative's RTL as first written (the lag units with next-row
+prefetch and the look-back wrapper with its write buffer, before its final
+checks), on the estimated outline: 31,873 synthesized cells, 493,056 um2,
+4,662 flops, utilization after the scan swap 54.18 %, setup +0.845 ns and
+hold +0.101 ns in the flow, 0 router violations. The synthesis of the
+final RTL gave the same cells, area and flops, so the RTL was frozen and
+the outline fixed from it: 1964.16 by 1307.88 um (specification, Floorplan
+of the derivative), 54.06 % after the scan swap.
+
+record-13
+---------
+
+The derivative on its fixed outline, ``make gds CONFIG=1p`` then
+``make signoff CONFIG=1p RECORD=1`` in the working build (the first full
+sign-off was started without ``RECORD`` and stopped at once, since the
+release run needs the derivative's rows in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+    5_cts: tns 0.000, slow setup wns 1.078 hold wns 0.260, fast setup wns 2.015 hold wns 0.101
+    6_grt: 0 gcell edges over capacity after repair
+    7_route: 0 router violations
+    8_eco: tns 0.000, slow setup wns 0.858 hold wns 0.263, fast setup wns 2.093 hold wns 0.102
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 695 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS leopon_rxfe_1p: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Sign-off took 46.7 minutes with the own checks. Final DEF MD5
+569d7c0fddae8597fe2da5187925d69b. The goals: die 2,669,389 um2 (at most
+2,880,000), power 12.38 mW (at most 12.5), cell area 643,649 um2 (at most
+697,366), 14.75 cycles a sample, no lost sample, restore in 4 cycles in
+each bank. Every own check passed: 100 floorplan checks, 57 spare checks
+on the placed and on the routed layout (41 groups, 871 cells), the macro
+release check on the kit lists, both netlists, both DEFs and the GDS, scan
+shift through all eight chains, the reset run on the routed netlist, the
+gate-level bench and the unit lock-step benches (9 runs). Mutants 27 of
+30, control 20 of 20, coverage 99.55 % of lines and 97.98 % of branches.
+The survivors are 6 (the look-back wrapper's waiting term stuck at 1), 12
+and 20 (the base's 12 and 19, in the NCO and the CORDIC).
+
+Survivor 6 makes the macro write again, in the cycle after every read,
+the word that the look-back's write registers hold, which is the last
+sample again, so no output changes and the testbench cannot see it. The
+unit lock-step bench now checks every macro write against the write
+requests (the write goes at once, or in the next clocked cycle after a
+read that met it, never during a reset) and fails on the mutant at cycle
+467; ``make unit-lockstep-faults CONFIG=1p`` requires it. The mutation
+check runs only the top-level testbench, so the survivor stays in its
+report. Survivor 12 has its directed test in ``make survivor-tests``,
+which passes on the derivative's RTL too.
+
+From the same layout, ``make clock-tree``, ``make hold-causes`` and
+``make power-groups POWER_TOOL=openroad`` with ``CONFIG=1p``:
+
+======================== ======================= =======================
+figure                   base (record-11)        derivative (record-13)
+======================== ======================= =======================
+core_clk levels, flops   8 to 11 (9.57 mean)     8 to 9 (8.90 mean)
+insertion, slow, flops   2.039 ns (1.767 to      2.483 ns (2.349 to
+                         2.257)                  2.592)
+SRAM clock pins, slow    1.131 ns mean (16)      1.539 ns mean (9)
+clock buffers            1,027                   966
+clock gates              112                     115
+hold cells, fast         781                     378
+power by group           12.22 mW                12.32 mW
+======================== ======================= =======================
+
+The workload's power reads 12.38 mW at sign-off, 0.10 mW above the base
+and 0.12 mW under the goal. Flops (5.32 mW) and other logic (2.83 mW) are
+as in the base, the clock buffers take 0.20 mW less and the SRAM group
+0.36 mW more in OpenROAD's reading (0.65 against 0.29 mW), although the
+macros make the same accesses at the Liberty's same energies; sign-off's
+macro figure is 0.66 mW. Why the two-port macros read lower was not
+analysed (README, Open).
+
+``make bench-lanes CONFIG=1p`` ran the testbench on the derivative's RTL
+at ``LANES`` = 2 and 4 in Verilator: 13 of 13 runs passed at each.
+
+A first ``make bench-1p-fault`` with the regenerated fault patch
+(``write_buffer_dropped``, now without fuzz) failed the stalls run as
+before.
+
+ci-17
+-----
+
+``.ci/run`` in a fresh clone of fff2a6a (the first commit in which CI runs
+both configurations), with an empty build folder and an empty HOME:
+passed in 16.0 minutes (``make ci``, then ``make ci CONFIG=1p``). The
+derivative's mutation run there drew the same survivors as record-13.
