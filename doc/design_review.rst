@@ -571,8 +571,10 @@ figures), with one wording fix on the catch-up.
      - Channels are bands across the full column width. The output
        registers and the AXI slave sit in the bands beside the columns'
        north ends (specification, Floorplan of the derivative).
-     - the floorplan check's channel report and utilization bound, and
-       the placement growth of the derivative's layout run
+     - run (record-13, release-13): the floorplan check passes (54.06 %
+       after the scan swap); placement reads 55.73 % with logic and
+       macros (56.14 % with the spares), and the routed layout routes with
+       0 violations and meets setup by +0.857 ns
    * - S2
      - Expected power keeps the SRAM group at 0.29 mW, while the quoted
        access energies give 653 pJ a slot, or 5.2 mW at 8 Msps. If the
@@ -583,8 +585,9 @@ figures), with one wording fix on the catch-up.
        measure of access energy, and listed open. Read data registers are
        clocked only after reads, fewer flop-cycles than the base. The read
        enable is low on every write.
-     - the derivative's sign-off power run and the power by group of its
-       layout
+     - run (record-13): sign-off reads 12.38 mW (goal 12.5), of which
+       0.66 mW for the macros; OpenROAD's groups give 0.65 mW for the SRAMs
+       against the base's 0.29 mW, listed open in the README
    * - S3
      - Nothing named makes a playback read meet a write, so the buffer
        and its assertions might never be exercised, and mutants of the
@@ -594,8 +597,10 @@ figures), with one wording fix on the catch-up.
        lockstep benches against the base's units, with a stall released at
        each of the 14 phases of a slot, the smallest nominal lag and a core
        reset with a write pending. A planted fault drops the buffer.
-     - ``make unit-lockstep`` (collision count per run, fails at 0), the
-       fault ``write_buffer_dropped``, mutants on the derivative's RTL
+     - run: ``make unit-lockstep`` (56 to 141 collisions a seed, every
+       macro write checked), the fault ``write_buffer_dropped`` (fails the
+       ``stalls`` run), mutants on the derivative's RTL (27 of 30; the
+       survivor on the buffer's waiting term is killed by the unit bench)
    * - S4
      - The plan said the look-back reads only samples written after its
        detection. Playback starts up to 255 samples before it (``p0 = d -
@@ -605,11 +610,13 @@ figures), with one wording fix on the catch-up.
      - The reason is restated: indices count from the reset, so every
        read sample is written after it. The registers that drive the macro
        enables are reset, and each lag unit asserts no enable in reset.
-     - the lag units' reset assertion in every testbench run; the reset
-       cases of ``make unit-lockstep``
+     - run: the lag units' ``idle_in_reset`` assertion in every testbench
+       run; ``make unit-lockstep`` with random resets and resets in the
+       pending cycle (16 writes dropped by reset a seed, none written in
+       reset)
    * - S5
      - The interface document's row for a two-port macro does not cover
        the derivative, whose look-back read and write meet on one port.
      - low
      - A row for the derivative (interface document, Where requests meet).
-     - ``make unit-lockstep``
+     - run: ``make unit-lockstep``, the look-back bench

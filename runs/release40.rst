@@ -131,3 +131,36 @@ ci-17
 both configurations), with an empty build folder and an empty HOME:
 passed in 16.0 minutes (``make ci``, then ``make ci CONFIG=1p``). The
 derivative's mutation run there drew the same survivors as record-13.
+
+release-13
+----------
+
+``make release THREADS=8`` in a fresh clone of 952b808 (release 4.0)
+beside the locked files, with an empty build folder and an empty HOME: exit
+0 in 61.8 minutes, both configurations side by side, each with its own log.
+
+.. code-block:: text
+
+    base:        PASS  faults       5 of 5 items passed, 851 s
+                 PASS  record       19 of 19 items passed, 0 s
+                 SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
+    derivative:  PASS  faults       6 of 6 items passed, 846 s
+                 PASS  record       19 of 19 items passed, 0 s
+                 SIGNOFF PASS leopon_rxfe_1p: 31 passed; not applicable: frozen, rebuilt, levels
+    release: base passed
+    release: derivative passed
+
+Both configurations passed every own check (floorplan, spares on the placed
+and routed layouts, macro release, scan shift, the reset run on the routed
+netlist, the gate-level bench, and the gate proof for the base or the unit
+lock-step benches for the derivative), the equivalence of their placed and
+routed netlists, their views with the view checks and the six bad views,
+and the integration and decap figures with their bad inputs. The base's
+final DEF has MD5 eb2f94f7e23a71ac45ffe5237c0bbfd9, release 3.0's, and the
+derivative's 569d7c0fddae8597fe2da5187925d69b, record-13's. The base's
+integration and decap figures equal the committed ones byte for byte, and
+the derivative's equal those of record-13's views in the working build;
+they are committed from this run as ``integration_figures_1p.txt`` and
+``decap_figures_1p.txt``, with ``pin_spans.txt`` and ``pin_spans_1p.txt``
+from ``scripts/pin_spans.tcl`` on its two abstracts. The views' GDS equals
+the flow's final GDS. No committed file changed in the clone.

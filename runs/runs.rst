@@ -148,6 +148,10 @@ layout-d1   derivative RTL as first         GDS              +0.845   0.000    +
 record-13   derivative, frozen RTL and      sign-off (PASS)  +0.857   0.000    +0.094   0 edges    0            12.38 mW, 2,669,389
             outline, ``make signoff                                                                             um2 die, 378 hold
             CONFIG=1p RECORD=1``                                                                                cells
+release-13  clone of 952b808 (release       release (PASS,   +0.857   0.000    +0.094   0 edges    0            base DEF eb2f94f7,
+            4.0) beside the locked files,   both)            (d)               (d)                              derivative DEF equals
+            empty build, both                                                                                   record-13's
+            configurations
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -172,6 +176,7 @@ record-12, release 3.0, with ``integration_figures.txt`` and
 ci-17 and the release runs of release 4.0, with
 ``integration_figures_1p.txt``, ``decap_figures_1p.txt`` and
 ``pin_spans_1p.txt`` of the single-port derivative, whose own outline and
-RTL its rows use.
+RTL its rows use; in release-13's row, (d) marks the derivative's figures,
+and the base's there are record-11's.
 The change's routes (eco-) report the flow's own extraction of the changed
 layout; overflow does not apply, since only the changed nets are routed.
