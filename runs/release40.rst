@@ -164,3 +164,25 @@ they are committed from this run as ``integration_figures_1p.txt`` and
 ``decap_figures_1p.txt``, with ``pin_spans.txt`` and ``pin_spans_1p.txt``
 from ``scripts/pin_spans.tcl`` on its two abstracts. The views' GDS equals
 the flow's final GDS. No committed file changed in the clone.
+
+record-14 and record-15
+-----------------------
+
+``make signoff RECORD=1`` for the base (record-14) and with ``CONFIG=1p``
+for the derivative (record-15), side by side in release-13's build after
+the release: SIGNOFF PASS for each (30 passed), every own check passed,
+in 54.9 and 48.1 minutes. The ``runs/signoff.csv`` that they wrote is byte
+for byte the committed one (the base's rows from record-11, the
+derivative's from record-13), and the clone's tree stayed clean.
+
+timing-1
+--------
+
+Synthesis to GDS of each configuration in a fresh clone of 6888306 with
+only the kit lists made, one after the other on an idle machine, 8
+threads: the base in 54.7 s and the derivative in 55.1 s, with final DEF
+MD5s eb2f94f7e23a71ac45ffe5237c0bbfd9 and 569d7c0fddae8597fe2da5187925d69b,
+the release's. Release 3.0's record reads 41 s for the same base layout
+in a working build of another session; the cause of the difference was not
+looked for, and the README compares the two configurations by timing-1
+alone.

@@ -152,6 +152,10 @@ release-13  clone of 952b808 (release       release (PASS,   +0.857   0.000    +
             4.0) beside the locked files,   both)            (d)               (d)                              derivative DEF equals
             empty build, both                                                                                   record-13's
             configurations
+record-14   release-13's build, ``make      sign-off (PASS)  +0.780   0.000    +0.067   1 edge     0            signoff.csv equal to
+            signoff RECORD=1``, base                                                                            the committed one
+record-15   the same with ``CONFIG=1p``     sign-off (PASS)  +0.857   0.000    +0.094   0 edges    0            signoff.csv equal to
+                                                                                                                the committed one
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -173,7 +177,7 @@ stage trials, trial-1 to trial-4, layout-2, record-11, release-12 and
 record-12, release 3.0, with ``integration_figures.txt`` and
 ``decap_figures.txt`` from layout-2, which release-12 repeated exactly). And
 ``release40.rst`` holds base-1, trial-d1, trial-d2, layout-d1, record-13,
-ci-17 and the release runs of release 4.0, with
+ci-17, release-13, record-14, record-15 and timing-1 of release 4.0, with
 ``integration_figures_1p.txt``, ``decap_figures_1p.txt`` and
 ``pin_spans_1p.txt`` of the single-port derivative, whose own outline and
 RTL its rows use; in release-13's row, (d) marks the derivative's figures,
