@@ -473,8 +473,9 @@ package rxfe_model_pkg;
 
       if (aid_count < 1023) aid_count++;
 
-      cr = corr_sum_re >>> 9;
-      ci = corr_sum_im >>> 9;
+      // truncated toward zero, so that a small negative part reads 0 as a small positive one does
+      cr = corr_sum_re / 512;
+      ci = corr_sum_im / 512;
       pp = power_sum >> 9;
       above = (n >= 128) && (64 * (cr * cr + ci * ci) > threshold * pp * pp);
       count = above ? ((count < 255) ? count + 1 : 255) : 0;
