@@ -97,6 +97,7 @@ module rxfe_bench (
   localparam int MAX_TX = 160;
   localparam int PENDING = 8;
   localparam string OFF_PARTS = "abcdefghijklm";
+  localparam string DEFECT_PARTS = "abcdef";
 
   localparam int END_NORMAL = 0;
   localparam int END_SIG_FAIL = 1;
@@ -228,6 +229,11 @@ module rxfe_bench (
   bit tx_detected[MAX_TX];
   bit tx_aid_sent[MAX_TX];
   bit tx_tone[MAX_TX];
+  // deadline cases: the last SIG word taken this many cycles after a strobe, and a mode
+  // this many cycles after the 320th strobe that follows it or an end in that cycle
+  int tx_sig_take[MAX_TX];
+  int tx_deadline_gi[MAX_TX];
+  bit tx_deadline_end[MAX_TX];
 
   real noise_sigma;
 
@@ -266,6 +272,9 @@ module rxfe_bench (
     tx_detected[t] = 0;
     tx_aid_sent[t] = 0;
     tx_tone[t] = 0;
+    tx_sig_take[t] = -1;
+    tx_deadline_gi[t] = -1;
+    tx_deadline_end[t] = 0;
     return t;
   endfunction
 
@@ -739,6 +748,18 @@ module rxfe_bench (
   int new_zero_waits;
   longint axi_reset_cycle;
 
+  // defects run
+  string defect_parts;
+  bit deadline_strict;
+  int deadline_tx;
+  longint sig_hold_from;
+  int sig_take_phase;
+  longint deadline_strobe[2];
+  longint deadline_gi_cycle;
+  longint deadline_abort_cycle;
+  int deadline_abort_slots;
+  bit dec_gi_late;
+
   // model events
 
   function automatic int next_position(int p);
@@ -771,7 +792,7 @@ module rxfe_bench (
     end
     lag = lag_bound(p, prev_valid && !prev_ready);
     kind = 0;
-    if (dec_p == p && dec_sig_cycle >= 0 && !dec_gi_done && !dec_end_done && dec_sig_slots >= 319) begin
+    if (dec_p == p && dec_sig_cycle >= 0 && (!dec_gi_done || dec_gi_late) && !dec_end_done && dec_sig_slots >= 319) begin
       kind = 3;
       timeouts++;
       timeout_slots = dec_sig_slots;
@@ -784,11 +805,30 @@ module rxfe_bench (
       kind = 2;
     end
     $display("[%0d] packet %0d aborted (%s)", cyc, p, kind == 2 ? "overflow" : "timeout");
+    if (deadline_strict && deadline_tx >= 0 && dec_tx == deadline_tx) deadline_abort();
     agc_either_way();
     void'(model.abort(kind));
     last_abort_cycle = cyc;
     end_met_write(cyc);
     stop_stream();
+  endfunction
+
+  // The timeout falls on the 320th strobe after the cycle in which the last SIG word is taken,
+  // unless a mode or an end came in that strobe's cycle or earlier.
+  function automatic void deadline_abort();
+    string taken;
+    deadline_abort_cycle = cyc;
+    deadline_abort_slots = dec_sig_slots;
+    taken = $sformatf("last SIG word taken %0d cycles after a strobe", sig_take_phase);
+    if (deadline_strobe[1] < 0)
+      rearm_fail($sformatf("guard-interval deadline: fft_abort %0d cycles after the 319th strobe that followed the last SIG word, before the 320th (%s)",
+                           cyc - deadline_strobe[0], taken));
+    else if (deadline_gi_cycle >= 0 && deadline_gi_cycle <= deadline_strobe[1])
+      rearm_fail($sformatf("guard-interval deadline: fft_abort although fft_gi_valid came %0d cycles before the 320th strobe after the last SIG word (%s)",
+                           deadline_strobe[1] - deadline_gi_cycle, taken));
+    else if (cyc - deadline_strobe[1] > 8)
+      rearm_fail($sformatf("guard-interval deadline: fft_abort %0d cycles after the 320th strobe after the last SIG word, 8 at most (%s)",
+                           cyc - deadline_strobe[1], taken));
   endfunction
 
   // An end or abort whose cycle is 0 to 3 cycles after the first cycle of a handshake that
@@ -861,6 +901,14 @@ module rxfe_bench (
     dec_timeout_missed = 0;
     dec_rate_failed = 0;
     sig_rate_words = 0;
+    dec_gi_late = 0;
+    sig_hold_from = -1;
+    sig_take_phase = -1;
+    deadline_strobe = '{-1, -1};
+    deadline_gi_cycle = -1;
+    deadline_abort_cycle = -1;
+    deadline_abort_slots = -1;
+    deadline_tx = (t >= 0 && (tx_sig_take[t] >= 0 || tx_deadline_gi[t] >= 0 || tx_deadline_end[t])) ? t : -1;
     $display("[%0d] (strobe %0d) restore packet %0d d=%0d p0=%0d aid=%h %s wc=%0d ref=%0d tx=%0d", cyc, detect_strobe_cycle, p, model.pk_d[p],
              model.pk_p0[p], model.slot_aid, ctx_hit ? "hit" : "miss", model.pk_wc[p], model.pk_ref[p], t);
   endfunction
@@ -1066,6 +1114,11 @@ module rxfe_bench (
       dec_timeout_missed = 1;
       fail("no timeout abort 322 slots after SIG left the framer");
     end
+    if (deadline_strict && deadline_tx >= 0 && deadline_strobe[1] >= 0 && cyc == deadline_strobe[1] + 9 && deadline_abort_cycle < 0
+        && !(deadline_gi_cycle >= 0 && deadline_gi_cycle <= deadline_strobe[1]) && !tx_deadline_end[deadline_tx])
+      rearm_fail($sformatf("guard-interval deadline: no fft_abort within 8 cycles of the 320th strobe after the last SIG word (%s)",
+                           deadline_gi_cycle < 0 ? "no fft_gi_valid" : $sformatf("fft_gi_valid %0d cycles after that strobe",
+                                                                                deadline_gi_cycle - deadline_strobe[1])));
     if (dec_p >= 0 && dec_sig_cycle >= 0 && !dec_gi_done && sig_rate_words > dec_sig_slots + LEAD && !dec_rate_failed) begin
       dec_rate_failed = 1;
       fail($sformatf("playback ran %0d words in %0d slots before the guard-interval mode", sig_rate_words, dec_sig_slots));
@@ -1318,6 +1371,13 @@ module rxfe_bench (
     if (sink_hold || sink_stall_cycles > 0 || sink_stall_slots > 0) ready_drive = 0;
     else if (sink_busy_percent > 0 && random_below(100) < sink_busy_percent) ready_drive = 0;
     if (sink_stall_cycles > 0) sink_stall_cycles--;
+    p = dec_p;
+    if (p >= 0 && dec_tx >= 0 && tx_sig_take[dec_tx] >= 0 && sig_take_phase < 0 && fft_valid === 1'b1
+        && model.pk_symbol[p] == 3 && model.pk_offset[p] == 255) begin
+      if (sig_hold_from < 0) sig_hold_from = cyc;
+      if (cyc - last_strobe != tx_sig_take[dec_tx]) ready_drive = 0;
+      else if (ready_drive) sig_take_phase = int'(cyc - last_strobe);
+    end
     fft_ready = ready_drive;
 
     // DFE
@@ -1340,6 +1400,23 @@ module rxfe_bench (
     aid_drive = 0;
     accept_unknown_drive = 0;
     p = dec_p;
+    if (deadline_tx >= 0 && deadline_strobe[1] >= 0) begin
+      if (tx_deadline_gi[deadline_tx] >= 0 && deadline_gi_cycle < 0 && cyc == deadline_strobe[1] + tx_deadline_gi[deadline_tx]) begin
+        gi_drive = 1;
+        gi_short_drive = tx_gi_short[deadline_tx];
+        gi_symbol_drive = tx_gi_symbol[deadline_tx];
+        deadline_gi_cycle = cyc;
+        if (p >= 0) begin
+          dec_gi_done = 1;
+          dec_gi_slots = 0;
+          dec_gi_late = (tx_deadline_gi[deadline_tx] > 0);
+        end
+      end
+      if (tx_deadline_end[deadline_tx] && cyc == deadline_strobe[1] && p >= 0) begin
+        end_drive = 1;
+        dec_end_done = 1;
+      end
+    end
     if (p >= 0 && dec_tx >= 0 && model.pk_active[p] && quiet()) begin
       if (!dec_gi_done && tx_gi_delay[dec_tx] >= 0 && dec_sig_cycle >= 0 && dec_sig_slots >= tx_gi_delay[dec_tx]) begin
         gi_drive = 1;
@@ -1618,7 +1695,11 @@ module rxfe_bench (
       end
       if (dec_p >= 0) begin
         dec_detect_slots++;
-        if (dec_sig_cycle >= 0) dec_sig_slots++;
+        if (dec_sig_cycle >= 0) begin
+          dec_sig_slots++;
+          if (dec_sig_slots == 319) deadline_strobe[0] = cyc;
+          if (dec_sig_slots == 320) deadline_strobe[1] = cyc;
+        end
         if (dec_gi_slots >= 0) dec_gi_slots++;
       end
       if (sink_stall_slots > 0) sink_stall_slots--;
@@ -1815,9 +1896,11 @@ module rxfe_bench (
       end
     end
     if (words == 0 && test_name != "axi" && test_name != "restore" && test_name != "ctxcases" && test_name != "resets"
-        && !(test_name == "rearm" && rearm_parts != "abcdefgh") && !(test_name == "rearm_off" && off_parts != OFF_PARTS))
+        && !(test_name == "rearm" && rearm_parts != "abcdefgh") && !(test_name == "rearm_off" && off_parts != OFF_PARTS)
+        && !(test_name == "defects" && defect_parts != DEFECT_PARTS))
       fail("no fft_data word was compared");
-    if (restores == 0 && test_name != "axi" && !(test_name == "rearm_off" && off_parts != OFF_PARTS))
+    if (restores == 0 && test_name != "axi" && !(test_name == "rearm_off" && off_parts != OFF_PARTS)
+        && !(test_name == "defects" && defect_parts != DEFECT_PARTS))
       fail("no restore was checked");
 
     if (test_name == "workload") begin
@@ -3768,6 +3851,104 @@ module rxfe_bench (
     axi_check(ADDR_STATUS);
   endtask
 
+  // release 4.1's defects, each checked at the ports
+
+  localparam int DEADLINE_MODE = 0;
+  localparam int DEADLINE_NONE = 1;
+  localparam int DEADLINE_LATE = 2;
+  localparam int DEADLINE_END = 3;
+
+  // one packet whose last SIG word is taken take cycles after a strobe
+  task automatic deadline_case(int take, int kind, real cfo, int station);
+    int t, p, aborts, timeouts_read, ends_read, timeouts_after, ends_after;
+    string where;
+    string kinds[4];
+    kinds = '{"mode in the cycle of the 320th strobe", "no mode and no end", "mode one cycle after the 320th strobe",
+              "fft_end in the cycle of the 320th strobe"};
+    where = $sformatf("deadline, last SIG word taken %0d cycles after a strobe, %s", take, kinds[kind]);
+    read_counter(ADDR_CNT_TMO, timeouts_read);
+    read_counter(ADDR_CNT_END, ends_read);
+    aborts = timeouts;
+    t = add_packet(200, 3, kind == DEADLINE_MODE, cfo, station);
+    tx_gi_delay[t] = -1;
+    tx_gi_symbol[t] = 5;
+    tx_gi_short[t] = (kind == DEADLINE_MODE);
+    tx_sig_take[t] = take;
+    case (kind)
+      DEADLINE_MODE: tx_deadline_gi[t] = 0;
+      DEADLINE_NONE: tx_end_mode[t] = END_NONE;
+      DEADLINE_LATE: tx_deadline_gi[t] = 1;
+      default: begin
+        tx_deadline_end[t] = 1;
+        tx_end_mode[t] = END_NONE;
+      end
+    endcase
+    if (kind != DEADLINE_MODE) tx_accept_delay[t] = -1;
+    wait_sent();
+    p = -1;
+    for (int q = 0; q < model.packets; q++) if (pk_tx[q] == t) p = q;
+    if (p < 0) begin
+      rearm_fail($sformatf("bench: %s: the packet was not detected", where));
+      return;
+    end
+    if (sig_take_phase != take)
+      rearm_fail($sformatf("bench: %s: the last SIG word was taken %0d cycles after a strobe", where, sig_take_phase));
+    read_counter(ADDR_CNT_TMO, timeouts_after);
+    read_counter(ADDR_CNT_END, ends_after);
+    if (kind == DEADLINE_MODE || kind == DEADLINE_END) begin
+      if (timeouts != aborts || timeouts_after != timeouts_read)
+        rearm_fail($sformatf("%s: packet aborted at the deadline, CNT_TMO %0d to %0d", where, timeouts_read, timeouts_after));
+      if (kind == DEADLINE_MODE && (pk_lost[p] != 0 || pk_matched[p] != 7 * 256))
+        rearm_fail($sformatf("%s: %0d of %0d words equal to the model, the mode must take effect", where, pk_matched[p], 7 * 256));
+      if (kind == DEADLINE_END && ends_after != ((ends_read + 1) & 16'hFFFF))
+        rearm_fail($sformatf("%s: CNT_END %0d to %0d, the end must win", where, ends_read, ends_after));
+      if (kind == DEADLINE_MODE && deadline_gi_cycle != deadline_strobe[1])
+        rearm_fail($sformatf("bench: %s: the mode was not placed on the 320th strobe", where));
+    end else begin
+      if (timeouts != aborts + 1 || timeouts_after != ((timeouts_read + 1) & 16'hFFFF))
+        rearm_fail($sformatf("%s: %0d timeout aborts, CNT_TMO %0d to %0d, one expected", where, timeouts - aborts, timeouts_read,
+                             timeouts_after));
+      if (kind == DEADLINE_LATE && deadline_gi_cycle >= 0 && deadline_gi_cycle != deadline_strobe[1] + 1)
+        rearm_fail($sformatf("bench: %s: the mode was not placed after the 320th strobe", where));
+    end
+    $display("[%0d] %s: take %0d, strobes 319 and 320 at %0d and %0d, mode at %0d, abort at %0d (slot %0d)", cyc, where,
+             sig_take_phase, deadline_strobe[0], deadline_strobe[1], deadline_gi_cycle, deadline_abort_cycle,
+             deadline_abort_slots);
+  endtask
+
+  task automatic defect_deadline();
+    int takes[6];
+    int stations[4];
+    takes = '{0, 1, 2, 3, 4, 9};
+    stations = '{STATION_B1_A, STATION_B0_A, STATION_B1_B, STATION_B0_B};
+    deadline_strict = 1;
+    foreach (takes[i]) begin
+      deadline_case(takes[i], DEADLINE_MODE, 1500.0 - 500.0 * i, stations[i % 4]);
+      deadline_case(takes[i], DEADLINE_NONE, -2000.0 + 400.0 * i, stations[(i + 1) % 4]);
+      deadline_case(takes[i], DEADLINE_LATE, 800.0 * i - 2500.0, stations[(i + 2) % 4]);
+      if (takes[i] == 0 || takes[i] == 9) deadline_case(takes[i], DEADLINE_END, 300.0 * i, stations[(i + 3) % 4]);
+    end
+    deadline_strict = 0;
+  endtask
+
+  task automatic test_defects();
+    string part;
+    void'($value$plusargs("part=%s", defect_parts));
+    cycle_limit = 8000000;
+    configure_common();
+    expect_all_detected = 1;
+    for (int i = 0; i < defect_parts.len(); i++) begin
+      part = defect_parts.substr(i, i);
+      $display("[%0d] defects part %s", cyc, part);
+      case (part)
+        "a": defect_deadline();
+        default: rearm_fail({"unknown part ", part});
+      endcase
+    end
+    check_counters();
+    axi_check(ADDR_STATUS);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3781,6 +3962,7 @@ module rxfe_bench (
       "ctxcases": test_ctxcases();
       "rearm": test_rearm();
       "rearm_off": test_rearm_off();
+      "defects": test_defects();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -4001,6 +4183,16 @@ module rxfe_bench (
     abort_latency = -1;
     new_zero_waits = 0;
     axi_reset_cycle = -1;
+    defect_parts = DEFECT_PARTS;
+    deadline_strict = 0;
+    deadline_tx = -1;
+    sig_hold_from = -1;
+    sig_take_phase = -1;
+    deadline_strobe = '{-1, -1};
+    deadline_gi_cycle = -1;
+    deadline_abort_cycle = -1;
+    deadline_abort_slots = -1;
+    dec_gi_late = 0;
 
     started = 1;
     wait_cycles(12);
