@@ -461,6 +461,7 @@ module rxfe_bench (
   localparam int TAG_REFERENCE = 1;
   localparam int TAG_FINAL = 2;
   localparam int TAG_OPTIONAL = 3;
+  localparam int TAG_LATE_REFERENCE = 4;
   localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
 
   logic [23:0] expected_value[2];
@@ -494,13 +495,38 @@ module rxfe_bench (
 
   function automatic bit has_pending(int s);
     for (int i = 0; i < pend_count[s]; i++)
-      if (pend_tag[s][i] != TAG_OPTIONAL) return 1;
+      if (pend_tag[s][i] != TAG_OPTIONAL && pend_tag[s][i] != TAG_LATE_REFERENCE) return 1;
     return 0;
+  endfunction
+
+  // An end or abort discards the coarse estimate, so the initial word of a packet that ends
+  // before it is loaded may never come. It stays allowed until the next restore.
+  function automatic void release_reference();
+    for (int i = 0; i < pend_count[1]; i++)
+      if (pend_tag[1][i] == TAG_REFERENCE) begin
+        pend_tag[1][i] = TAG_LATE_REFERENCE;
+        pend_by[1][i] = NEVER;
+      end
+  endfunction
+
+  function automatic void drop_late_references();
+    int kept;
+    kept = 0;
+    for (int i = 0; i < pend_count[1]; i++)
+      if (pend_tag[1][i] != TAG_LATE_REFERENCE) begin
+        pend_value[1][kept] = pend_value[1][i];
+        pend_from[1][kept] = pend_from[1][i];
+        pend_by[1][kept] = pend_by[1][i];
+        pend_strobes[1][kept] = pend_strobes[1][i];
+        pend_tag[1][kept] = pend_tag[1][i];
+        kept++;
+      end
+    pend_count[1] = kept;
   endfunction
 
   function automatic void commit(int s, int upto);
     for (int i = 0; i <= upto; i++) begin
-      if (s == 1 && pend_tag[s][i] == TAG_REFERENCE) model.load_reference();
+      if (s == 1 && (pend_tag[s][i] == TAG_REFERENCE || pend_tag[s][i] == TAG_LATE_REFERENCE)) model.load_reference();
       if (s == 1 && pend_tag[s][i] == TAG_FINAL) model.load_final();
     end
     if (s == 0 && pend_tag[s][upto] == TAG_OPTIONAL)
@@ -749,6 +775,13 @@ module rxfe_bench (
   longint axi_reset_cycle;
 
   // defects run
+  bit hold_at_detect;
+  int end_after_detect;
+  longint strobe_history[8];
+  int port_detect_sample;
+  // A mac_detect for the sample before d also comes after d's strobe, so the largest latency
+  // seen at a detection that the model made is the design's own.
+  int port_latency;
   string defect_parts;
   bit deadline_strict;
   int deadline_tx;
@@ -781,6 +814,14 @@ module rxfe_bench (
     last_stop_cycle = cyc;
     dec_p = -1;
     sink_hold = 0;
+    release_reference();
+  endfunction
+
+  // the sample strobed in cycle c, give or take one cycle; -1 when none
+  function automatic int sample_strobed_at(longint c);
+    for (int k = model.n - 1; k >= 0 && k >= model.n - 8; k--)
+      if (strobe_history[k % 8] >= c - 1 && strobe_history[k % 8] <= c + 1) return k;
+    return -1;
   endfunction
 
   function automatic void handle_abort();
@@ -853,9 +894,14 @@ module rxfe_bench (
     logic [23:0] gains_before;
     p = model.input_packet;
     gains_before = dfe_gain;
+    drop_late_references();
     if (!model.restore()) begin
       fail("bench: restore with no detection");
       return;
+    end
+    if (end_after_detect >= 0) begin
+      end_at = cyc + end_after_detect;
+      end_after_detect = -1;
     end
     restores++;
     pk_detect_cycle[p] = cyc;
@@ -918,6 +964,11 @@ module rxfe_bench (
     logic [23:0] previous_gains;
     previous_gains = chain_value(0);
     model.sample(sample_i, sample_q);
+    strobe_history[(model.n - 1) % 8] = cyc;
+    if (model.sample_detect && hold_at_detect) begin
+      dfe_hold = 1;
+      hold_at_detect = 0;
+    end
     if (model.sample_detect) begin
       p = model.input_packet;
       detect_pending = 1;
@@ -1031,7 +1082,10 @@ module rxfe_bench (
     end
 
     // detection strobe
-    if (mac_detect === 1'b1) port_detects++;
+    if (mac_detect === 1'b1) begin
+      port_detects++;
+      port_detect_sample = (port_latency > 0) ? sample_strobed_at(cyc - port_latency) : -1;
+    end
     if (mac_detect === 1'b1) begin
       if (!detect_pending) begin
         fail("mac_detect without a detection in the model");
@@ -1039,6 +1093,7 @@ module rxfe_bench (
         detect_pending = 0;
         detect_latency = int'(cyc - detect_strobe_cycle);
         detect_latency_known = 1;
+        if (detect_latency > port_latency) port_latency = detect_latency;
         do_restore();
       end
     end else if (mac_detect !== 1'b0) begin
@@ -3853,6 +3908,22 @@ module rxfe_bench (
 
   // release 4.1's defects, each checked at the ports
 
+  // A failed case can leave the design and the model apart, so its stimulus is cut short and
+  // both start again from a core reset.
+  task automatic recover(int errors_before, string where);
+    if (errors + model.errors == errors_before) return;
+    $display("[%0d] %s failed: core reset before the next case", cyc, where);
+    if (gen_in_packet) tx_length[gen_tx] = gen_pos + 1;
+    end_at = -1;
+    end_lead = -1;
+    hold_at_detect = 0;
+    end_after_detect = -1;
+    dfe_hold = 0;
+    core_reset_pulse(3, 0);
+    wait (core_sync[CORE_STAGES-1]);
+    wait_cycles(600);
+  endtask
+
   localparam int DEADLINE_MODE = 0;
   localparam int DEADLINE_NONE = 1;
   localparam int DEADLINE_LATE = 2;
@@ -3860,12 +3931,13 @@ module rxfe_bench (
 
   // one packet whose last SIG word is taken take cycles after a strobe
   task automatic deadline_case(int take, int kind, real cfo, int station);
-    int t, p, aborts, timeouts_read, ends_read, timeouts_after, ends_after;
+    int t, p, aborts, timeouts_read, ends_read, timeouts_after, ends_after, errors_before;
     string where;
     string kinds[4];
     kinds = '{"mode in the cycle of the 320th strobe", "no mode and no end", "mode one cycle after the 320th strobe",
               "fft_end in the cycle of the 320th strobe"};
     where = $sformatf("deadline, last SIG word taken %0d cycles after a strobe, %s", take, kinds[kind]);
+    errors_before = errors + model.errors;
     read_counter(ADDR_CNT_TMO, timeouts_read);
     read_counter(ADDR_CNT_END, ends_read);
     aborts = timeouts;
@@ -3914,6 +3986,7 @@ module rxfe_bench (
     $display("[%0d] %s: take %0d, strobes 319 and 320 at %0d and %0d, mode at %0d, abort at %0d (slot %0d)", cyc, where,
              sig_take_phase, deadline_strobe[0], deadline_strobe[1], deadline_gi_cycle, deadline_abort_cycle,
              deadline_abort_slots);
+    recover(errors_before, where);
   endtask
 
   task automatic defect_deadline();
@@ -3931,6 +4004,64 @@ module rxfe_bench (
     deadline_strict = 0;
   endtask
 
+  // The DFE waits after the detected sample and the packet ends 10 cycles after mac_detect, so no
+  // sample is evaluated while the receiver is busy. The next detection must come at the PLATEAU-th
+  // sample after the end, or after the write of 1 that ends the wait.
+  task automatic quick_end(string where, bit set_after, real frequency);
+    int t, a, d, first, expected, detects_before, waited, errors_before;
+    longint detect_cycle;
+    errors_before = errors + model.errors;
+    detects_before = port_detects;
+    t = tone_burst(300, 700, frequency);
+    tx_end_mode[t] = END_NONE;
+    hold_at_detect = 1;
+    end_after_detect = 10;
+    wait_restored(detects_before, where);
+    a = model.packets - 1;
+    d = model.pk_d[a];
+    detect_cycle = pk_detect_cycle[a];
+    while (cyc <= detect_cycle + 12) @(posedge core_clk);
+    if (last_end_cycle != detect_cycle + 10 || !model.idle || model.n != d + 1)
+      rearm_fail($sformatf("bench: %s: the packet did not end 10 cycles after mac_detect with the DFE held after sample %0d", where, d));
+    first = d + 1;
+    if (set_after) begin
+      ctrl_write(32'h7);
+      first = write_sample;
+    end
+    dfe_hold = 0;
+    expected = first + plateau_length() - 1;
+    waited = 0;
+    while (port_detects == detects_before + 1 && model.n <= expected + 2 && waited < 40000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (port_detects == detects_before + 1) begin
+      rearm_fail($sformatf("%s: no mac_detect up to sample %0d", where, model.n - 1));
+    end else if (port_detect_sample != expected) begin
+      rearm_fail($sformatf("%s: the detection after the end of sample %0d's packet is at sample %0d, expected %0d (PLATEAU %0d counted from the first sample after the end)",
+                           where, d, port_detect_sample, expected, plateau_length()));
+    end else begin
+      $display("[%0d] %s: the detection after the end of sample %0d's packet is at sample %0d", cyc, where, d, expected);
+      expect_detection_at(detects_before + 1, expected, where);
+      ctrl_write(32'h3);
+      end_after_windows(t);
+      settle();
+      expect_words(where);
+    end
+    recover(errors_before, where);
+  endtask
+
+  task automatic defect_quick_end();
+    int first, detect_before;
+    detect_before = model.reg_detect;
+    write_at_sample(ADDR_DETECT, (detect_before & ~32'hFF00) | (10 << 8), first);
+    ctrl_write(32'h7);
+    quick_end("REARM_OFF set, end 10 cycles after mac_detect", 0, 15000.0);
+    ctrl_write(32'h3);
+    quick_end("REARM_OFF clear at an end 10 cycles after mac_detect and written 1 after it", 1, 22000.0);
+    write_at_sample(ADDR_DETECT, detect_before, first);
+  endtask
+
   task automatic test_defects();
     string part;
     void'($value$plusargs("part=%s", defect_parts));
@@ -3942,6 +4073,7 @@ module rxfe_bench (
       $display("[%0d] defects part %s", cyc, part);
       case (part)
         "a": defect_deadline();
+        "b": defect_quick_end();
         default: rearm_fail({"unknown part ", part});
       endcase
     end
@@ -4184,6 +4316,11 @@ module rxfe_bench (
     new_zero_waits = 0;
     axi_reset_cycle = -1;
     defect_parts = DEFECT_PARTS;
+    hold_at_detect = 0;
+    end_after_detect = -1;
+    for (int i = 0; i < 8; i++) strobe_history[i] = -1000;
+    port_detect_sample = -1;
+    port_latency = 0;
     deadline_strict = 0;
     deadline_tx = -1;
     sig_hold_from = -1;
