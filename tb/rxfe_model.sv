@@ -89,6 +89,15 @@ package rxfe_model_pkg;
     int recent_n[3];
     bit recent_above[3];
     longint recent_cycle[3];
+    // the sums of the last samples, for a detection at a sample that an end left free to count
+    // after it, and whether the sample may detect so
+    longint recent_cs_re[3], recent_cs_im[3], recent_power[3];
+    int recent_timing[3];
+    bit recent_timing_unsure[3];
+    bit recent_agc[3];
+    bit recent_free[3];
+    longint finish_cycle;
+    longint free_cycle;
     int gain[4];
     int freq;
     int aid_count;
@@ -317,6 +326,15 @@ package rxfe_model_pkg;
       recent_n = '{-1, -1, -1};
       recent_above = '{1, 1, 1};
       recent_cycle = '{-1000, -1000, -1000};
+      recent_cs_re = '{0, 0, 0};
+      recent_cs_im = '{0, 0, 0};
+      recent_power = '{0, 0, 0};
+      recent_timing = '{1023, 1023, 1023};
+      recent_timing_unsure = '{0, 0, 0};
+      recent_agc = '{0, 0, 0};
+      recent_free = '{0, 0, 0};
+      finish_cycle = -1000;
+      free_cycle = -1000;
       freq = 0;
       aid_count = 1023;
       aid_count_unsure = 0;
@@ -484,10 +502,24 @@ package rxfe_model_pkg;
         recent_n[i] = recent_n[i - 1];
         recent_above[i] = recent_above[i - 1];
         recent_cycle[i] = recent_cycle[i - 1];
+        recent_cs_re[i] = recent_cs_re[i - 1];
+        recent_cs_im[i] = recent_cs_im[i - 1];
+        recent_power[i] = recent_power[i - 1];
+        recent_timing[i] = recent_timing[i - 1];
+        recent_timing_unsure[i] = recent_timing_unsure[i - 1];
+        recent_agc[i] = recent_agc[i - 1];
+        recent_free[i] = recent_free[i - 1];
       end
       recent_n[0] = n;
       recent_above[0] = above;
       recent_cycle[0] = now;
+      recent_cs_re[0] = corr_sum_re;
+      recent_cs_im[0] = corr_sum_im;
+      recent_power[0] = power_sum;
+      recent_timing[0] = aid_count;
+      recent_timing_unsure[0] = aid_count_unsure;
+      recent_agc[0] = 0;
+      recent_free[0] = 0;
 
       if (wait_unsure) begin
         if (above) begin
@@ -540,11 +572,17 @@ package rxfe_model_pkg;
         end
       end
 
+      recent_agc[0] = sample_agc_step;
       ltf_step();
       n++;
     endfunction
 
     function void detect();
+      open_packet(n, corr_sum_re, corr_sum_im, power_sum, aid_count, aid_count_unsure);
+    endfunction
+
+    // a packet detected at sample d with the sums and the timing count of that sample
+    function void open_packet(int d, longint cs_re, longint cs_im, longint psum, int timing, bit timing_unsure);
       int p;
       longint rssi;
       if (packets == MAX_PACKETS) begin
@@ -557,15 +595,15 @@ package rxfe_model_pkg;
       input_packet = p;
       idle = 0;
       cnt_det++;
-      pk_d[p] = n;
-      pk_p0[p] = (n - offset > 0) ? n - offset : 0;
-      pk_cs_re[p] = corr_sum_re;
-      pk_cs_im[p] = corr_sum_im;
-      rssi = power_sum >> 12;
+      pk_d[p] = d;
+      pk_p0[p] = (d - offset > 0) ? d - offset : 0;
+      pk_cs_re[p] = cs_re;
+      pk_cs_im[p] = cs_im;
+      rssi = psum >> 12;
       pk_rssi[p] = (rssi > 255) ? 255 : int'(rssi);
-      pk_timing[p] = aid_count;
-      pk_timing_unsure[p] = aid_count_unsure;
-      pk_wc[p] = wrap16(cordic(corr_sum_re, corr_sum_im) >>> 6);
+      pk_timing[p] = timing;
+      pk_timing_unsure[p] = timing_unsure;
+      pk_wc[p] = wrap16(cordic(cs_re, cs_im) >>> 6);
       pk_restored[p] = 0;
       pk_hit[p] = 0;
       pk_fr[p] = 0;
@@ -686,6 +724,43 @@ package rxfe_model_pkg;
         freq = restore_freq;
         choose_reference(p);
       end
+    endfunction
+
+    // The sample strobed in cycle strobe (give or take one) that the last end left free to count
+    // after it, with enough such samples above the threshold to detect there; -1 when none, or
+    // when a later sample made an AGC step that a packet would have held.
+    function int free_sample(longint strobe);
+      int i;
+      i = -1;
+      for (int j = 0; j < 3; j++)
+        if (recent_n[j] >= 0 && recent_free[j] && recent_cycle[j] >= strobe - 1 && recent_cycle[j] <= strobe + 1) i = j;
+      if (i < 0 || now <= finish_cycle) return -1;
+      for (int j = 0; j < i; j++) if (recent_agc[j]) return -1;
+      return i;
+    endfunction
+
+    // the design detected at such a sample
+    function bit free_detect(longint strobe);
+      int i;
+      i = free_sample(strobe);
+      if (i < 0 || !idle || waiting || !detect_en) return 0;
+      free_cycle = recent_cycle[i];
+      recent_free = '{0, 0, 0};
+      armed_count = 0;
+      count_extra = 0;
+      open_packet(recent_n[i], recent_cs_re[i], recent_cs_im[i], recent_power[i], recent_timing[i], recent_timing_unsure[i]);
+      return 1;
+    endfunction
+
+    // the model's detection at the last sample, taken back for the design's at an earlier one
+    function void undo_detection();
+      int p;
+      p = packets - 1;
+      if (p < 0 || p != input_packet || pk_restored[p]) return;
+      packets--;
+      cnt_det--;
+      idle = 1;
+      input_packet = p - 1;
     endfunction
 
     // a detection that the design never showed: no words, receiver idle and armed again
@@ -901,13 +976,17 @@ package rxfe_model_pkg;
       wait_unsure = 0;
       armed_count = 0;
       count_extra = 0;
+      finish_cycle = now;
+      recent_free = '{0, 0, 0};
       if (rearm_off) begin
         // no wait: the plateau counts from the first sample after the end, or from
-        // the samples in the free window before it
+        // the samples in the free window before it, which may then detect
         waiting = 0;
         for (int i = 2; i >= 0; i--)
-          if (recent_n[i] >= 0 && recent_n[i] > pk_d[p])
+          if (recent_n[i] >= 0 && recent_n[i] > pk_d[p]) begin
             count_extra = (recent_above[i] && now - recent_cycle[i] < 30) ? count_extra + 1 : 0;
+            recent_free[i] = detect_en && count_extra >= ((plateau == 0) ? 1 : plateau);
+          end
         return;
       end
       waiting = 1;

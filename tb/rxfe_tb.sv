@@ -782,6 +782,7 @@ module rxfe_bench (
   // A mac_detect for the sample before d also comes after d's strobe, so the largest latency
   // seen at a detection that the model made is the design's own.
   int port_latency;
+  int free_detections;
   string defect_parts;
   bit deadline_strict;
   int deadline_tx;
@@ -959,6 +960,42 @@ module rxfe_bench (
              model.pk_p0[p], model.slot_aid, ctx_hit ? "hit" : "miss", model.pk_wc[p], model.pk_ref[p], t);
   endfunction
 
+  // bench records of a detection at the sample generated as number abs
+  function automatic void note_detection(int p, longint abs);
+    detect_abs = abs;
+    pk_tx[p] = -1;
+    pk_final_pending[p] = 0;
+    pk_matched[p] = 0;
+    pk_lost[p] = 0;
+    pk_overflow_missed[p] = 0;
+    pk_restart[p] = model.last_below;
+    for (int t = 0; t < tx_count; t++)
+      if (tx_start[t] >= 0 && detect_abs >= tx_start[t] && detect_abs < tx_start[t] + (tx_burst[t] ? tx_stf[t] : 1280)) begin
+        pk_tx[p] = t;
+        tx_detected[t] = 1;
+      end
+  endfunction
+
+  // A detection at a sample strobed less than 30 cycles before an end, which the design was free
+  // to count after it. The model takes it over in place of its own, if it had one.
+  function automatic bit adopt_free_detection();
+    int p;
+    if (port_latency == 0 || model.free_sample(cyc - port_latency) < 0) return 0;
+    if (detect_pending) begin
+      model.undo_detection();
+      detect_pending = 0;
+    end
+    if (!model.free_detect(cyc - port_latency)) return 0;
+    p = model.input_packet;
+    detect_strobe_cycle = model.free_cycle;
+    note_detection(p, abs_index - (model.n - model.pk_d[p]));
+    free_detections++;
+    $display("[%0d] detection at sample %0d, strobed %0d cycles before the end and counted after it", cyc, model.pk_d[p],
+             last_end_cycle - detect_strobe_cycle);
+    do_restore();
+    return 1;
+  endfunction
+
   function automatic void sample_event();
     int p, t;
     logic [23:0] previous_gains;
@@ -970,23 +1007,11 @@ module rxfe_bench (
       hold_at_detect = 0;
     end
     if (model.sample_detect) begin
-      p = model.input_packet;
       detect_pending = 1;
       detect_strobe_cycle = cyc;
       detect_strobes_left = 2;
       detect_by = NEVER;
-      detect_abs = abs_index - 1;
-      pk_tx[p] = -1;
-      pk_final_pending[p] = 0;
-      pk_matched[p] = 0;
-      pk_lost[p] = 0;
-      pk_overflow_missed[p] = 0;
-      pk_restart[p] = model.last_below;
-      for (t = 0; t < tx_count; t++)
-        if (tx_start[t] >= 0 && detect_abs >= tx_start[t] && detect_abs < tx_start[t] + (tx_burst[t] ? tx_stf[t] : 1280)) begin
-          pk_tx[p] = t;
-          tx_detected[t] = 1;
-        end
+      note_detection(model.input_packet, abs_index - 1);
     end
     if ((model.n - 1) % 64 == 63) begin
       agc_sample_cycle = cyc;
@@ -1087,7 +1112,9 @@ module rxfe_bench (
       port_detect_sample = (port_latency > 0) ? sample_strobed_at(cyc - port_latency) : -1;
     end
     if (mac_detect === 1'b1) begin
-      if (!detect_pending) begin
+      if ((!detect_pending || port_latency > 0 && cyc - detect_strobe_cycle < port_latency - 1) && adopt_free_detection()) begin
+        // the design counted a sample of the free cycles after the end
+      end else if (!detect_pending) begin
         fail("mac_detect without a detection in the model");
       end else begin
         detect_pending = 0;
@@ -4321,6 +4348,7 @@ module rxfe_bench (
     for (int i = 0; i < 8; i++) strobe_history[i] = -1000;
     port_detect_sample = -1;
     port_latency = 0;
+    free_detections = 0;
     deadline_strict = 0;
     deadline_tx = -1;
     sig_hold_from = -1;
