@@ -4078,6 +4078,74 @@ module rxfe_bench (
     recover(errors_before, where);
   endtask
 
+  // Packet A ends lead cycles after the strobe of sample f while its playback runs through the
+  // preamble, and the plateau detects again at once at a sample that the end left free. The DFE
+  // strobes f + 1 spacing cycles after f, so that A's last read falls at a chosen cycle before
+  // the end. Packet B must be played from its own first sample.
+  task automatic late_detection(int lead, int spacing, real frequency, output int gap);
+    int t, a, b, f, detects_before, errors_before;
+    longint end_cycle, f_strobe;
+    string where;
+    where = $sformatf("REARM_OFF set, PLATEAU 1, end %0d cycles after a strobe and %0d after the next", lead, lead - spacing);
+    errors_before = errors + model.errors;
+    detects_before = port_detects;
+    gap = -1;
+    t = tone_burst(300, 500, frequency);
+    tx_end_mode[t] = END_NONE;
+    wait_restored(detects_before, {where, ", packet A"});
+    a = model.packets - 1;
+    wait_samples(80);
+    end_lead = lead;
+    hold_at_strobe(f);
+    f_strobe = last_strobe;
+    strobe_release_at = f_strobe + spacing;
+    next_strobe = f_strobe + spacing;
+    while (cyc <= f_strobe + spacing) @(posedge core_clk);
+    dfe_hold = 0;
+    while (cyc <= f_strobe + lead) @(posedge core_clk);
+    end_cycle = last_end_cycle;
+    if (end_cycle != f_strobe + lead || model.pk_words[a] != 0 || strobe_history[(f + 1) % 8] != f_strobe + spacing)
+      rearm_fail($sformatf("bench: %s: packet A did not end in its preamble at cycle %0d with the next strobe at %0d", where,
+                           f_strobe + lead, f_strobe + spacing));
+    end_after_windows(t);
+    wait_restored(detects_before + 1, {where, ", packet B"});
+    b = model.packets - 1;
+    if (port_detects == detects_before + 2 && b > a) begin
+      gap = int'(pk_detect_cycle[b] - end_cycle);
+      settle();
+      if (pk_lost[b] != 0 || pk_matched[b] != 768)
+        rearm_fail($sformatf("%s: packet B detected %0d cycles after the end at sample %0d: %0d of 768 words equal to the model, %0d differ (every packet is played from its own first sample)",
+                             where, gap, model.pk_d[b], pk_matched[b], pk_lost[b]));
+      else
+        $display("[%0d] %s: packet B detected %0d cycles after the end at sample %0d, p0 %0d, 768 words equal", cyc, where, gap,
+                 model.pk_d[b], model.pk_p0[b]);
+    end
+    recover(errors_before, where);
+  endtask
+
+  task automatic defect_late_detection();
+    int leads[3];
+    int spacings[4];
+    int first, detect_before, gap, close, cases;
+    leads = '{19, 20, 21};
+    spacings = '{14, 15, 16, 17};
+    detect_before = model.reg_detect;
+    write_at_sample(ADDR_DETECT, (detect_before & ~32'hFF00) | (1 << 8), first);
+    ctrl_write(32'h7);
+    close = 0;
+    cases = 0;
+    foreach (leads[i])
+      foreach (spacings[j]) begin
+        late_detection(leads[i], spacings[j], 5000.0 + 1500.0 * cases, gap);
+        if (gap >= 0 && gap <= 5) close++;
+        cases++;
+      end
+    $display("[%0d] late detection: %0d of %0d packets B detected within 5 cycles of the end", cyc, close, cases);
+    if (close == 0) rearm_fail("REARM_OFF set, PLATEAU 1: no detection came within 5 cycles of an end");
+    ctrl_write(32'h3);
+    write_at_sample(ADDR_DETECT, detect_before, first);
+  endtask
+
   task automatic defect_quick_end();
     int first, detect_before;
     detect_before = model.reg_detect;
@@ -4101,6 +4169,7 @@ module rxfe_bench (
       case (part)
         "a": defect_deadline();
         "b": defect_quick_end();
+        "c": defect_late_detection();
         default: rearm_fail({"unknown part ", part});
       endcase
     end
