@@ -783,6 +783,8 @@ module rxfe_bench (
   // seen at a detection that the model made is the design's own.
   int port_latency;
   int free_detections;
+  logic [15:0] ctx_freq_before, ctx_freq_seen;
+  logic [23:0] ctx_gain_before, ctx_gain_seen;
   string defect_parts;
   bit deadline_strict;
   int deadline_tx;
@@ -895,6 +897,8 @@ module rxfe_bench (
     logic [23:0] gains_before;
     p = model.input_packet;
     gains_before = dfe_gain;
+    ctx_gain_before = dfe_gain;
+    ctx_freq_before = mac_freq;
     drop_late_references();
     if (!model.restore()) begin
       fail("bench: restore with no detection");
@@ -1144,6 +1148,8 @@ module rxfe_bench (
       add_pending(1, 24'(model.pk_ref[model.restore_packet] & 16'hFFFF), cyc + 1, cyc + REFERENCE_BY, 0, TAG_REFERENCE);
     end
     if (cyc == ctx_cycle) begin
+      ctx_freq_seen = mac_freq;
+      ctx_gain_seen = dfe_gain;
       if (mac_ctx_valid !== 1'b1) fail("mac_ctx_valid not high in cycle 4 of the restore");
       if (mac_hit !== ctx_hit) fail($sformatf("mac_hit %b, expected %b", mac_hit, ctx_hit));
       if (ctx_hit && (ctx_known & KNOWN_TIMING) && mac_timing !== 10'(ctx_timing))
@@ -4146,6 +4152,50 @@ module rxfe_bench (
     write_at_sample(ADDR_DETECT, detect_before, first);
   endtask
 
+  // A station's context is restored by a packet that ends in restore cycle 1, 2 or 3, after a
+  // packet of another station has put another word in force. Cycle 4 must show the restored
+  // word in mac_freq, as it shows the restored gains in dfe_gain.
+  task automatic restore_end(int station, int other, int cycle);
+    int t, p;
+    string where;
+    where = $sformatf("restore hit of station %h with fft_end in cycle %0d", station, cycle);
+    t = add_burst(250, 340, 20000.0, other);
+    tx_accept_delay[t] = -1;
+    wait_sent();
+    t = add_burst(250, 340, 6000.0 + 200.0 * cycle, station);
+    tx_end_mode[t] = END_NONE;
+    tx_accept_delay[t] = -1;
+    wait_gap_start(t);
+    end_after_detect = cycle;
+    wait_sent();
+    p = model.packets - 1;
+    if (!model.pk_hit[p] || last_end_cycle != pk_detect_cycle[p] + cycle || ctx_freq_before === 16'(model.restore_freq)) begin
+      rearm_fail($sformatf("bench: %s: hit %0b, end in cycle %0d, word in force %h, restored word %h", where, model.pk_hit[p],
+                           last_end_cycle - pk_detect_cycle[p], ctx_freq_before, 16'(model.restore_freq)));
+      return;
+    end
+    if (ctx_freq_seen !== 16'(model.restore_freq))
+      rearm_fail($sformatf("%s: mac_freq %h in cycle 4, expected the restored word %h (%h was in force)", where, ctx_freq_seen,
+                           16'(model.restore_freq), ctx_freq_before));
+    if (ctx_gain_seen !== pack_gains(model.restore_gain))
+      rearm_fail($sformatf("%s: dfe_gain %h in cycle 4, expected the restored gains %h", where, ctx_gain_seen,
+                           pack_gains(model.restore_gain)));
+    $display("[%0d] %s: cycle 4 shows word %h (was %h) and gains %h (were %h)", cyc, where, ctx_freq_seen, ctx_freq_before,
+             ctx_gain_seen, ctx_gain_before);
+  endtask
+
+  task automatic defect_restore_end();
+    int stations[2];
+    int t;
+    stations = '{13'h1C4, 13'h1C5};
+    foreach (stations[b]) begin
+      t = add_burst(250, 340, 6000.0, stations[b]);
+      tx_accept_delay[t] = 6;
+      wait_sent();
+      for (int cycle = 1; cycle <= 3; cycle++) restore_end(stations[b], 13'h0D2, cycle);
+    end
+  endtask
+
   task automatic defect_quick_end();
     int first, detect_before;
     detect_before = model.reg_detect;
@@ -4170,6 +4220,7 @@ module rxfe_bench (
         "a": defect_deadline();
         "b": defect_quick_end();
         "c": defect_late_detection();
+        "d": defect_restore_end();
         default: rearm_fail({"unknown part ", part});
       endcase
     end
