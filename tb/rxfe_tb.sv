@@ -785,6 +785,8 @@ module rxfe_bench (
   int free_detections;
   logic [15:0] ctx_freq_before, ctx_freq_seen;
   logic [23:0] ctx_gain_before, ctx_gain_seen;
+  real noise_power;
+  longint noise_values;
   string defect_parts;
   bit deadline_strict;
   int deadline_tx;
@@ -1006,6 +1008,8 @@ module rxfe_bench (
     previous_gains = chain_value(0);
     model.sample(sample_i, sample_q);
     strobe_history[(model.n - 1) % 8] = cyc;
+    for (int a = 0; a < 4; a++) noise_power += real'(sample_i[a] * sample_i[a] + sample_q[a] * sample_q[a]);
+    noise_values += 8;
     if (model.sample_detect && hold_at_detect) begin
       dfe_hold = 1;
       hold_at_detect = 0;
@@ -4196,6 +4200,43 @@ module rxfe_bench (
     end
   endtask
 
+  // Uncorrelated noise on I and Q of every antenna, registers at their reset values and the AGC
+  // off. The normalized lag-64 correlation of such noise is near 0, so no level may detect.
+  localparam int NOISE_SAMPLES = 5000;
+
+  task automatic defect_noise();
+    int first, detects_before, dgain_before, errors_before;
+    real sigma_before, rms;
+    string where;
+    dgain_before = model.reg_dgain;
+    sigma_before = noise_sigma;
+    set_gains(32'h10101010);
+    ctrl_write(32'h1);
+    write_at_sample(ADDR_DETECT, 32'h00C03020, first);
+    for (int level = 1; level <= 16; level++) begin
+      where = $sformatf("noise at %0d LSB rms on I and Q of every antenna", level);
+      errors_before = errors + model.errors;
+      noise_sigma = level;
+      wait_samples(2);
+      detects_before = port_detects;
+      noise_power = 0.0;
+      noise_values = 0;
+      wait_samples(NOISE_SAMPLES);
+      rms = (noise_values > 0) ? $sqrt(noise_power / real'(noise_values)) : 0.0;
+      if (rms < 0.9 * level || rms > 1.1 * level + 0.1)
+        rearm_fail($sformatf("bench: %s: the samples have %0.2f LSB rms", where, rms));
+      if (port_detects != detects_before)
+        rearm_fail($sformatf("%s (%0.2f measured): %0d detections at mac_detect in %0d samples, none expected (THRESHOLD 32, a normalized correlation of 0.71)",
+                             where, rms, port_detects - detects_before, NOISE_SAMPLES));
+      else
+        $display("[%0d] %s (%0.2f measured): no detection in %0d samples", cyc, where, rms, NOISE_SAMPLES);
+      recover(errors_before, where);
+    end
+    noise_sigma = sigma_before;
+    ctrl_write(32'h3);
+    set_gains(dgain_before);
+  endtask
+
   task automatic defect_quick_end();
     int first, detect_before;
     detect_before = model.reg_detect;
@@ -4221,6 +4262,7 @@ module rxfe_bench (
         "b": defect_quick_end();
         "c": defect_late_detection();
         "d": defect_restore_end();
+        "e": defect_noise();
         default: rearm_fail({"unknown part ", part});
       endcase
     end
@@ -4469,6 +4511,8 @@ module rxfe_bench (
     port_detect_sample = -1;
     port_latency = 0;
     free_detections = 0;
+    noise_power = 0.0;
+    noise_values = 0;
     deadline_strict = 0;
     deadline_tx = -1;
     sig_hold_from = -1;
