@@ -787,6 +787,12 @@ module rxfe_bench (
   logic [23:0] ctx_gain_before, ctx_gain_seen;
   real noise_power;
   longint noise_values;
+  // the next sample's index at the last two slot AID loads
+  int aid_sample[2];
+  longint planned_aid_sent;
+  int ctx_timing_seen;
+  longint pk_strobe_cycle[MAX_PACKETS];
+  int pk_expected_timing[MAX_PACKETS];
   string defect_parts;
   bit deadline_strict;
   int deadline_tx;
@@ -969,6 +975,12 @@ module rxfe_bench (
   // bench records of a detection at the sample generated as number abs
   function automatic void note_detection(int p, longint abs);
     detect_abs = abs;
+    pk_strobe_cycle[p] = detect_strobe_cycle;
+    // strobes from the last load up to and including d, a strobe in the load's cycle counted
+    pk_expected_timing[p] = 1023;
+    for (int i = 1; i >= 0; i--)
+      if (aid_sample[i] >= 0 && aid_sample[i] <= model.pk_d[p])
+        pk_expected_timing[p] = (model.pk_d[p] - aid_sample[i] + 1 > 1023) ? 1023 : model.pk_d[p] - aid_sample[i] + 1;
     pk_tx[p] = -1;
     pk_final_pending[p] = 0;
     pk_matched[p] = 0;
@@ -1154,6 +1166,7 @@ module rxfe_bench (
     if (cyc == ctx_cycle) begin
       ctx_freq_seen = mac_freq;
       ctx_gain_seen = dfe_gain;
+      ctx_timing_seen = int'(mac_timing);
       if (mac_ctx_valid !== 1'b1) fail("mac_ctx_valid not high in cycle 4 of the restore");
       if (mac_hit !== ctx_hit) fail($sformatf("mac_hit %b, expected %b", mac_hit, ctx_hit));
       if (ctx_hit && (ctx_known & KNOWN_TIMING) && mac_timing !== 10'(ctx_timing))
@@ -1571,6 +1584,7 @@ module rxfe_bench (
     if (plan_aid_cycle == cyc) begin
       aid_drive = 1;
       aid_value_drive = plan_aid_value;
+      planned_aid_sent = cyc;
     end else if (aid_pending >= 0 && quiet()) begin
       aid_drive = 1;
       aid_value_drive = aid_pending;
@@ -1605,7 +1619,11 @@ module rxfe_bench (
 
     if (live && fft_valid === 1'b1 && ready_drive) word_event();
 
-    if (live && aid_drive) model.aid_load(aid_value_drive);
+    if (live && aid_drive) begin
+      model.aid_load(aid_value_drive);
+      aid_sample[1] = aid_sample[0];
+      aid_sample[0] = model.n;
+    end
 
     // a strobe in the cycle of the end comes after it
     if (live && end_drive && model.end_strobe()) begin
@@ -1854,6 +1872,7 @@ module rxfe_bench (
 
   function automatic void clear_core_expectations();
     detect_pending = 0;
+    aid_sample = '{-1, -1};
     ctx_cycle = -1;
     latency_active = 0;
     expected_value[0] = 24'(GAIN_RESET);
@@ -4237,6 +4256,58 @@ module rxfe_bench (
     set_gains(dgain_before);
   endtask
 
+  // The slot AID is loaded about 200 samples before a packet of its station and again shift cycles
+  // after the strobe of the detected sample d. The timing offset stored by the accept, shown by the
+  // station's next restore, must count the strobes from the first load up to and including d, or
+  // be 1 when the second load comes in or before the cycle of d's strobe.
+  task automatic timing_case(int station, int shift);
+    int t, p, tries, expected;
+    string where;
+    where = $sformatf("mac_aid_valid %0d cycles after the strobe of sample d", shift);
+    p = -1;
+    for (tries = 0; tries < 4 && p < 0; tries++) begin
+      t = add_burst(220, 340, 4000.0 + 1000.0 * shift, station);
+      tx_aid_lead[t] = 200;
+      tx_accept_delay[t] = 6;
+      wait_gap_start(t);
+      plan_aid_offset = shift - detect_latency;
+      plan_aid_load = station;
+      plan_armed = 1;
+      planned_aid_sent = -1;
+      wait_sent();
+      plan_aid_offset = -1000;
+      plan_armed = 0;
+      p = model.packets - 1;
+      if (p < 0 || pk_tx[p] != t || planned_aid_sent - pk_strobe_cycle[p] != shift) p = -1;
+    end
+    if (p < 0) begin
+      rearm_fail($sformatf("bench: %s: the second mac_aid_valid was not placed", where));
+      return;
+    end
+    expected = pk_expected_timing[p];
+    t = add_burst(200, 340, 4000.0, station);
+    wait_sent();
+    if (!model.restore_hit)
+      rearm_fail($sformatf("bench: %s: station %h did not hit after its accept", where, station));
+    else if (ctx_timing_seen != expected)
+      rearm_fail($sformatf("%s: mac_timing %0d in the next restore of station %h, expected %0d, the strobes from mac_aid_valid up to and including sample %0d",
+                           where, ctx_timing_seen, station, expected, model.pk_d[p]));
+    else
+      $display("[%0d] %s: mac_timing %0d in the next restore of station %h, sample d %0d", cyc, where, ctx_timing_seen, station,
+               model.pk_d[p]);
+  endtask
+
+  task automatic defect_timing();
+    int shifts[6];
+    int t;
+    shifts = '{-1, 0, 1, 2, 3, 6};
+    if (!detect_latency_known) begin
+      t = add_burst(300, 340, 1000.0, -1);
+      wait_sent();
+    end
+    foreach (shifts[i]) timing_case(13'h300 + 4 * i + (i % 2), shifts[i]);
+  endtask
+
   task automatic defect_quick_end();
     int first, detect_before;
     detect_before = model.reg_detect;
@@ -4263,6 +4334,7 @@ module rxfe_bench (
         "c": defect_late_detection();
         "d": defect_restore_end();
         "e": defect_noise();
+        "f": defect_timing();
         default: rearm_fail({"unknown part ", part});
       endcase
     end
@@ -4513,6 +4585,9 @@ module rxfe_bench (
     free_detections = 0;
     noise_power = 0.0;
     noise_values = 0;
+    aid_sample = '{-1, -1};
+    planned_aid_sent = -1;
+    ctx_timing_seen = 0;
     deadline_strict = 0;
     deadline_tx = -1;
     sig_hold_from = -1;
