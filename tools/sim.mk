@@ -11,7 +11,8 @@ SRAM_MODELS = $(addprefix $(SRAM_MODELS_DIR)/,RM_IHPSG13_1P_512x64_c2_bm_bist.v 
 CELL_MODEL = $(SIM_DIR)/cells/sg13g2_slgcp_1.v
 
 # test:seed, one signoff run each
-BENCH_RUNS ?= workload:1 stalls:1 gi:1 gi:2 resets:3 resets:4 restore:1 cfo:1 stress14:1 axi:1 ctxcases:1 rearm:1 rearm_off:1
+BENCH_RUNS ?= workload:1 stalls:1 gi:1 gi:2 resets:3 resets:4 restore:1 cfo:1 stress14:1 axi:1 ctxcases:1 rearm:1 rearm_off:1 \
+  defects:1
 RANDOM_STARTS ?= 1 2
 PERIOD_NS = 8.474
 
