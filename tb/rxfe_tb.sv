@@ -3975,7 +3975,7 @@ module rxfe_bench (
     hold_at_detect = 0;
     end_after_detect = -1;
     dfe_hold = 0;
-    core_reset_pulse(3, 0);
+    core_reset_pulse(4, 0);
     wait (core_sync[CORE_STAGES-1]);
     wait_cycles(600);
   endtask
