@@ -67,6 +67,7 @@ module leopon_rxfe
   logic axi_reset_n;
 
   // input side
+  logic                                 input_strobe;
   logic                                 sample_valid;
   logic [ANTENNAS*INPUT_WIDTH-1:0]      sample_i;
   logic [ANTENNAS*INPUT_WIDTH-1:0]      sample_q;
@@ -196,6 +197,7 @@ module leopon_rxfe
     .dfe_i         (dfe_i),
     .dfe_q         (dfe_q),
     .dfe_gain      (dfe_gain),
+    .input_strobe  (input_strobe),
     .sample_valid  (sample_valid),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
@@ -445,8 +447,9 @@ module leopon_rxfe
     .rst_n          (core_reset_n),
     .test_enable    (scan_en),
     .detect         (detect),
-    .gained_valid   (gained_valid),
+    .input_strobe   (input_strobe),
     .overflow       (overflow),
+    .step           (step),
     .rotated_valid  (rotated_valid),
     .rotated_i      (rotated_i),
     .rotated_q      (rotated_q),

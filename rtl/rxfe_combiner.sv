@@ -52,9 +52,8 @@ module rxfe_combiner
   localparam int METRIC_WIDTH = 38;
 
   // timing offset count, restarted by the slot AID strobe
-  // the count is taken in c1 so that a strobe after the sample's own dfe_valid cycle misses it
   logic                    aid_strobe;
-  logic                    sample_counted;
+  logic [TIMING_WIDTH-1:0] timing_next;
   logic [TIMING_WIDTH-1:0] timing_count;
   logic [TIMING_WIDTH-1:0] sample_timing;
   logic                    strobe_clk;
@@ -63,10 +62,8 @@ module rxfe_combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aid_strobe <= 1'b0;
-      sample_counted <= 1'b0;
     end else begin
       aid_strobe <= aid_valid;
-      sample_counted <= sample_valid;
     end
   end
 
@@ -81,18 +78,22 @@ module rxfe_combiner
   rxfe_clock_gate u_sample_timing_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (sample_counted),
+    .enable      (sample_valid),
     .test_enable (test_enable),
     .gated_clk   (sample_timing_clk)
   );
+
+  // a sample takes its count before an AID strobe in its own cycle clears it, since that
+  // mac_aid_valid came after the sample's dfe_valid
+  assign timing_next = (timing_count == TIMING_MAX) ? timing_count : timing_count + 1'b1;
 
   always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_count <= TIMING_MAX;
     end else if (aid_strobe) begin
       timing_count <= '0;
-    end else if (timing_count != TIMING_MAX) begin
-      timing_count <= timing_count + 1'b1;
+    end else begin
+      timing_count <= timing_next;
     end
   end
 
@@ -100,7 +101,7 @@ module rxfe_combiner
     if (!rst_n) begin
       sample_timing <= TIMING_MAX;
     end else begin
-      sample_timing <= timing_count;
+      sample_timing <= timing_next;
     end
   end
 
@@ -198,8 +199,14 @@ module rxfe_combiner
   logic signed [15:0] scaled_power;
   logic signed [15:0] scaled_threshold;
 
-  assign scaled_re = sum_re[STF_SUM_CORR_WIDTH-1:9];
-  assign scaled_im = sum_im[STF_SUM_CORR_WIDTH-1:9];
+  // correlation scaled toward zero, since a floored -1 beside a power of 0 or 1 passes any threshold
+  logic signed [STF_SUM_CORR_WIDTH-1:0] toward_zero_re;
+  logic signed [STF_SUM_CORR_WIDTH-1:0] toward_zero_im;
+
+  assign toward_zero_re = sum_re + (sum_re[STF_SUM_CORR_WIDTH-1] ? STF_SUM_CORR_WIDTH'(511) : '0);
+  assign toward_zero_im = sum_im + (sum_im[STF_SUM_CORR_WIDTH-1] ? STF_SUM_CORR_WIDTH'(511) : '0);
+  assign scaled_re = toward_zero_re[STF_SUM_CORR_WIDTH-1:9];
+  assign scaled_im = toward_zero_im[STF_SUM_CORR_WIDTH-1:9];
   assign scaled_power = {1'b0, sum_power[STF_SUM_POWER_WIDTH-1:9]};
   assign scaled_threshold = {9'd0, threshold};
 
@@ -409,8 +416,11 @@ module rxfe_combiner
     .gated_clk   (plateau_clk)
   );
 
+  // the detection clears the count, since an end can come before the next sample is evaluated
   always_ff @(posedge plateau_clk or negedge rst_n) begin
     if (!rst_n) begin
+      count <= '0;
+    end else if (detect_now) begin
       count <= '0;
     end else begin
       count <= count_next;

@@ -10,6 +10,7 @@ module rxfe_dfe_if
   input  logic [ANTENNAS*INPUT_WIDTH-1:0]         dfe_q,
   output logic [ANTENNAS*GAIN_INDEX_WIDTH-1:0]    dfe_gain,
 
+  output logic                                    input_strobe,
   output logic                                    sample_valid,
   output logic [ANTENNAS*INPUT_WIDTH-1:0]         sample_i,
   output logic [ANTENNAS*INPUT_WIDTH-1:0]         sample_q,
@@ -45,6 +46,8 @@ module rxfe_dfe_if
       pin_q <= dfe_q;
     end
   end
+
+  assign input_strobe = pin_valid;
 
   // sample hold and index
   logic sample_clk;

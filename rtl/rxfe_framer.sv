@@ -8,9 +8,10 @@ module rxfe_framer
   input  logic                                  test_enable,
 
   input  logic                                  detect,
-  input  logic                                  gained_valid,
+  input  logic                                  input_strobe,
   input  logic                                  overflow,
 
+  input  logic                                  step,
   input  logic                                  rotated_valid,
   input  logic [ANTENNAS*SAMPLE_WIDTH-1:0]      rotated_i,
   input  logic [ANTENNAS*SAMPLE_WIDTH-1:0]      rotated_q,
@@ -72,6 +73,7 @@ module rxfe_framer
   logic                         out_eos;
   logic [2:0]                   windows_sent;
   logic [8:0]                   deadline;
+  logic                         deadline_armed;
   logic                         gi_known;
   logic                         sig_sent;
 
@@ -92,6 +94,8 @@ module rxfe_framer
   logic [POINTER_WIDTH-1:0]     write_pointer;
   logic [POINTER_WIDTH-1:0]     read_pointer;
   logic [OCCUPANCY_WIDTH-1:0]   fill;
+  logic [1:0]                   in_flight;
+  logic [1:0]                   stale;
 
   logic                         take;
   logic                         window_open_after;
@@ -122,15 +126,18 @@ module rxfe_framer
   assign window_open_after = (take && fft_sos) || (window_open && !(take && out_eos));
   assign end_request = active && !ending && fft_end;
   assign overflow_abort = active && overflow;
-  assign timeout = active && !ending && single_rate && gained_valid && deadline == DEADLINE_LAST
-                && !fft_gi_valid && !fft_end;
+
+  // input_strobe is dfe_valid one cycle late, when gi_known holds every decoder strobe up to
+  // that dfe_valid, so a strobe after the 320th does not save the packet
+  assign timeout = active && !ending && single_rate && deadline_armed && input_strobe
+                && deadline == DEADLINE_LAST && !fft_end;
   assign end_now = end_request && !window_open_after;
   assign end_done = ending && take && out_eos;
   assign stop = overflow_abort || timeout || end_now || end_done;
 
   // arrivals do not wait for stop, which comes late from fft_ready and fft_end, because stop
   // clears the queue anyway
-  assign push = active && rotated_valid;
+  assign push = active && rotated_valid && stale == '0;
 
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
@@ -296,6 +303,22 @@ module rxfe_framer
     end
   end
 
+  // Samples issued before an end are still in the lanes after it, and a detection can come
+  // before they arrive. Those in flight at a detection are stale and never reach the queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      stale <= '0;
+    end else begin
+      in_flight <= in_flight + 2'(step) - 2'(rotated_valid);
+      if (detect) begin
+        stale <= in_flight + 2'(step) - 2'(rotated_valid);
+      end else if (rotated_valid && stale != '0) begin
+        stale <= stale - 1'b1;
+      end
+    end
+  end
+
   // output registers on the east pins
   logic out_clk;
 
@@ -345,6 +368,7 @@ module rxfe_framer
       window_open <= 1'b0;
       windows_sent <= '0;
       packet_done <= 1'b0;
+      deadline_armed <= 1'b0;
       packet_end <= 1'b0;
       abort_overflow <= 1'b0;
       abort_timeout <= 1'b0;
@@ -353,6 +377,8 @@ module rxfe_framer
       packet_end <= (end_now || end_done) && !overflow_abort;
       abort_overflow <= overflow_abort;
       abort_timeout <= timeout && !overflow_abort;
+
+      deadline_armed <= !detect && sig_sent;
 
       if (detect) begin
         active <= 1'b1;
@@ -374,13 +400,13 @@ module rxfe_framer
     end
   end
 
-  // slots since the last SIG sample left
+  // input strobes after the cycle in which the last SIG sample left
   logic deadline_clk;
 
   rxfe_clock_gate u_deadline_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (detect || (single_rate && gained_valid)),
+    .enable      (detect || (single_rate && deadline_armed && input_strobe)),
     .test_enable (test_enable),
     .gated_clk   (deadline_clk)
   );
@@ -401,5 +427,9 @@ module rxfe_framer
 
   one_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     detect |-> !active);
+
+  // the lanes carry at most two samples, so two bits never wrap
+  flight_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_flight != 2'd3 && (!rotated_valid || in_flight != '0));
 
 endmodule

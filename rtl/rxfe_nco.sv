@@ -141,8 +141,9 @@ module rxfe_nco
   assign magnitude_load = words_live && compare_stage == 2'd1;
   assign fine_load = words_live && packet && fine_valid && !fine_known;
   assign final_load = words_live && fine_known && ref_ready && !final_known;
-  assign frequency_load = words_live && ((packet && restore_load && restore_hit) || compare_stage == 2'd2
-                                         || (at_sig && final_known && !final_ready));
+  // the restored word is loaded like the gains, even when the packet has ended by cycle 3
+  assign frequency_load = (restore_load && restore_hit)
+                       || (words_live && (compare_stage == 2'd2 || (at_sig && final_known && !final_ready)));
 
   rxfe_clock_gate u_coarse_gate (
     .clk         (clk),
@@ -239,7 +240,7 @@ module rxfe_nco
     if (!rst_n) begin
       frequency <= '0;
     end else begin
-      if (packet && restore_load && restore_hit) begin
+      if (restore_load && restore_hit) begin
         frequency <= restore_word;
       end
       if (compare_stage == 2'd2 && take_coarse) begin
