@@ -243,10 +243,10 @@ module rxfe_nco
       if (restore_load && restore_hit) begin
         frequency <= restore_word;
       end
-      if (compare_stage == 2'd2 && take_coarse) begin
+      if (words_live && compare_stage == 2'd2 && take_coarse) begin
         frequency <= coarse;
       end
-      if (at_sig && final_known && !final_ready) begin
+      if (words_live && at_sig && final_known && !final_ready) begin
         frequency <= final_word;
       end
     end
