@@ -130,13 +130,13 @@ because ``test_mode`` takes the reset around the synchronizer.
 Resets
 ------
 
-``core_rst_n`` must stay low for at least 3 ``core_clk`` periods and
-``axi_rst_n`` for at least 3 ``axi_clk`` periods. Each port may be driven
-asynchronously. A reset of one domain alone leaves the other running. While
-either domain is in reset the AXI port accepts nothing, so software must
-expect a stalled access around a core reset rather than an error response.
-A clear sweep of the context cache follows every core reset and takes 512
-cycles.
+``core_rst_n`` must stay low for at least 4 ``core_clk`` periods (33.9 ns)
+and ``axi_rst_n`` for at least 3 ``axi_clk`` periods (50.9 ns). Each port may
+be driven asynchronously. A reset of one domain alone leaves the other
+running. While either domain is in reset the AXI port accepts nothing, so
+software must expect a stalled access around a core reset rather than an error
+response. A clear sweep of the context cache follows every core reset and
+takes 512 cycles.
 
 DFE
 ---

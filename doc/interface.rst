@@ -264,8 +264,9 @@ before an end or abort                           first sample of the wait
 ``fft_end`` and a guard-interval strobe together the end wins
 ``fft_end`` with no packet in progress           ignored
 ``fft_gi_valid`` for a symbol already begun      takes effect from the next symbol
-``fft_ready`` low                                the word is held; playback stops; lag grows by
-                                                 one per slot
+``fft_ready`` low                                the word is held; playback stops once four
+                                                 samples wait behind it, and the lag then grows
+                                                 by one per slot
 lag reaches 511                                  abort, ``fft_abort``, ``CNT_OVF``
 no guard-interval strobe or end by the deadline  abort, ``fft_abort``, ``CNT_TMO``
 two-port macro, both ports on one address        never happens: lag schedules read the oldest

@@ -25,7 +25,7 @@ Data flow
                                         +--> look-back buffer --> playback --> lane: derotator --> framer --> fft_data
    mac_aid/accept --> context engine <--> context cache (two banks)   restore --> dfe_gain, NCO, mac_*
 
-Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 4)
+Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 3)
 is the sizing parameter of the RTL: lane ``l`` serves antennas ``l`` and
 ``l + LANES`` where these exist. The function below does not depend on it.
 
@@ -239,8 +239,9 @@ is its register. Its value over a packet follows one rule.
    ``p0 + 1024 <= n <= p0 + 1279`` (the second half of LTF1 against the first),
    in full precision (34 bits each part). The CORDIC takes
    ``sum_a L_a`` and gives ``wf = z_LTF >>> 8``, which is ambiguous modulo
-   256 (15.6 kHz). The final word is ``ref + sext_8(wrap(wf - ref))``, where
-   ``sext_8`` takes the low 8 bits as a signed number.
+   256 steps (31.25 kHz, plus or minus 15.6 kHz). The final word is
+   ``ref + sext_8(wrap(wf - ref))``, where ``sext_8`` takes the low 8 bits as
+   a signed number.
 4. ``F`` takes the final word when playback reaches the first sample of SIG
    (``k = 1280``, below), which is a symbol boundary. If the final word is not
    ready then, playback waits for it. ``F`` never changes inside an FFT window.
@@ -282,9 +283,13 @@ to be written.
 Playback starts once ``F`` holds ``ref``. The lag at that moment is the
 nominal lag. Playback reads one sample per input slot while the lag equals the
 nominal lag, and up to two per slot while it is larger, so a stall is won
-back. It never reads an unwritten sample. The framer stalls it while
-``fft_ready`` is low. From the end of SIG until the guard-interval mode
-arrives, it reads at most one sample per slot (see `Framer`_).
+back. It never reads an unwritten sample. Playback stops while a window word
+waits at ``fft_data`` with ``fft_ready`` low and four samples after it have
+been read and wait behind it. Dropped positions pass while ``fft_ready`` is
+low, and wait only behind a waiting sample. The 32nd guard sample of a symbol
+from 5 on waits until the previous window has left. From the end of SIG until
+the guard-interval mode arrives, playback reads at most one sample per slot
+(see `Framer`_).
 
 When a write makes the lag 511, the packet is aborted (overflow). This keeps
 every read clear of the write address. A single stall of up to
@@ -470,9 +475,12 @@ they must clear:
 =========== =====================================================
 port        minimum low time
 =========== =====================================================
-core_rst_n  3 core_clk periods (25.4 ns)
-axi_rst_n   3 axi_clk periods (50.8 ns)
+core_rst_n  4 core_clk periods (33.9 ns)
+axi_rst_n   3 axi_clk periods (50.9 ns)
 =========== =====================================================
+
+A core reset of four periods is sampled low on at least three edges at any
+phase, so the early copy stays low until the core domain is in reset.
 
 In scan test (``test_mode`` high) each domain's reset comes straight from its
 port.

@@ -58,7 +58,7 @@ reason = "in shift mode test_mode passes each reset port straight to its domain,
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, each sampled by the two-stage synchronizer of its own domain"
+reason = "outside reset pins, each sampled by the synchronizer of its own domain (five stages on core_clk, with an early copy at the second that the axi_clk domain reads, and two on axi_clk)"
 
 # The base's faults that apply to the derivative, and one of its own
 # single-port scheme.
