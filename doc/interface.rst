@@ -103,12 +103,14 @@ high together for one cycle, starting the cycle after the valids are seen, and
 ``axi_bvalid`` follows the handshake by one cycle. A read is accepted likewise:
 ``axi_arready`` is high for one cycle, starting the cycle after
 ``axi_arvalid`` is seen with no read data waiting, and ``axi_rvalid`` follows
-the handshake by one cycle with the data. Every ready is registered, because the
-8 ns input and output budgets leave no time for a combinational path. Responses are always
-OKAY. Reads of unmapped addresses return 0, and writes to them and to
-read-only registers are ignored. ``axi_wstrb`` selects the bytes written, so
-``CTRL`` changes only with ``axi_wstrb[0]`` high, and then in all its three
-fields. The low two address bits are ignored.
+the handshake by one cycle with the data. A request seen at the edge that takes
+the previous response gets its ready one ``axi_clk`` cycle later. Every ready
+is registered, because the 8 ns input and output budgets leave no time for a
+combinational path. Responses are always OKAY. Reads of unmapped addresses
+return 0, and writes to them and to read-only registers are ignored.
+``axi_wstrb`` selects the bytes written, so ``CTRL`` changes only with
+``axi_wstrb[0]`` high, and then in all its three fields. The low two address
+bits are ignored.
 
 Registers
 ---------
@@ -136,7 +138,7 @@ Registers
    * - 0x008
      - CMD
      - WO
-     - [0] FLUSH: write 1 to clear every context
+     - [0] FLUSH: write 1 to clear every context. The register reads as 0.
      - 0
    * - 0x00C
      - STATUS
@@ -198,10 +200,17 @@ Registers
      - [15:0] packets ended by ``fft_end``
      - 0
 
-A written field reaches the core domain within two ``core_clk`` cycles of the
-write handshake. Counters are 16 bits, wrap, and are cleared by the core
-reset. A ``PLATEAU``
+Bits outside the fields read as 0 and ignore writes. A written field reaches
+the core domain within two ``core_clk`` cycles of the write handshake.
+Counters are 16 bits, wrap, and are cleared by the core reset. A ``PLATEAU``
 of 0 acts as 1.
+
+A read returns the core registers of the last ``core_clk`` cycle before its
+accepting edge. BUSY rises with ``mac_detect``. ``CNT_DET``, ``CNT_OVF`` and
+``CNT_TMO`` count an event from the cycle after its ``mac_detect`` or
+``fft_abort``, ``CNT_HIT`` from restore cycle 4, and ``CNT_DROP`` and
+``CNT_END`` from the second cycle after the accept or the end (specification,
+Detection).
 
 Where requests meet
 -------------------
@@ -263,6 +272,9 @@ sample whose strobe comes less than 30 cycles    free: it counts as in the packe
 before an end or abort                           first sample of the wait
 ``fft_end`` and a guard-interval strobe together the end wins
 ``fft_end`` with no packet in progress           ignored
+strobe from the SIG decoder around a detection   ``fft_end`` or ``fft_gi_valid`` before or in
+                                                 the cycle of ``mac_detect``: belongs to no
+                                                 packet, ignored
 ``fft_gi_valid`` for a symbol already begun      takes effect from the next symbol
 ``fft_ready`` low                                the word is held; playback stops once four
                                                  samples wait behind it, and the lag then grows
