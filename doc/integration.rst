@@ -155,10 +155,11 @@ context cache is direct-mapped on ``AID[9:0]``, so the MAC should give
 associated stations distinct ``AID[9:0]``. Two stations that share them evict
 each other and always miss, without receiving each other's data.
 
-``mac_accept`` must follow the header of the packet that the block detected.
-The block holds one accept while a restore uses its bank. An accept that
-arrives while that one still waits, or during a clear sweep, is dropped and
-counted in ``CNT_DROP``.
+``mac_accept`` must follow the header of the packet that the block detected,
+and come before cycle 4 of the next restore, which replaces the packet context
+(specification, Context engine). The block holds one accept while a restore
+uses its bank. An accept that arrives while that one still waits, or during a
+clear sweep, is dropped and counted in ``CNT_DROP``.
 
 A short burst of STF-like signal followed by silence can keep the detector
 above its threshold for up to 128 samples. After each end or abort the

@@ -87,6 +87,9 @@ mac_timing      out 10    restored timing offset (0 on a miss)
 mac_rssi        out 8     restored RSSI (0 on a miss)
 =============== === ===== ========================================================
 
+``mac_freq``, ``mac_hit``, ``mac_timing``, ``mac_rssi`` and the slot AID are 0
+after a core reset.
+
 AXI4-Lite (north edge)
 ^^^^^^^^^^^^^^^^^^^^^^
 

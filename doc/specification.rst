@@ -44,7 +44,9 @@ Input and digital gain
 
 On each strobe the input registers capture ``x_a[n] = dfe_i[10a+9:10a] + j
 dfe_q[10a+9:10a]``, two's complement. The digital gain ``G_a`` is the unsigned
-byte of register ``DGAIN`` (reset value 16, unity). The gained sample is
+byte of register ``DGAIN`` (reset value 16, unity). A ``DGAIN`` write may
+take effect one sample later on some antennas than on others. The gained
+sample is
 
 ``y_a[n] = sat_12((x_a[n] * G_a) >>> 4)``, applied to I and Q separately.
 
@@ -246,8 +248,8 @@ is its register. Its value over a packet follows one rule.
    (``k = 1280``, below), which is a symbol boundary. If the final word is not
    ready then, playback waits for it. ``F`` never changes inside an FFT window.
 
-With a sample rate of 8 Msps one step of ``F`` is 122.07 Hz. The coarse word
-reaches plus or minus 62.5 kHz.
+``F`` holds its value between packets. With a sample rate of 8 Msps one step
+of ``F`` is 122.07 Hz. The coarse word reaches plus or minus 62.5 kHz.
 
 NCO and derotation
 ------------------
@@ -315,8 +317,10 @@ Symbols 2 to 4 (SIG and the first data symbol) always have the long guard of
 64 samples. From symbol 5 on, a symbol has the short guard of 32 samples when a
 short mode has taken effect for it, else the long guard. An ``fft_gi_valid``
 strobe takes effect from symbol ``max(fft_gi_symbol, c + 1)``, where ``c`` is
-the symbol of the last ``fft_data`` word that has left. Between two windows
-``c`` may also be the next symbol, whose guard length is fixed at its 32nd
+the symbol of the last ``fft_data`` word that has left. After symbol 511, the
+largest ``fft_gi_symbol``, a strobe takes effect from symbol ``c + 1``.
+Between two windows ``c`` may also be the next symbol, whose guard length is
+fixed at its 32nd
 sample once the previous window has left. A strobe that arrives before an
 earlier one has taken effect replaces it. The strobe must arrive within 320
 input slots after the last SIG sample leaves the framer (``fft_valid`` and
@@ -338,9 +342,10 @@ completed, and ``fft_end`` wins over the timeout. The decoder must send
 ``fft_end`` arrives by the deadline, the packet is aborted (timeout).
 
 An abort (overflow or timeout) stops the stream at once, pulses ``fft_abort``
-for one cycle and counts the event. After an end or an abort the playback
-stops, the AGC resumes and the receiver is idle again, with detection waiting
-for the plateau to fall (Detection).
+for one cycle and counts the event. ``fft_abort`` is high at most 8 cycles
+after the input strobe that causes the abort. After an end or an abort the
+playback stops, the AGC resumes and the receiver is idle again, with detection
+waiting for the plateau to fall (Detection).
 
 Context engine
 --------------
@@ -366,9 +371,10 @@ each other. They miss and never read each other's data.
 
 ``mac_aid_valid`` loads ``mac_aid`` into the slot AID register and restarts
 the timing-offset count. The packet context is the set of values that a
-write-back stores: the gains on ``dfe_gain`` in cycle 4 of the latest restore,
-the timing offset and RSSI of the latest detection, and ``mac_freq`` in the
-accept cycle. The first three are zero until the first restore after reset.
+write-back stores: the gains on ``dfe_gain``, the timing offset and the RSSI
+as they stand in the latest restore cycle 4 before the accept cycle, and
+``mac_freq`` in the accept cycle. The first three are zero when there has
+been no such cycle since reset.
 
 Context restore
 ^^^^^^^^^^^^^^^
