@@ -25,7 +25,7 @@ Data flow
                                         +--> look-back buffer --> playback --> lane: derotator --> framer --> fft_data
    mac_aid/accept --> context engine <--> context cache (two banks)   restore --> dfe_gain, NCO, mac_*
 
-Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 4)
+Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 3)
 is the sizing parameter of the RTL: lane ``l`` serves antennas ``l`` and
 ``l + LANES`` where these exist. The function below does not depend on it.
 
@@ -44,7 +44,9 @@ Input and digital gain
 
 On each strobe the input registers capture ``x_a[n] = dfe_i[10a+9:10a] + j
 dfe_q[10a+9:10a]``, two's complement. The digital gain ``G_a`` is the unsigned
-byte of register ``DGAIN`` (reset value 16, unity). The gained sample is
+byte of register ``DGAIN`` (reset value 16, unity). A ``DGAIN`` write may
+take effect one sample later on some antennas than on others. The gained
+sample is
 
 ``y_a[n] = sat_12((x_a[n] * G_a) >>> 4)``, applied to I and Q separately.
 
@@ -239,14 +241,15 @@ is its register. Its value over a packet follows one rule.
    ``p0 + 1024 <= n <= p0 + 1279`` (the second half of LTF1 against the first),
    in full precision (34 bits each part). The CORDIC takes
    ``sum_a L_a`` and gives ``wf = z_LTF >>> 8``, which is ambiguous modulo
-   256 (15.6 kHz). The final word is ``ref + sext_8(wrap(wf - ref))``, where
-   ``sext_8`` takes the low 8 bits as a signed number.
+   256 steps (31.25 kHz, plus or minus 15.6 kHz). The final word is
+   ``ref + sext_8(wrap(wf - ref))``, where ``sext_8`` takes the low 8 bits as
+   a signed number.
 4. ``F`` takes the final word when playback reaches the first sample of SIG
    (``k = 1280``, below), which is a symbol boundary. If the final word is not
    ready then, playback waits for it. ``F`` never changes inside an FFT window.
 
-With a sample rate of 8 Msps one step of ``F`` is 122.07 Hz. The coarse word
-reaches plus or minus 62.5 kHz.
+``F`` holds its value between packets. With a sample rate of 8 Msps one step
+of ``F`` is 122.07 Hz. The coarse word reaches plus or minus 62.5 kHz.
 
 NCO and derotation
 ------------------
@@ -282,9 +285,13 @@ to be written.
 Playback starts once ``F`` holds ``ref``. The lag at that moment is the
 nominal lag. Playback reads one sample per input slot while the lag equals the
 nominal lag, and up to two per slot while it is larger, so a stall is won
-back. It never reads an unwritten sample. The framer stalls it while
-``fft_ready`` is low. From the end of SIG until the guard-interval mode
-arrives, it reads at most one sample per slot (see `Framer`_).
+back. It never reads an unwritten sample. Playback stops while a window word
+waits at ``fft_data`` with ``fft_ready`` low and four samples after it have
+been read and wait behind it. Dropped positions pass while ``fft_ready`` is
+low, and wait only behind a waiting sample. The 32nd guard sample of a symbol
+from 5 on waits until the previous window has left. From the end of SIG until
+the guard-interval mode arrives, playback reads at most one sample per slot
+(see `Framer`_).
 
 When a write makes the lag 511, the packet is aborted (overflow). This keeps
 every read clear of the write address. A single stall of up to
@@ -310,8 +317,10 @@ Symbols 2 to 4 (SIG and the first data symbol) always have the long guard of
 64 samples. From symbol 5 on, a symbol has the short guard of 32 samples when a
 short mode has taken effect for it, else the long guard. An ``fft_gi_valid``
 strobe takes effect from symbol ``max(fft_gi_symbol, c + 1)``, where ``c`` is
-the symbol of the last ``fft_data`` word that has left. Between two windows
-``c`` may also be the next symbol, whose guard length is fixed at its 32nd
+the symbol of the last ``fft_data`` word that has left. After symbol 511, the
+largest ``fft_gi_symbol``, a strobe takes effect from symbol ``c + 1``.
+Between two windows ``c`` may also be the next symbol, whose guard length is
+fixed at its 32nd
 sample once the previous window has left. A strobe that arrives before an
 earlier one has taken effect replaces it. The strobe must arrive within 320
 input slots after the last SIG sample leaves the framer (``fft_valid`` and
@@ -333,9 +342,10 @@ completed, and ``fft_end`` wins over the timeout. The decoder must send
 ``fft_end`` arrives by the deadline, the packet is aborted (timeout).
 
 An abort (overflow or timeout) stops the stream at once, pulses ``fft_abort``
-for one cycle and counts the event. After an end or an abort the playback
-stops, the AGC resumes and the receiver is idle again, with detection waiting
-for the plateau to fall (Detection).
+for one cycle and counts the event. ``fft_abort`` is high at most 8 cycles
+after the input strobe that causes the abort. After an end or an abort the
+playback stops, the AGC resumes and the receiver is idle again, with detection
+waiting for the plateau to fall (Detection).
 
 Context engine
 --------------
@@ -361,9 +371,10 @@ each other. They miss and never read each other's data.
 
 ``mac_aid_valid`` loads ``mac_aid`` into the slot AID register and restarts
 the timing-offset count. The packet context is the set of values that a
-write-back stores: the gains on ``dfe_gain`` in cycle 4 of the latest restore,
-the timing offset and RSSI of the latest detection, and ``mac_freq`` in the
-accept cycle. The first three are zero until the first restore after reset.
+write-back stores: the gains on ``dfe_gain``, the timing offset and the RSSI
+as they stand in the latest restore cycle 4 before the accept cycle, and
+``mac_freq`` in the accept cycle. The first three are zero when there has
+been no such cycle since reset.
 
 Context restore
 ^^^^^^^^^^^^^^^
@@ -470,9 +481,12 @@ they must clear:
 =========== =====================================================
 port        minimum low time
 =========== =====================================================
-core_rst_n  3 core_clk periods (25.4 ns)
-axi_rst_n   3 axi_clk periods (50.8 ns)
+core_rst_n  4 core_clk periods (33.9 ns)
+axi_rst_n   3 axi_clk periods (50.9 ns)
 =========== =====================================================
+
+A core reset of four periods is sampled low on at least three edges at any
+phase, so the early copy stays low until the core domain is in reset.
 
 In scan test (``test_mode`` high) each domain's reset comes straight from its
 port.
