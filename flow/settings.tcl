@@ -16,7 +16,7 @@ set core_margin_um 15.0
 set site CoreSite
 
 # Share of the width beside the two macro columns given to each band. The
-# west band holds the input registers and the STF correlators of four lanes,
+# west band holds the input registers and the STF correlators of the lanes,
 # the centre band the combiner, CORDIC, NCO and the lane register stage, and
 # the east band only the framer.
 set band_share {west 0.35 centre 0.40 east 0.25}
