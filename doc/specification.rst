@@ -34,7 +34,7 @@ Notation
 
 Sample indices count accepted ``dfe_valid`` strobes since the end of the last
 core reset, starting at 0. ``x >>> k`` is an arithmetic shift right (floor
-division by 2^k), ``sat_N(v)`` clamps ``v`` to the N-bit two's complement range,
+division by 2^k), ``trunc(v)`` rounds toward zero, ``sat_N(v)`` clamps ``v`` to the N-bit two's complement range,
 ``conj`` is the complex conjugate and a complex product ``(a + jb)(c - jd)`` is
 ``(ac + bd) + j(bc - ad)``. Phases and angles are 16-bit words in which 65536
 is one turn. "Wrap" means modulo 2^16 as two's complement.
@@ -79,11 +79,15 @@ Detection
 The combiner sums over antennas, ``Cs[n] = sum_a C_a[n]`` and
 ``Ps[n] = sum_a P_a[n]``, and forms
 
-| ``cr = Re(Cs[n]) >>> 9``, ``ci = Im(Cs[n]) >>> 9``, ``pp = Ps[n] >> 9``
+| ``cr = trunc(Re(Cs[n]) / 512)``, ``ci = trunc(Im(Cs[n]) / 512)``, ``pp = Ps[n] >> 9``
 | ``above[n] = (n >= 128) and (64 (cr^2 + ci^2) > THRESHOLD * pp^2)``
 
 where ``THRESHOLD`` is a 7-bit field of register ``DETECT`` (reset value 32, a
-normalized correlation of 0.71). A plateau counter ``count[n]`` is
+normalized correlation of 0.71). The correlation is scaled toward zero so
+that a small negative part gives 0, as a small positive one does, and the
+comparison keeps the normalized threshold at low levels. Uncorrelated
+noise, whose normalized correlation is near 0, stays below the threshold at
+every level. A plateau counter ``count[n]`` is
 ``min(count[n-1] + 1, 255)`` when ``above[n]`` and 0 otherwise.
 
 The receiver is idle after reset and after every packet end or abort, and
@@ -117,7 +121,9 @@ after the sample's strobe and always fewer than 30. The wait is the register
 busy, and cleared in step 8 of a sample whose comparison is false while the
 receiver is idle. The ``above`` register takes the comparison in step 8 only
 while the receiver is idle and ``rearm`` is clear, and 0 otherwise, so the
-plateau count stays 0 through a packet and the wait. The busy state falls in
+plateau count stays 0 through a packet and the wait. The detection clears
+the count, which stays 0 even when the packet ends before the next sample
+is evaluated. The busy state falls in
 the cycle after the end or abort, so a strobe in or after that cycle always
 counts as after it and a strobe 30 cycles before it always as in the packet.
 ``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
@@ -174,7 +180,8 @@ At detection the combiner fixes
 * the packet timing offset, the number of strobes from the last
   ``mac_aid_valid`` up to and including sample ``d`` (a strobe in the same
   cycle as ``mac_aid_valid`` counts), held at 1023, and 1023 when there was no
-  ``mac_aid_valid`` since reset.
+  ``mac_aid_valid`` since reset. A ``mac_aid_valid`` after the strobe of
+  sample ``d`` does not change its timing offset.
 
 AGC
 ---
@@ -345,7 +352,9 @@ An abort (overflow or timeout) stops the stream at once, pulses ``fft_abort``
 for one cycle and counts the event. ``fft_abort`` is high at most 8 cycles
 after the input strobe that causes the abort. After an end or an abort the
 playback stops, the AGC resumes and the receiver is idle again, with detection
-waiting for the plateau to fall (Detection).
+waiting for the plateau to fall (Detection). Samples that playback read for
+the ended packet never enter the next packet's stream, even when they are
+still being derotated at its detection.
 
 Context engine
 --------------
