@@ -120,4 +120,7 @@ Earlier releases
 
 Release 2.0 and release 2.1 (the REARM_OFF change in metal only) build
 from commit 9db883c: ``make gds``, then ``make eco-layout eco-gds`` for 2.1,
-and ``make release`` for both. Their records are in ``runs/``.
+and ``make release`` for both. Release 1.2 (the rearm change in metal only)
+builds from commit 525a106. The scripts and patches of both metal-only
+changes are also kept in ``eco/`` and ``tools/eco/``, outside the build and
+CI. Their records are in ``runs/``.
