@@ -35,13 +35,31 @@ module rxfe_dfe_if
   logic [FILL_WIDTH-1:0]                next_fill;
 
   // pin registers, nothing ahead of them
+  // The sample pins load only with dfe_valid. Its port budget leaves the gate's enable more
+  // time than the flops' own inputs have, although the gate's clock arrives earlier.
+  logic pin_clk;
+
+  rxfe_clock_gate u_pin_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (dfe_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pin_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= dfe_valid;
+    end
+  end
+
+  always_ff @(posedge pin_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pin_i <= '0;
       pin_q <= '0;
     end else begin
-      pin_valid <= dfe_valid;
       pin_i <= dfe_i;
       pin_q <= dfe_q;
     end

@@ -305,7 +305,17 @@ module rxfe_framer
 
   // Samples issued before an end are still in the lanes after it, and a detection can come
   // before they arrive. Those in flight at a detection are stale and never reach the queue.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flight_clk;
+
+  rxfe_clock_gate u_flight_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (detect || step || rotated_valid),
+    .test_enable (test_enable),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
       stale <= '0;
