@@ -706,7 +706,8 @@ the group's load condition. Where the enable is exactly the load
 condition, the register loads unconditionally on the gated clock and its
 hold multiplexer goes. The enable comes from registers through shallow
 logic, because the gate's clock arrives earlier than its flops' clock by
-the subtree below it. The gate's test enable is ``scan_en``, so shift
+the subtree below it. The gate of the DFE sample pins is the one exception:
+its enable is ``dfe_valid`` at the port, whose budget leaves it about 3 ns. The gate's test enable is ``scan_en``, so shift
 clocks every flop, and the gate is open while its domain's reset is
 asserted.
 
@@ -720,8 +721,8 @@ than four flops is left on the free clock. The spare flops stay on the
 free clock (69 flops, about 0.35 mW), because a spare must be usable by a
 change in the metal layers alone without a gate of its own.
 
-The gates of release 3.0 and their open share in the workload run (seed 1,
-441,278 cycles) are below. Where the enable is wider than the load
+The gates and their open share in the workload run (seed 1, 441,278
+cycles) are below. Where the enable is wider than the load
 condition, the inner condition stays. The look-back, the lags and the
 context engine have two gates on one enable for each macro, one for the
 macro's clock pins and one for its read data registers, which are loaded in
@@ -731,7 +732,8 @@ open.
 =================== ======================================= ======= ========
 unit and gate       enable                                  flops   open
 =================== ======================================= ======= ========
-DFE interface       registered ``dfe_valid``                124     6.78 %
+DFE interface       ``dfe_valid`` at the port               80      6.78 %
+                    registered ``dfe_valid``                124     6.78 %
                     gain steps or a restore                 24      0.01 %
 combiner            a counted sample, the STF sums          125     6.78 %
                     multiply steps 1 to 6                   64      33.9 %
@@ -745,13 +747,14 @@ look-back           buffer banks (with the macros)          96      19.3 %
 LTF lag             two banks (with the macros)             96      20.3 %
 STF lag             one bank (with the macro)               64      27.1 %
 context engine      two banks (with the macros), sweep      134     0.12 %
-framer              queue head, deadline, pending GI        42      0 to 6.3 %
+framer              queue head, deadline, pending GI,       46      0 to 6.3 %
+                    samples in flight
 lanes               gain, STF passes and sums, rotation,    1,719   0.6 to 40.7 %
                     LTF and late terms, per antenna
 =================== ======================================= ======= ========
 
-Left on the free clock are the port registers, which load every cycle
-(``pin_i``, ``pin_q``, ``pin_valid``, the GI pins), the 4-bit step counter
+Left on the free clock are the port registers that load every cycle
+(``pin_valid`` and the GI pins), the 4-bit step counter
 of the combiner (68 % of cycles), the packet-control flops of the NCO
 (high in 92 % of the workload's cycles), single strobe and state flops, and
 the spare flops. The register file on ``axi_clk`` is gated as before.
