@@ -25,7 +25,7 @@ Data flow
                                         +--> look-back buffer --> playback --> lane: derotator --> framer --> fft_data
    mac_aid/accept --> context engine <--> context cache (two banks)   restore --> dfe_gain, NCO, mac_*
 
-Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 4)
+Each antenna lane handles one or two antennas. ``LANES`` (2 to 4, default 3)
 is the sizing parameter of the RTL: lane ``l`` serves antennas ``l`` and
 ``l + LANES`` where these exist. The function below does not depend on it.
 
@@ -34,7 +34,7 @@ Notation
 
 Sample indices count accepted ``dfe_valid`` strobes since the end of the last
 core reset, starting at 0. ``x >>> k`` is an arithmetic shift right (floor
-division by 2^k), ``sat_N(v)`` clamps ``v`` to the N-bit two's complement range,
+division by 2^k), ``trunc(v)`` rounds toward zero, ``sat_N(v)`` clamps ``v`` to the N-bit two's complement range,
 ``conj`` is the complex conjugate and a complex product ``(a + jb)(c - jd)`` is
 ``(ac + bd) + j(bc - ad)``. Phases and angles are 16-bit words in which 65536
 is one turn. "Wrap" means modulo 2^16 as two's complement.
@@ -44,7 +44,9 @@ Input and digital gain
 
 On each strobe the input registers capture ``x_a[n] = dfe_i[10a+9:10a] + j
 dfe_q[10a+9:10a]``, two's complement. The digital gain ``G_a`` is the unsigned
-byte of register ``DGAIN`` (reset value 16, unity). The gained sample is
+byte of register ``DGAIN`` (reset value 16, unity). A ``DGAIN`` write may
+take effect one sample later on some antennas than on others. The gained
+sample is
 
 ``y_a[n] = sat_12((x_a[n] * G_a) >>> 4)``, applied to I and Q separately.
 
@@ -77,11 +79,15 @@ Detection
 The combiner sums over antennas, ``Cs[n] = sum_a C_a[n]`` and
 ``Ps[n] = sum_a P_a[n]``, and forms
 
-| ``cr = Re(Cs[n]) >>> 9``, ``ci = Im(Cs[n]) >>> 9``, ``pp = Ps[n] >> 9``
+| ``cr = trunc(Re(Cs[n]) / 512)``, ``ci = trunc(Im(Cs[n]) / 512)``, ``pp = Ps[n] >> 9``
 | ``above[n] = (n >= 128) and (64 (cr^2 + ci^2) > THRESHOLD * pp^2)``
 
 where ``THRESHOLD`` is a 7-bit field of register ``DETECT`` (reset value 32, a
-normalized correlation of 0.71). A plateau counter ``count[n]`` is
+normalized correlation of 0.71). The correlation is scaled toward zero so
+that a small negative part gives 0, as a small positive one does, and the
+comparison keeps the normalized threshold at low levels. Uncorrelated
+noise, whose normalized correlation is near 0, stays below the threshold at
+every level. A plateau counter ``count[n]`` is
 ``min(count[n-1] + 1, 255)`` when ``above[n]`` and 0 otherwise.
 
 The receiver is idle after reset and after every packet end or abort, and
@@ -115,7 +121,9 @@ after the sample's strobe and always fewer than 30. The wait is the register
 busy, and cleared in step 8 of a sample whose comparison is false while the
 receiver is idle. The ``above`` register takes the comparison in step 8 only
 while the receiver is idle and ``rearm`` is clear, and 0 otherwise, so the
-plateau count stays 0 through a packet and the wait. The busy state falls in
+plateau count stays 0 through a packet and the wait. The detection clears
+the count, which stays 0 even when the packet ends before the next sample
+is evaluated. The busy state falls in
 the cycle after the end or abort, so a strobe in or after that cycle always
 counts as after it and a strobe 30 cycles before it always as in the packet.
 ``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
@@ -172,7 +180,8 @@ At detection the combiner fixes
 * the packet timing offset, the number of strobes from the last
   ``mac_aid_valid`` up to and including sample ``d`` (a strobe in the same
   cycle as ``mac_aid_valid`` counts), held at 1023, and 1023 when there was no
-  ``mac_aid_valid`` since reset.
+  ``mac_aid_valid`` since reset. A ``mac_aid_valid`` after the strobe of
+  sample ``d`` does not change its timing offset.
 
 AGC
 ---
@@ -239,14 +248,15 @@ is its register. Its value over a packet follows one rule.
    ``p0 + 1024 <= n <= p0 + 1279`` (the second half of LTF1 against the first),
    in full precision (34 bits each part). The CORDIC takes
    ``sum_a L_a`` and gives ``wf = z_LTF >>> 8``, which is ambiguous modulo
-   256 (15.6 kHz). The final word is ``ref + sext_8(wrap(wf - ref))``, where
-   ``sext_8`` takes the low 8 bits as a signed number.
+   256 steps (31.25 kHz, plus or minus 15.6 kHz). The final word is
+   ``ref + sext_8(wrap(wf - ref))``, where ``sext_8`` takes the low 8 bits as
+   a signed number.
 4. ``F`` takes the final word when playback reaches the first sample of SIG
    (``k = 1280``, below), which is a symbol boundary. If the final word is not
    ready then, playback waits for it. ``F`` never changes inside an FFT window.
 
-With a sample rate of 8 Msps one step of ``F`` is 122.07 Hz. The coarse word
-reaches plus or minus 62.5 kHz.
+``F`` holds its value between packets. With a sample rate of 8 Msps one step
+of ``F`` is 122.07 Hz. The coarse word reaches plus or minus 62.5 kHz.
 
 NCO and derotation
 ------------------
@@ -282,9 +292,13 @@ to be written.
 Playback starts once ``F`` holds ``ref``. The lag at that moment is the
 nominal lag. Playback reads one sample per input slot while the lag equals the
 nominal lag, and up to two per slot while it is larger, so a stall is won
-back. It never reads an unwritten sample. The framer stalls it while
-``fft_ready`` is low. From the end of SIG until the guard-interval mode
-arrives, it reads at most one sample per slot (see `Framer`_).
+back. It never reads an unwritten sample. Playback stops while a window word
+waits at ``fft_data`` with ``fft_ready`` low and four samples after it have
+been read and wait behind it. Dropped positions pass while ``fft_ready`` is
+low, and wait only behind a waiting sample. The 32nd guard sample of a symbol
+from 5 on waits until the previous window has left. From the end of SIG until
+the guard-interval mode arrives, playback reads at most one sample per slot
+(see `Framer`_).
 
 When a write makes the lag 511, the packet is aborted (overflow). This keeps
 every read clear of the write address. A single stall of up to
@@ -310,8 +324,10 @@ Symbols 2 to 4 (SIG and the first data symbol) always have the long guard of
 64 samples. From symbol 5 on, a symbol has the short guard of 32 samples when a
 short mode has taken effect for it, else the long guard. An ``fft_gi_valid``
 strobe takes effect from symbol ``max(fft_gi_symbol, c + 1)``, where ``c`` is
-the symbol of the last ``fft_data`` word that has left. Between two windows
-``c`` may also be the next symbol, whose guard length is fixed at its 32nd
+the symbol of the last ``fft_data`` word that has left. After symbol 511, the
+largest ``fft_gi_symbol``, a strobe takes effect from symbol ``c + 1``.
+Between two windows ``c`` may also be the next symbol, whose guard length is
+fixed at its 32nd
 sample once the previous window has left. A strobe that arrives before an
 earlier one has taken effect replaces it. The strobe must arrive within 320
 input slots after the last SIG sample leaves the framer (``fft_valid`` and
@@ -333,9 +349,12 @@ completed, and ``fft_end`` wins over the timeout. The decoder must send
 ``fft_end`` arrives by the deadline, the packet is aborted (timeout).
 
 An abort (overflow or timeout) stops the stream at once, pulses ``fft_abort``
-for one cycle and counts the event. After an end or an abort the playback
-stops, the AGC resumes and the receiver is idle again, with detection waiting
-for the plateau to fall (Detection).
+for one cycle and counts the event. ``fft_abort`` is high at most 8 cycles
+after the input strobe that causes the abort. After an end or an abort the
+playback stops, the AGC resumes and the receiver is idle again, with detection
+waiting for the plateau to fall (Detection). Samples that playback read for
+the ended packet never enter the next packet's stream, even when they are
+still being derotated at its detection.
 
 Context engine
 --------------
@@ -361,9 +380,10 @@ each other. They miss and never read each other's data.
 
 ``mac_aid_valid`` loads ``mac_aid`` into the slot AID register and restarts
 the timing-offset count. The packet context is the set of values that a
-write-back stores: the gains on ``dfe_gain`` in cycle 4 of the latest restore,
-the timing offset and RSSI of the latest detection, and ``mac_freq`` in the
-accept cycle. The first three are zero until the first restore after reset.
+write-back stores: the gains on ``dfe_gain``, the timing offset and the RSSI
+as they stand in the latest restore cycle 4 before the accept cycle, and
+``mac_freq`` in the accept cycle. The first three are zero when there has
+been no such cycle since reset.
 
 Context restore
 ^^^^^^^^^^^^^^^
@@ -470,9 +490,12 @@ they must clear:
 =========== =====================================================
 port        minimum low time
 =========== =====================================================
-core_rst_n  3 core_clk periods (25.4 ns)
-axi_rst_n   3 axi_clk periods (50.8 ns)
+core_rst_n  4 core_clk periods (33.9 ns)
+axi_rst_n   3 axi_clk periods (50.9 ns)
 =========== =====================================================
+
+A core reset of four periods is sampled low on at least three edges at any
+phase, so the early copy stays low until the core domain is in reset.
 
 In scan test (``test_mode`` high) each domain's reset comes straight from its
 port.
@@ -683,7 +706,8 @@ the group's load condition. Where the enable is exactly the load
 condition, the register loads unconditionally on the gated clock and its
 hold multiplexer goes. The enable comes from registers through shallow
 logic, because the gate's clock arrives earlier than its flops' clock by
-the subtree below it. The gate's test enable is ``scan_en``, so shift
+the subtree below it. The gate of the DFE sample pins is the one exception:
+its enable is ``dfe_valid`` at the port, whose budget leaves it about 3 ns. The gate's test enable is ``scan_en``, so shift
 clocks every flop, and the gate is open while its domain's reset is
 asserted.
 
@@ -697,8 +721,8 @@ than four flops is left on the free clock. The spare flops stay on the
 free clock (69 flops, about 0.35 mW), because a spare must be usable by a
 change in the metal layers alone without a gate of its own.
 
-The gates of release 3.0 and their open share in the workload run (seed 1,
-441,278 cycles) are below. Where the enable is wider than the load
+The gates and their open share in the workload run (seed 1, 441,278
+cycles) are below. Where the enable is wider than the load
 condition, the inner condition stays. The look-back, the lags and the
 context engine have two gates on one enable for each macro, one for the
 macro's clock pins and one for its read data registers, which are loaded in
@@ -708,7 +732,8 @@ open.
 =================== ======================================= ======= ========
 unit and gate       enable                                  flops   open
 =================== ======================================= ======= ========
-DFE interface       registered ``dfe_valid``                124     6.78 %
+DFE interface       ``dfe_valid`` at the port               80      6.78 %
+                    registered ``dfe_valid``                124     6.78 %
                     gain steps or a restore                 24      0.01 %
 combiner            a counted sample, the STF sums          125     6.78 %
                     multiply steps 1 to 6                   64      33.9 %
@@ -722,13 +747,14 @@ look-back           buffer banks (with the macros)          96      19.3 %
 LTF lag             two banks (with the macros)             96      20.3 %
 STF lag             one bank (with the macro)               64      27.1 %
 context engine      two banks (with the macros), sweep      134     0.12 %
-framer              queue head, deadline, pending GI        42      0 to 6.3 %
+framer              queue head, deadline, pending GI,       46      0 to 6.3 %
+                    samples in flight
 lanes               gain, STF passes and sums, rotation,    1,719   0.6 to 40.7 %
                     LTF and late terms, per antenna
 =================== ======================================= ======= ========
 
-Left on the free clock are the port registers, which load every cycle
-(``pin_i``, ``pin_q``, ``pin_valid``, the GI pins), the 4-bit step counter
+Left on the free clock are the port registers that load every cycle
+(``pin_valid`` and the GI pins), the 4-bit step counter
 of the combiner (68 % of cycles), the packet-control flops of the NCO
 (high in 92 % of the workload's cycles), single strobe and state flops, and
 the spare flops. The register file on ``axi_clk`` is gated as before.
