@@ -15,7 +15,8 @@ The test commands, which CI runs through ``.ci/run``, are::
 
 The first tests the base and the second the single-port derivative. Each
 runs the sign-off command's lock, design, bench, coverage and mutants
-checks, synthesis and the flow through detailed placement with the spare
+checks, the project's own bench runs (``make bench``, which adds the
+``defects`` run to the sign-off list), synthesis and the flow through detailed placement with the spare
 groups, the equivalence check of the placed netlist against the RTL, the
 early sign-off run on the placed layout, the floorplan, scan, spare and
 macro release checks with their failing inputs, the scan shift and
