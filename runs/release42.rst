@@ -1,0 +1,110 @@
+Release 4.2 runs
+================
+
+Release 4.2 repairs six faults of the RTL that both configurations share
+and lays both out again. Each fault has a part of the new ``defects`` run,
+which fails on release 4.1 and passes on the repair. The repairs raised the
+base's workload power past its goal, which a clock gate on the DFE sample
+pins recovered. Runs use 8 threads unless a run says otherwise.
+
+defects-1
+---------
+
+``+test=defects`` on release 4.1 (00caf68) and on the repair, one part per
+fault (testbench, Runs). On release 4.1 every part fails, a few lines each::
+
+    a  ERROR guard-interval deadline: fft_abort 6 cycles after the 319th strobe that followed the last SIG word, before the 320th (last SIG word taken 0 cycles after a strobe)
+    a  ERROR guard-interval deadline: no fft_abort within 8 cycles of the 320th strobe after the last SIG word (fft_gi_valid 1 cycles after that strobe)
+    b  ERROR REARM_OFF set, end 10 cycles after mac_detect: the detection after the end of sample 418's packet is at sample 419, expected 428 (PLATEAU 10 counted from the first sample after the end)
+    c  %Error: rxfe_lookback.sv:317: Assertion failed in rxfe_tb.dut.u_lookback.credit_bound: 'assert' failed.
+    c  ERROR REARM_OFF set, PLATEAU 1, end 20 cycles after a strobe and 6 after the next: packet B detected 4 cycles after the end at sample 8891: 0 of 768 words equal to the model, 768 differ (every packet is played from its own first sample)
+    d  ERROR restore hit of station 000001c4 with fft_end in cycle 1: mac_freq 00a2 in cycle 4, expected the restored word 0030 (00a2 was in force)
+    e  ERROR noise at 1 LSB rms on I and Q of every antenna (1.04 measured): 2 detections at mac_detect in 5000 samples, none expected (THRESHOLD 32, a normalized correlation of 0.71)
+    f  ERROR mac_aid_valid 1 cycles after the strobe of sample d: mac_timing 0 in the next restore of station 00000308, expected 356, the strobes from mac_aid_valid up to and including sample 3936
+
+(part c's second line with the assertion's stop lifted). Part a also found
+that release 4.1 let a mode one to four cycles after the 320th strobe save
+the packet, since its timeout was decided five cycles after that strobe.
+On the repair the run passes in 14 to 17 s, with seeds 1 to 3, in both
+configurations and at ``LANES`` 2 and 4.
+
+The causes, and the repairs:
+
+============ ============================================= ===============================================
+fault        cause in release 4.1                          repair
+============ ============================================= ===============================================
+deadline     the framer counted the lane's write strobe,   the framer counts ``dfe_valid`` from the pin
+             five cycles after ``dfe_valid``, from the     register, from the second cycle after the take,
+             cycle after the last SIG word's take          and the decoder's strobes up to that
+                                                           ``dfe_valid``
+quick end    the detection left the plateau count at       the detection clears the count
+             ``PLATEAU`` or more, and only a sample
+             evaluated while busy cleared it
+stale        samples issued before an end were still in    the framer counts issued against arrived
+samples      the lanes at the next detection and entered   samples and keeps those in flight at a
+             its queue                                     detection out of the queue
+restored     the NCO loaded the restored word only while   the restore loads the word as it loads the
+word         the packet was running                        gains
+noise        a floored -1 beside a power of 0 or 1         the correlation is scaled toward zero, in the
+             passed any threshold                          specification, the model and the RTL
+timing       an AID strobe in the cycle of the sample's    the sample takes its count before the strobe
+offset       count cleared it before the sample took it    clears it
+============ ============================================= ===============================================
+
+The other units in which an end meets work in flight were read for the
+same leak: the CORDIC discards at the end, the combiner takes ``ltf_done``
+only after the packet's own window, the NCO's phase and the look-back's
+pointers restart at the detection, and the LTF sums clear at the window's
+first sample. The model shared none of the faults but the first one's
+tolerance: the other runs accept a timeout at 319 to 321 slots, so only
+part a holds it exactly. The model change for the noise formula made
+``ctxcases``, ``rearm`` and ``rearm_off`` disagree with release 4.1's RTL at
+detections near the threshold, and all three pass on the repair.
+
+The gate proof's reference (release 2.1's RTL) takes the same six repairs
+(``tests/gate_proof/reference.patch``), so the proof still compares the
+clock gating alone: 12 of 12 units equivalent.
+
+power-2
+-------
+
+The repaired layout read 19.063 mW (base) and 18.760 mW (derivative) in the
+sign-off command's power check (``signoff run --only power,ir,slack``),
+against release 4.1's 18.92 and 18.47, so the base missed its goal of
+19.0 mW. release 4.1's layout rebuilt from its commit read 18.916 mW, so the
+run repeats. Against it, by instance (the command's own table, mW):
+
+=============================== ============ ============ ==========
+group                           release 4.1  repair       change
+=============================== ============ ============ ==========
+flops                           5.342        5.420        +0.078
+clock tree buffers              3.500        3.530        +0.030
+hold and delay cells            0.231        0.135        -0.096
+other logic                     2.865        3.002        +0.138
+clock gates, SRAMs, fill        0.661        0.658        -0.003
+=============================== ============ ============ ==========
+
+The new registers are few (five flops), and the rest is a different
+placement and tree: 13 more spare flops (the groups follow the placed logic),
+input buffers in place of delay cells, more hold buffers. The largest group
+still on the free clock was the 80 DFE sample pin registers, about 8 uW
+each, which load once a sample. They now load through a clock gate on
+``dfe_valid`` at its port (specification, Clock gating), and the framer's
+in-flight counts sit behind a gate of their own:
+
+=============================== ============ ============ ============ ============
+figure                          base, repair base, gated  derivative,  derivative,
+                                                          repair       gated
+=============================== ============ ============ ============ ============
+power_mw                        19.063       18.022       18.760       17.931
+setup, slow                     +0.672 ns    +0.712 ns    +0.671 ns    +0.818 ns
+hold, fast                      +0.073 ns    +0.086 ns    +0.093 ns    +0.085 ns
+=============================== ============ ============ ============ ============
+
+The gate proof holds for the DFE interface (12 of 12), since the pins are
+read only in the cycle after ``dfe_valid``. The difference of release 4.1's
+clock tree from release 4.0's, listed open in 4.1, lies in the trunk
+buffers above the leaves: the same flow on release 4.0's commit reads
+1.093 mW there (272 buffers) against release 4.1's 1.413 mW (247), whose
+``sg13g2_buf_16`` drive larger loads (0.863 against 0.408 mW for about 110
+of them). The gated layout's trunk reads 0.891 mW.
