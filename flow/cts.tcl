@@ -182,6 +182,16 @@ proc macro_slack {macro corner min_max} {
     return [get_property [lindex $paths 0] slack]
 }
 
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set taps {}
 foreach entry $macro_gates {
     lassign $entry gate macro dout_gate
@@ -210,6 +220,14 @@ for {set level 0} {$level <= $macro_tap_levels_max} {incr level} {
         set clock_pin [$gate findITerm CLK]
         if {[$clock_pin getNet] ne "NULL"} {
             $clock_pin disconnect
+        }
+        # A net already at the fanout limit keeps the gate a level lower: the
+        # split below would put every branch of a trunk net behind a buffer of
+        # its own and part the flops by half a nanosecond.
+        if {$level > 0 && [input_loads [lindex $nets $level]] >= $cts_cluster_size} {
+            $clock_pin connect [lindex $nets [expr {$level - 1}]]
+            dict set chosen [$gate getName] [dict get $last [$gate getName]]
+            continue
         }
         $clock_pin connect [lindex $nets $level]
         incr open
