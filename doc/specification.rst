@@ -796,7 +796,11 @@ cell.
 Each macro's clock gate is taken off the tree before it is built, then
 joined to the tree at the first net, from that of the macro's read data
 gate towards the root, at which the macro inputs hold by 0.15 ns before
-repair at the fast corner and keep 1.0 ns of setup at the slow one. In
+repair at the fast corner and keep 1.0 ns of setup at the slow one. The
+search stops below a net that already has as many loads as the fanout
+limit allows, because the split of such a net puts each of its branches
+behind a buffer of its own, and on a trunk net that parts the flops by
+about 0.5 ns. In
 layout-2 the nine macros tap 1 to 5 levels ahead of their read data gates,
 and their clock pins arrive 0.85 to 1.61 ns after the port at the slow
 corner (1.13 ns on average), against 2.04 ns for the flops. The read path
