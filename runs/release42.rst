@@ -108,3 +108,39 @@ buffers above the leaves: the same flow on release 4.0's commit reads
 1.093 mW there (272 buffers) against release 4.1's 1.413 mW (247), whose
 ``sg13g2_buf_16`` drive larger loads (0.863 against 0.408 mW for about 110
 of them). The gated layout's trunk reads 0.891 mW.
+
+clock-1
+-------
+
+The first ``make signoff RECORD=1`` on the gated layout failed one item of
+the sign-off command's clocks check, and was stopped::
+
+    FAIL  clocks       15 of 16 items passed, 667 s
+            fail port_skew/func/slow_1p08V_125C/core_clk: 0.56889 ns (at most 0.5), u_framer.read_pointer[0]$_DFFE_PP0P_/CLK at 1.982, mean 2.551; 29 of 336 port registers over
+
+The flops' arrivals at the slow corner had split in two: 3,521 at 2.46 to
+2.80 ns and 1,025 at 1.98 to 2.20 ns, with no group of the tree's own
+levels or gates behind the split. Both groups hung on the level-1 trunk net
+behind a ``clock_split`` buffer each. Six of the nine macro clock gates had
+tapped that net (``cts: ... clocked 3 to 5 levels ahead of its DOUT
+gate``), which gave it eleven loads, and the clock stage's split of wide
+nets then put its loads behind two ``sg13g2_buf_4``, eight on one and three
+on the other. The split was meant for a port with few registers and no
+tree. The taps of release 4.1 had left that net within the limit.
+
+A macro gate whose tap would take a net past the fanout limit now stays a
+level lower. No net is split in either configuration, and the sign-off
+command's clocks, slack and power checks on the new layouts read:
+
+=============================== ============ ============
+figure                          base         derivative
+=============================== ============ ============
+clocks check                    16 of 16     16 of 16
+setup, slow                     +0.930 ns    +0.496 ns
+hold, fast                      +0.025 ns    +0.089 ns
+power_mw                        17.946       17.95
+=============================== ============ ============
+
+The macros now tap 2 to 4 levels ahead of their read data gates in the base,
+and the lower taps leave the hold into some macros for the repair
+(``cts: ... hold -0.015 ns`` before it).
