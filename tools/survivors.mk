@@ -87,3 +87,37 @@ cordic-spacing-fault: $(SURVIVOR_DIR)/spacing_fault/files.f
 	else \
 	  echo "the spacing check did not fire (exit $$code)"; exit 1; \
 	fi
+
+# Control mutant 91 (92 in the derivative's draw) lets samples in flight at a
+# detection into the new packet's queue, a case that only the defects run
+# reaches. Part c must pass on the RTL and report wrong words on the mutant,
+# with the look-back's credit assertion kept from stopping the run, so that
+# the bench's own comparison and not the assertion catches it.
+STALE_MUTANT = tests/survivors/mutant91.patch
+STALE_DIR = $(SURVIVOR_DIR)/mutant91_bench
+
+.PHONY: survivor-stale
+
+$(STALE_DIR)/$(BENCH_TOP): $(STALE_MUTANT) $(BENCH_FILES) $(SIM_RTL) $(CELL_MODEL)
+	@rm -rf $(STALE_DIR) && mkdir -p $(STALE_DIR)/rtl
+	cp rtl/rxfe_framer.sv $(STALE_DIR)/rtl/ && patch -s -p1 -d $(STALE_DIR) < $(STALE_MUTANT)
+	@! cmp -s rtl/rxfe_framer.sv $(STALE_DIR)/rtl/rxfe_framer.sv
+	verilator $(VERILATOR_OPTIONS) -Mdir $(STALE_DIR) -o $(BENCH_TOP) \
+	  $(patsubst rtl/rxfe_framer.sv,$(STALE_DIR)/rtl/rxfe_framer.sv,$(SIM_RTL)) $(SRAM_MODELS) $(CELL_MODEL) \
+	  $(BENCH_FILES) > $(STALE_DIR)/build.log 2>&1 || { tail -n 30 $(STALE_DIR)/build.log; exit 1; }
+
+survivor-stale: $(SIM_DIR)/verilator/$(BENCH_TOP) $(STALE_DIR)/$(BENCH_TOP)
+	@status=0; \
+	for build in rtl mutant91; do \
+	  if [ $$build = rtl ]; then binary=$(SIM_DIR)/verilator/$(BENCH_TOP); else binary=$(STALE_DIR)/$(BENCH_TOP); fi; \
+	  log=$(STALE_DIR)/$$build.log; \
+	  $$binary +test=defects +part=c +seed=1 +period_ns=$(PERIOD_NS) +verilator+error+limit+1000000000 > $$log 2>&1; \
+	  last=$$(grep -v -E '^- ' $$log | grep -E '^BENCH (PASS|FAIL)$$' | tail -n 1); \
+	  if [ $$build = rtl ]; then \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'ERROR|%Error' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  else \
+	    if [ "$$last" = "BENCH FAIL" ] && grep -q -E 'ERROR .*words equal to the model' $$log; then verdict=caught; else verdict=MISSED; status=1; fi; \
+	  fi; \
+	  printf '%-8s defects part c  %-9s %s\n' $$verdict $$build "$$(grep -m 1 -E 'ERROR .*words equal' $$log)"; \
+	done; \
+	exit $$status
