@@ -226,7 +226,7 @@ early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: signoff-bench $(if $(wildcard tools/sim.mk),bench) place equivalence early check-floorplan check-floorplan-fault \
-	check-macros check-macros-fault scan-shift reset-sim $(if $(wildcard tools/survivors.mk),survivor-tests queued-request cordic-spacing-fault) \
+	check-macros check-macros-fault scan-shift reset-sim $(if $(wildcard tools/survivors.mk),survivor-tests survivor-stale queued-request cordic-spacing-fault) \
 	cordic-proof cordic-proof-fault sram-power-check sram-power-check-fault \
 	$(if $(VARIANT),$(if $(wildcard tools/single_port.mk),unit-lockstep bench-1p-read-moved))
 

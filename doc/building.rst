@@ -20,7 +20,8 @@ checks, the project's own bench runs (``make bench``, which adds the
 groups, the equivalence check of the placed netlist against the RTL, the
 early sign-off run on the placed layout, the floorplan, scan, spare and
 macro release checks with their failing inputs, the scan shift and
-reset simulations, the tests of the mutation check's survivors, and the
+reset simulations, the tests of the mutation check's survivors (among them
+the ``defects`` run's part c on control mutant 91), and the
 SRAM access count against the sign-off configuration's ``macro_mw`` with
 its bad inputs, the CORDIC's queue proof and the queued-request tests with
 theirs. For the derivative it adds the unit lock-step benches
