@@ -4,7 +4,7 @@ Hand-off views
 leopon-rxfe is handed to chip integration as one hard block, ``leopon_rxfe``,
 described by the views below. All of them are built from the routed layout
 that is handed over by ``make views``, which writes them into
-``build/views/`` and checks them. For release 4.0 that is the layout of
+``build/views/`` and checks them. For release 4.2 that is the layout of
 ``make gds`` (``build/flow/final/leopon_rxfe.def`` and its GDS), and for
 its single-port derivative that of ``make gds CONFIG=1p``, whose views
 ``make views CONFIG=1p`` writes into ``build/views_1p/`` with the same names
@@ -202,10 +202,11 @@ Metal-only changes
 ------------------
 
 Release 2.1 was such a change on release 2.0 (Release 2.1 runs, Plan),
-built from commit 9db883c. Releases 3.0 and 4.1 are new base-layer
-revisions. Release 4.1's spare map lists 1,208 cells in 57 groups, 980
-spares and 228 tie cells, and the derivative's 827 cells in 39 groups, 671
-spares and 156 tie cells, none used (``state`` column).
+built from commit 9db883c. Releases 3.0, 4.1 and 4.2 are new base-layer
+revisions. Release 4.2's spare map holds 56 groups in the base and 40 in
+the derivative. Release 4.1's listed 1,208 cells in 57 groups, 980 spares
+and 228 tie cells, and the derivative's 827 cells in 39 groups, 671 spares
+and 156 tie cells, none used (``state`` column).
 
 A later logic change is made in the metal and via masks alone from the spare
 map. For each new gate or register the change takes a spare of that cell from
@@ -227,9 +228,9 @@ layout.
 Rebuilding
 ----------
 
-Release 4.0 has two configurations, which build from ``main`` side by side:
-the base with ``make gds`` and the single-port derivative with ``make gds
-CONFIG=1p``. Every target takes ``CONFIG=1p`` for the derivative, whose
+From release 4.0 the block has two configurations, which build from
+``main`` side by side: the base with ``make gds`` and the single-port
+derivative with ``make gds CONFIG=1p``. Every target takes ``CONFIG=1p`` for the derivative, whose
 layout lies in ``build/flow_1p/`` and whose views go to ``build/views_1p/``,
 with the same files and checks as the base's. ``make release`` releases
 both configurations side by side, each with its own log in

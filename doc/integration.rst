@@ -18,11 +18,10 @@ Both clocks must run while either reset is low. Each reset is sampled on its
 own clock, and a domain whose clock is stopped neither enters nor leaves reset.
 
 The figures in this section and in Scan test and Supplies come from
-``make integration-figures`` on the views of release 4.1 (record-16's
-layout), which
-reads the hand-off views: the scan
-netlist, the SPEF of each corner and the block's constraints, one timer
-session for each corner and mode. The summary it writes is kept in the run
+``make integration-figures`` on the views of release 4.2 (record-20's
+layout), which reads the hand-off views: the scan netlist, the SPEF of each
+corner and the block's constraints, one timer session for each corner and
+mode. The summary it writes is kept in the run
 records as ``runs/integration_figures.txt``, and the decap figures of
 Supplies as ``runs/decap_figures.txt``.
 
@@ -40,39 +39,81 @@ compared with these figures.
 ====== ========== ============ ===== ======= ======= =======
 corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
-slow   core_clk   flops        4543  1.938   1.731   2.128
-slow   core_clk   SRAM clocks  16    1.025   0.732   1.330
-slow   axi_clk    flops        141   1.904   1.822   1.931
-typ    core_clk   flops        4543  1.266   1.124   1.438
-typ    core_clk   SRAM clocks  16    0.688   0.473   0.914
-typ    axi_clk    flops        141   1.199   1.137   1.216
-fast   core_clk   flops        4543  0.877   0.772   1.028
-fast   core_clk   SRAM clocks  16    0.486   0.320   0.661
-fast   axi_clk    flops        141   0.800   0.752   0.809
+slow   core_clk   flops        4546  2.093   1.868   2.249
+slow   core_clk   SRAM clocks  16    1.252   0.692   1.502
+slow   axi_clk    flops        147   2.034   1.974   2.050
+typ    core_clk   flops        4546  1.321   1.152   1.458
+typ    core_clk   SRAM clocks  16    0.791   0.432   0.982
+typ    axi_clk    flops        147   1.267   1.222   1.280
+fast   core_clk   flops        4546  0.879   0.755   0.998
+fast   core_clk   SRAM clocks  16    0.527   0.280   0.676
+fast   axi_clk    flops        147   0.829   0.795   0.839
 ====== ========== ============ ===== ======= ======= =======
 
-Release 4.1 was laid out again after a fix in the combiner. It clocks its
-flops 0.101 ns earlier than releases 3.0 and 4.0 at the slow corner (1.938
-against 2.039 ns on average), 0.030 ns earlier at typical and 0.004 ns later
-at fast, so a chip tree balanced to the earlier views must be balanced again
-to these, which the timing models carry. The SRAM clock pins run ahead of
-the flops on purpose (specification, Clock tree plan). No port or macro
-moved, and the pins keep their edges, layers and order, but their positions
-along the edges follow the new placement (``make pin-spans``, kept as
-``runs/pin_spans.txt``).
+Release 4.2 repairs six faults of the RTL, adds a clock gate on the DFE
+sample pins, and changes the clock stage so that a macro clock gate no
+longer taps a net that is already at the fanout limit. Both configurations
+were laid out again. The flops of both clocks are clocked later than in
+release 4.1 at every corner, by up to 0.155 ns at the slow corner, so a
+chip tree balanced to release 4.1's views must be balanced again to these,
+which the timing models carry. Mean flop latency, in ns:
 
-The two trees are balanced inside the block at the clock stage, to within
-50 ps at the slow corner before routing. On the routed layout the mean
-arrivals of ``core_clk`` and ``axi_clk`` differ by 96 ps at the slow
-corner, 87 ps at typical and 83 ps at fast, ``core_clk`` the later. The
+====== ========== =========== =========== ========
+corner clock      release 4.1 release 4.2 change
+====== ========== =========== =========== ========
+slow   core_clk   1.938       2.093       +0.155
+slow   axi_clk    1.904       2.034       +0.130
+typ    core_clk   1.266       1.321       +0.055
+typ    axi_clk    1.199       1.267       +0.068
+fast   core_clk   0.877       0.879       +0.002
+fast   axi_clk    0.800       0.829       +0.029
+====== ========== =========== =========== ========
+
+The SRAM clock pins run ahead of the flops on purpose (specification, Clock
+tree plan). The two trees are balanced inside the block at the clock stage,
+to within 50 ps at the slow corner before routing. On the routed layout the
+mean arrivals of ``core_clk`` and ``axi_clk`` differ by 59 ps at the slow
+corner, 54 ps at typical and 50 ps at fast, ``core_clk`` the later. The
 flop counts include the spare flops.
 
-Most registers are clocked through clock gates (``rxfe_clock_gate``, 112 in
-all) that open only in the cycles in which their registers load. The gates
-take ``scan_en`` on their test enable, so every flop sees every shift
+Most registers are clocked through clock gates (``rxfe_clock_gate``) that
+open only in the cycles in which their registers load. Release 4.1 had 112
+of them, and release 4.2 adds one for the DFE sample pins, whose enable is
+``dfe_valid`` at the port, and one for the framer's in-flight counts. The
+gates take ``scan_en`` on their test enable, so every flop sees every shift
 clock, and they stay open while their domain's reset is asserted. The
 supply current therefore follows the block's activity more closely than
 in release 2.1 (see Supplies for the power).
+
+No port was added or removed and no macro moved. Every pin keeps its edge
+and layer, but the pin placer set the positions along the edges again from
+the new placement (``make pin-spans``, kept as ``runs/pin_spans.txt``). In
+um along the edge from the die's lower left corner:
+
+====== ================================================= =================== ===================
+edge   ports                                             release 4.1         release 4.2
+====== ================================================= =================== ===================
+west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   366.66 to 387.66    366.66 to 387.66
+west   antenna 1                                         755.58 to 776.58    755.58 to 776.58
+west   ``dfe_valid``                                     777.42              796.74
+west   antenna 2                                         810.18 to 1120.98   803.46 to 1121.82
+west   antenna 3                                         1165.50 to 1186.50  1165.50 to 1186.50
+east   ``fft_data``                                      751.38 to 991.62    788.34 to 975.66
+east   the other ``fft_*`` ports                         1068.06 to 1144.50  1188.18 to 1233.54
+north  ``mac_*`` (over column A)                         502.56 to 969.12    504.48 to 1085.28
+north  ``axi_*`` (over column B)                         1412.64 to 2097.12  1412.64 to 2097.12
+south  ``core_clk``                                      965.28              1203.36
+south  ``axi_clk``                                       1385.76             1388.64
+south  resets, ``test_mode``, ``scan_en``, ``scan_out``  1162.08 to 1260.00  1180.32 to 1284.96
+south  ``scan_in``                                       2.40 to 2314.08     2.40 to 2314.08
+====== ================================================= =================== ===================
+
+The ``core_clk`` pin moved 238.08 um east. Apart from it, the largest
+moves are on the north edge, where ``mac_freq`` now spans 927.84 to
+1050.72 um (661.92 to 928.80 um in release 4.1) and ``mac_detect`` lies
+116.16 um further east, and on the east edge, where the other ``fft_*``
+pins lie 64 to 128 um further north. The DFE pins of antennas 0, 1 and 3
+keep their spans.
 
 Skew between the clock roots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -88,37 +129,37 @@ and uncertainty (0.25 ns setup, 0.05 ns hold) already taken, bounds d:
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.228           0.739           5.537           0.407           -0.407 to +0.739
-slow   shift 32.753          0.739           3.614           0.407           -0.407 to +0.739
-typ    func  3.903           0.349           6.550           0.253           -0.253 to +0.349
-typ    shift 35.429          0.349           5.427           0.253           -0.253 to +0.349
-fast   func  5.456           0.127           7.125           0.170           -0.170 to +0.127
-fast   shift 36.982          0.127           6.459           0.170           -0.170 to +0.127
+slow   func  1.518           0.432           4.473           0.526           -0.526 to +0.432
+slow   shift 33.044          0.432           2.846           0.526           -0.526 to +0.432
+typ    func  4.074           0.254           5.904           0.290           -0.290 to +0.254
+typ    shift 35.600          0.254           4.965           0.290           -0.290 to +0.254
+fast   func  5.572           0.138           6.704           0.174           -0.174 to +0.138
+fast   shift 37.098          0.138           6.160           0.174           -0.174 to +0.138
 ====== ===== =============== =============== =============== =============== ===================
 
-Over all corners and modes d may lie between -0.170 and +0.127 ns, so the
-chip may let ``core_clk`` arrive at most 0.127 ns after ``axi_clk`` and at
-most 0.170 ns before it, on top of the uncertainty that the block already
-assumes. Releases 3.0 and 4.0 allowed -0.317 to +0.130 ns, so the window is
-narrower by 0.150 ns on its early side. Hold sets the bound in both
-directions, at the fast corner: from the offset register
-(``u_regs.offset_field``) to ``u_combiner.packet_start`` (axi to core) and
-from the event counters (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core
-to axi).
+Over all corners and modes d may lie between -0.174 and +0.138 ns, so the
+chip may let ``core_clk`` arrive at most 0.138 ns after ``axi_clk`` and at
+most 0.174 ns before it, on top of the uncertainty that the block already
+assumes. Release 4.1 allowed -0.170 to +0.127 ns, so the window is 0.004 ns
+wider on its early side and 0.011 ns wider on its late side, and release
+4.1's window lies inside it. Hold sets the bound in both directions, at the
+fast corner: from the flush pulse register (``u_regs.flush_pulse``) to
+``u_ctx.flush_seen`` (axi to core) and from the event counters
+(``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core to axi).
 
 The same sessions give the worst slack of each mode, which agrees within
-4 ps with sign-off's on the same layout (record-16) at every corner and
+4 ps with sign-off's on the same layout (record-20) at every corner and
 mode:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
 ====== ===== ================= =================
-slow   func  +0.882            +0.258
-slow   shift +1.819            +0.258
-typ    func  +1.831            +0.114
-typ    shift +4.309            +0.114
-fast   func  +2.147            +0.030
-fast   shift +5.745            +0.030
+slow   func  +0.927            +0.207
+slow   shift +1.914            +0.207
+typ    func  +1.625            +0.105
+typ    shift +4.381            +0.105
+fast   func  +2.012            +0.024
+fast   shift +5.798            +0.024
 ====== ===== ================= =================
 
 Each SPEF view carries its corner's capacitance (1.12, 1.0 and 0.88 times
@@ -197,20 +238,21 @@ chains.
 chain flops  clock
 ===== ====== ===========
 0     648    ``core_clk``
-1     648    ``core_clk``
-2     648    ``core_clk``
-3     649    ``core_clk``
-4     648    ``core_clk``
-5     648    ``core_clk``
+1     649    ``core_clk``
+2     649    ``core_clk``
+3     648    ``core_clk``
+4     649    ``core_clk``
+5     649    ``core_clk``
 6     649    ``core_clk``
-7     139    ``axi_clk``
+7     145    ``axi_clk``
 ===== ====== ===========
 
 The chains include the spare flops (specification, Spare cells), one
-``core_clk`` flop in each of the 57 spare groups of release 4.1 and one
-``axi_clk`` flop in 11 of them. ``CTRL.REARM_OFF`` is an ordinary register
-from release 3.0, since release 2.1's change is in the RTL, and every spare
-flop is free again.
+``core_clk`` flop in each of the 56 spare groups of release 4.2, and an
+``axi_clk`` flop in each group within the spare radius of an ``axi_clk``
+register (11 of the 57 groups in release 4.1). ``CTRL.REARM_OFF`` is an
+ordinary register from release 3.0, since release 2.1's change is in the
+RTL, and every spare flop is free again.
 
 No chain changes clock, so none has a lockup latch, and the shift clock must
 reach both clock ports together, within the window of d above.
@@ -261,11 +303,11 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release 4.1 (record-16) sign-off
-reads 1.56 mV (0.13 %) on ``VDD`` without the SRAMs' access power, with the
-grid fed over all its TopMetal1 stripes, so the figure holds only where the
-chip's TopMetal2 straps reach every stripe.
-One stripe is 14.6 ohm from end to end and carries about 0.34 mA without
+own drop above the block adds to it. In release 4.2 (record-20) sign-off
+reads 0.871 mV (0.07 %) on ``VDD`` without the SRAMs' access power (1.56 mV
+in release 4.1), with the grid fed over all its TopMetal1 stripes, so the
+figure holds only where the chip's TopMetal2 straps reach every stripe.
+One stripe is 14.6 ohm from end to end and carries about 0.32 mA without
 the SRAM accesses, so straps at both ends of each stripe add about 0.6 mV.
 
 The chip must deliver the block's power at the typical corner in the
@@ -278,55 +320,58 @@ sign-off figure adds it to its own small macro reading:
 =================== ============ ============ ============ ==========
 configuration       total        SRAMs        rest         ``VDD``
 =================== ============ ============ ============ ==========
-base                18.92 mW     6.61 mW      12.30 mW     15.8 mA
-derivative          18.47 mW     6.97 mW      11.50 mW     15.4 mA
+base                17.95 mW     6.61 mW      11.34 mW     14.96 mA
+derivative          17.95 mW     6.97 mW      10.97 mW     14.96 mA
 =================== ============ ============ ============ ==========
 
 Of the SRAM part 6.32 mW are the counted accesses (0.0115 mW for each
 context bank, 0.605 mW for each look-back macro, 1.253 mW for each LTF lag
 macro and 1.367 mW for the STF lag macro) and the rest is sign-off's own
-reading, from record-16 and record-17. The decap cells' leakage is
-included. Release 3.0's 12.28 mW and release 2.1's 23.77 mW did not count
-the accesses.
+reading, from record-20 and record-21. The decap cells' leakage is
+included. Release 4.1 read 18.92 mW (base) and 18.47 mW (derivative) with
+the accesses counted in the same way. Release 3.0's 12.28 mW and release
+2.1's 23.77 mW did not count them.
 
 Sign-off's IR figure above leaves the counted access power out. With each
 macro drawing its counted power at its supply pins (``make sram-ir``), the
-block's worst drop stays at 1.559 mV on ``VDD`` and 1.093 mV on ``VSS`` in the
-base and 1.083 mV and 1.010 mV in the derivative (release 4.1), the same as
-without it, since the macros sit under the TopMetal1 stripes and the worst
-points lie among the cells. The macros' own supply pins drop at most
-0.060 mV in the base and 0.147 mV in the derivative.
+block's worst drop stays at 0.871 mV on ``VDD`` and 0.607 mV on ``VSS`` in
+the base and 1.134 mV and 0.615 mV in the derivative (release 4.2), the
+same on ``VDD`` as sign-off's figure without it, since the macros sit under
+the TopMetal1 stripes and the worst points lie among the cells. The macros'
+own supply pins drop at most 0.056 mV on ``VDD`` and 0.060 mV on ``VSS`` in
+the base, and 0.134 mV and 0.147 mV in the derivative.
 
 The block holds its own decoupling in every gap of four or more sites, sized
 in the specification (Power). From ``make decap-figures`` on the layout of
-release 4.1 (record-16):
+release 4.2 (record-20):
 
 =========== ============================ ============ ============ ============
 figure      cells                        slow         typical      fast
 =========== ============================ ============ ============ ============
-capacitance 99,289 ``sg13g2_decap_8``,   3.48 nF      3.65 nF      3.80 nF
-            7,241 ``sg13g2_decap_4``
+capacitance 99,161 ``sg13g2_decap_8``,   3.48 nF      3.65 nF      3.80 nF
+            7,469 ``sg13g2_decap_4``
             (1.31 mm2)
-leakage     the same cells               20.3 uW      81.4 uW      302.3 uW
+leakage     the same cells               20.3 uW      81.4 uW      302.2 uW
 =========== ============================ ============ ============ ============
 
 The capacitance is an AC analysis of the kit's cell netlists at each corner's
 supply and temperature, since the kit states none, and the leakage comes
 from the kit's Liberty. The cells' own capacitance and the SRAMs' are not
-counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 47,975
+counted. Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes the 47,648
 um2 of gaps that no decap cell fits.
 
 Spare cells
 -----------
 
-From release 2.0 the block holds groups of tied spare cells (57 in release
-4.1, 62 in releases 3.0 and 4.0, 59 in releases 2.0 and 2.1), spread by the density of its logic, so that a logic fix can be made in the block's
-metal and via masks alone (specification, Spare cells). The spare map,
-``leopon_rxfe_spares.tsv``, is a hand-off view: it lists every spare cell
-with its group, the group's centre and outline, and its place. A metal-only
-change takes spares from a group within 450 um of the logic it joins and
-reconnects their inputs and outputs, as the hand-off document (Metal-only
-changes) describes. For the chip this means:
+From release 2.0 the block holds groups of tied spare cells (56 in release
+4.2, 57 in release 4.1, 62 in releases 3.0 and 4.0, 59 in releases 2.0 and
+2.1), spread by the density of its logic, so that a logic fix can be made in
+the block's metal and via masks alone (specification, Spare cells). The
+spare map, ``leopon_rxfe_spares.tsv``, is a hand-off view: it lists every
+spare cell with its group, the group's centre and outline, and its place. A
+metal-only change takes spares from a group within 450 um of the logic it
+joins and reconnects their inputs and outputs, as the hand-off document
+(Metal-only changes) describes. For the chip this means:
 
 * A fix in the block changes only masks that the chip's own metal-only
   change would change too, and the block's abstract keeps its pins, so the
@@ -403,7 +448,7 @@ built and handed over as its own set of views (``make views CONFIG=1p``,
 into ``build/views_1p/``), which the release run builds and checks as it
 does the base's. The figures come from ``make integration-figures``,
 ``make decap-figures`` and ``make pin-spans`` with ``CONFIG=1p`` on the
-views of record-17's layout (release 4.1), and are kept as
+views of record-21's layout (release 4.2), and are kept as
 ``runs/integration_figures_1p.txt``, ``runs/decap_figures_1p.txt`` and
 ``runs/pin_spans_1p.txt``.
 
@@ -412,25 +457,32 @@ Outline, pins and macros
 
 The die is 1994.88 by 1338.12 um (2,669,389 um2, 25.8 % below the base's),
 with the core 15.36 um in from the west and east edges and 15.12 um from
-the south and north edges. The pins keep the base's edges, layers and
-order, at positions that follow the smaller outline, in um along the edge
-from the die's lower left corner:
+the south and north edges. The pins keep the base's edges and layers, at
+positions that follow the smaller outline and the derivative's own
+placement, in um along the edge from the die's lower left corner:
 
-====== ================================================= ===================
-edge   ports                                             span (um)
-====== ================================================= ===================
-west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   312.90 to 333.90
-west   antenna 1, with ``dfe_valid`` at 649.74           647.22 to 669.06
-west   antenna 2                                         706.02 to 1003.38
-west   antenna 3                                         1004.22 to 1054.62
-east   ``fft_data``                                      537.18 to 854.70
-east   the other ``fft_*`` ports                         894.18 to 950.46
-north  ``mac_*`` (over column A)                         483.36 to 1067.04
-north  ``axi_*`` (over column B)                         1372.32 to 1788.00
-south  ``core_clk``, ``axi_clk``                         905.76, 1294.56
-south  resets, ``test_mode``, ``scan_en``, ``scan_out``  984.48 to 1324.32
-south  ``scan_in``                                       2.40 to 1990.56
-====== ================================================= ===================
+====== ================================================= =================== ===================
+edge   ports                                             release 4.1         release 4.2
+====== ================================================= =================== ===================
+west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   312.90 to 333.90    312.90 to 333.90
+west   antenna 1                                         647.22 to 669.06    590.10 to 669.06
+west   ``dfe_valid``                                     649.74              688.38
+west   antenna 2                                         706.02 to 1003.38   720.30 to 1003.38
+west   antenna 3                                         1004.22 to 1054.62  1004.22 to 1057.14
+east   ``fft_data``                                      537.18 to 854.70    595.98 to 868.14
+east   the other ``fft_*`` ports                         894.18 to 950.46    935.34 to 973.98
+north  ``mac_*`` (over column A)                         483.36 to 1067.04   455.52 to 1067.04
+north  ``axi_*`` (over column B)                         1372.32 to 1788.00  1372.32 to 1788.00
+south  ``core_clk``                                      905.76              1092.96
+south  ``axi_clk``                                       1294.56             1296.48
+south  resets, ``test_mode``, ``scan_en``, ``scan_out``  984.48 to 1324.32   981.60 to 1229.28
+south  ``scan_in``                                       2.40 to 1990.56     2.40 to 1990.56
+====== ================================================= =================== ===================
+
+The ``core_clk`` pin moved 187.20 um east and ``scan_en`` 304.32 um west.
+On the west edge ``dfe_valid`` moved 38.64 um north, out of antenna 1's
+span, and antenna 1's ``dfe_i`` and ``dfe_q`` pins now start up to
+62.16 um further south.
 
 The macros are two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (context banks),
 six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (four look-back banks, two LTF lag
@@ -443,51 +495,65 @@ Clocks
 ====== ========== ============ ===== ======= ======= =======
 corner clock      clock pins   count mean ns min ns  max ns
 ====== ========== ============ ===== ======= ======= =======
-slow   core_clk   flops        4571  1.989   1.844   2.089
-slow   core_clk   SRAM clocks  9     1.025   0.775   1.743
-slow   axi_clk    flops        138   2.054   1.966   2.071
-typ    core_clk   flops        4571  1.259   1.171   1.332
-typ    core_clk   SRAM clocks  9     0.652   0.499   1.102
-typ    axi_clk    flops        138   1.289   1.216   1.305
-fast   core_clk   flops        4571  0.844   0.784   0.898
-fast   core_clk   SRAM clocks  9     0.438   0.341   0.735
-fast   axi_clk    flops        138   0.860   0.800   0.876
+slow   core_clk   flops        4576  2.320   2.133   2.394
+slow   core_clk   SRAM clocks  9     1.338   0.887   1.973
+slow   axi_clk    flops        143   2.212   2.127   2.233
+typ    core_clk   flops        4576  1.442   1.332   1.501
+typ    core_clk   SRAM clocks  9     0.833   0.558   1.230
+typ    axi_clk    flops        143   1.375   1.307   1.392
+fast   core_clk   flops        4576  0.939   0.872   0.988
+fast   core_clk   SRAM clocks  9     0.542   0.366   0.806
+fast   axi_clk    flops        143   0.905   0.854   0.918
 ====== ========== ============ ===== ======= ======= =======
 
-The derivative clocks its flops 0.051 ns later than the base at the slow
-corner (1.989 against 1.938 ns on average), 0.007 ns earlier at typical and
-0.033 ns earlier at fast, so a chip tree balanced to the base's views must
-be balanced again to the derivative's, and to release 4.1's in place of
-4.0's (2.483 ns at the slow corner in release 4.0). A single-port macro
-has one clock pin, so there are 9 SRAM clock pins against the base's 16.
+The derivative clocks its flops 0.227 ns later than the base at the slow
+corner (2.320 against 2.093 ns on average), 0.121 ns later at typical and
+0.060 ns later at fast, so a chip tree balanced to the base's views must be
+balanced again to the derivative's. A single-port macro has one clock pin,
+so there are 9 SRAM clock pins against the base's 16. Against release 4.1
+the derivative's flops are clocked later at every corner, by up to 0.331 ns
+at the slow corner. Mean flop latency, in ns:
+
+====== ========== =========== =========== ========
+corner clock      release 4.1 release 4.2 change
+====== ========== =========== =========== ========
+slow   core_clk   1.989       2.320       +0.331
+slow   axi_clk    2.054       2.212       +0.158
+typ    core_clk   1.259       1.442       +0.183
+typ    axi_clk    1.289       1.375       +0.086
+fast   core_clk   0.844       0.939       +0.095
+fast   axi_clk    0.860       0.905       +0.045
+====== ========== =========== =========== ========
 
 ====== ===== =============== =============== =============== =============== ===================
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
              setup (ns)      hold (ns)       setup (ns)      hold (ns)
 ====== ===== =============== =============== =============== =============== ===================
-slow   func  1.352           0.563           4.687           0.510           -0.510 to +0.563
-slow   shift 32.879          0.563           2.201           0.510           -0.510 to +0.563
-typ    func  3.968           0.307           6.026           0.295           -0.295 to +0.307
-typ    shift 35.494          0.307           4.584           0.295           -0.295 to +0.307
-fast   func  5.489           0.158           6.786           0.179           -0.179 to +0.158
-fast   shift 37.015          0.158           5.923           0.179           -0.179 to +0.158
+slow   func  1.272           0.513           4.928           0.677           -0.677 to +0.513
+slow   shift 32.798          0.513           3.148           0.677           -0.677 to +0.513
+typ    func  3.963           0.290           6.211           0.391           -0.391 to +0.290
+typ    shift 35.489          0.290           5.180           0.391           -0.391 to +0.290
+fast   func  5.470           0.172           6.946           0.232           -0.232 to +0.172
+fast   shift 36.996          0.172           6.340           0.232           -0.232 to +0.172
 ====== ===== =============== =============== =============== =============== ===================
 
 Over all corners and modes d (the ``core_clk`` root arrival minus the
-``axi_clk`` one, as above) may lie between -0.179 and +0.158 ns (release
-4.0: -0.247 to +0.215 ns). The worst slack of each mode from the same
-sessions agrees with sign-off's on the same layout (record-17) to within
-3 ps:
+``axi_clk`` one, as above) may lie between -0.232 and +0.172 ns. Release
+4.1 allowed -0.179 to +0.158 ns, so the window is 0.053 ns wider on its
+early side and 0.014 ns wider on its late side, and release 4.1's window
+lies inside it. Hold at the fast corner sets both bounds, as in the base.
+The worst slack of each mode from the same sessions agrees with sign-off's
+on the same layout (record-21) to within 3 ps:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
 ====== ===== ================= =================
-slow   func  +1.152            +0.335
-slow   shift +1.161            +0.335
-typ    func  +1.901            +0.187
-typ    shift +3.942            +0.187
-fast   func  +2.194            +0.095
-fast   shift +5.497            +0.095
+slow   func  +0.496            +0.247
+slow   shift +1.476            +0.247
+typ    func  +1.723            +0.158
+typ    shift +4.170            +0.158
+fast   func  +2.102            +0.088
+fast   shift +5.714            +0.088
 ====== ===== ================= =================
 
 Scan, supplies and spares
@@ -496,30 +562,32 @@ Scan, supplies and spares
 ===== ====== ===========
 chain flops  clock
 ===== ====== ===========
-0     652    ``core_clk``
-1     652    ``core_clk``
-2     652    ``core_clk``
+0     653    ``core_clk``
+1     653    ``core_clk``
+2     653    ``core_clk``
 3     653    ``core_clk``
-4     652    ``core_clk``
-5     652    ``core_clk``
+4     653    ``core_clk``
+5     653    ``core_clk``
 6     653    ``core_clk``
-7     136    ``axi_clk``
+7     141    ``axi_clk``
 ===== ====== ===========
 
-The chains hold the spare flops of the derivative's 39 spare groups, and
+The chains hold the spare flops of the derivative's 40 spare groups, and
 the tester's values and clocks are the base's (Scan test).
 
 The supply pins are 26 ``VDD`` and 26 ``VSS`` stripes on TopMetal1, 2.20 um
 wide at a pitch of 75.60 um. The ``VDD`` stripes' left edges lie at
 x = 70.96 + 75.60 k and the ``VSS`` ones' at x = 33.16 + 75.60 k (k 0 to
 25), from y = 14.49 or 14.90 to 1323.22 or 1323.63 um. Sign-off reads a
-static drop of 1.083 mV (0.09 %) on ``VDD`` without the SRAMs' access power
-(record-17), with the grid fed over all its stripes, and Supplies gives the
-drop with it. The decap cells (68,558 ``sg13g2_decap_8`` and 7,521
-``sg13g2_decap_4``, 0.93 mm2) give an estimated 2.44, 2.57 and 2.67 nF and
-leak 14.3, 57.2 and 212.4 uW at the slow, typical and fast corners.
+static drop of 1.134 mV (0.09 %) on ``VDD`` without the SRAMs' access power
+(record-21, 1.083 mV in release 4.1), with the grid fed over all its
+stripes, and Supplies gives the drop with it. The decap cells (68,304
+``sg13g2_decap_8`` and 7,589 ``sg13g2_decap_4``, 0.92 mm2) give an
+estimated 2.44, 2.56 and 2.66 nF and leak 14.2, 57.0 and 211.8 uW at the
+slow, typical and fast corners.
 
 The spare map of the derivative, ``leopon_rxfe_spares.tsv`` among its
-views, lists 827 spare and tie cells in 39 groups, placed by the base's
-rules on the derivative's logic. What the chip must provide is as for the
-base, for the derivative's nine macros.
+views, holds 40 groups in release 4.2, placed by the base's rules on the
+derivative's logic. Release 4.1's listed 827 spare and tie cells in 39
+groups. What the chip must provide is as for the base, for the
+derivative's nine macros.
