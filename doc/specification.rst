@@ -990,16 +990,15 @@ reading, so its figure errs high by that reading (0.30 mW in the base, 0.66 mW
 in the derivative). ``make sram-power-check`` reruns the count and fails when
 the table or a ``macro_mw`` is more than 1 % off.
 
-With the access power counted, release 4.0's layouts read 18.60 mW (base)
-and 18.70 mW (derivative) in sign-off's power run (power-1), and release
-4.1's read 18.92 and 18.47 mW (record-16, record-17: macros 6.61 and 6.97 mW,
-outside them 12.30 and 11.50 mW), that is 15.8 and 15.4 mA from ``VDD``. The
-sign-off IR run takes each instance's power from its own reading and leaves
-``macro_mw`` out, so its figure (1.56 mV base, 1.08 mV derivative in release
-4.1) is without the access power. ``make sram-ir`` runs the
-router's grid analysis on the final layout with each macro's own counted power
-added to the timer's reading, at its own instance and not at the master's
-mean (see Grid).
+With the access power counted, release 4.2's layouts read 17.95 mW (base)
+and 17.95 mW (derivative) in sign-off's power run (record-20, record-21:
+macros 6.61 and 6.97 mW, outside them 11.34 and 10.97 mW), that is 15.0 mA
+from ``VDD`` in each. The sign-off IR run takes each instance's power from
+its own reading and leaves ``macro_mw`` out, so its figure (0.87 mV base,
+1.13 mV derivative) is without the access power. ``make sram-ir`` runs the
+router's grid analysis on the final layout with each macro's own counted
+power added to the timer's reading, at its own instance and not at the
+master's mean (see Grid).
 
 Grid
 ^^^^
@@ -1047,14 +1046,12 @@ stripe has 14.6 ohm from end to end and carries 0.65 mA, so a chip that feeds
 each stripe at both ends adds about 1.2 mV.
 
 With the counted access power on each macro (``make sram-ir``), the worst
-static drop stays where the cells draw. On release 4.0's layouts (power-1)
-it reads 1.130 mV on ``VDD`` and 0.814 mV on ``VSS`` in the base, 1.356 mV
-and 0.614 mV in the derivative, the same as without it to 1 uV, and on
-release 4.1's (record-16, record-17) 1.559 mV and 1.093 mV in the base
-and 1.083 mV and 1.010 mV in the derivative, again unchanged by it. Each macro's supply pins are
-crossed by the Metal5 stripes next to the TopMetal1 feeds, and their own
-worst drop rises from 0.004 to 0.056 mV (``VDD``) in the base and from 0.020
-to 0.134 mV in the derivative.
+static drop stays where the cells draw. On release 4.2's layouts (record-20,
+record-21) it reads 0.871 mV on ``VDD`` and 0.607 mV on ``VSS`` in the base
+and 1.134 mV and 0.615 mV in the derivative, the same as sign-off's figure
+without it. Each macro's supply pins are crossed by the Metal5 stripes next
+to the TopMetal1 feeds, and their own worst drop is 0.056 mV (``VDD``) in the
+base and 0.134 mV in the derivative.
 
 Decoupling
 ^^^^^^^^^^
@@ -1613,4 +1610,4 @@ The smaller outline shortens the clock tree and the signal wires. The
 derivative is expected at about the base's 12.28 mW outside the access
 power, and its goal is stated with that power counted: at most 19.0 mW in
 all, and at most 12.22 mW outside the macros (release 3.0's 11.98 mW plus
-2 %). Release 4.1 reads 18.47 mW and 11.50 mW.
+2 %). Release 4.2 reads 17.95 mW and 10.97 mW (record-21).
