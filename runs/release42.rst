@@ -101,7 +101,7 @@ setup, slow                     +0.672 ns    +0.712 ns    +0.671 ns    +0.818 ns
 hold, fast                      +0.073 ns    +0.086 ns    +0.093 ns    +0.085 ns
 =============================== ============ ============ ============ ============
 
-The gate proof holds for the DFE interface (12 of 12), since the pins are
+These gated layouts are gate-1. The gate proof holds for the DFE interface (12 of 12), since the pins are
 read only in the cycle after ``dfe_valid``. The difference of release 4.1's
 clock tree from release 4.0's, listed open in 4.1, lies in the trunk
 buffers above the leaves: the same flow on release 4.0's commit reads
@@ -144,3 +144,78 @@ power_mw                        17.946       17.95
 The macros now tap 2 to 4 levels ahead of their read data gates in the base,
 and the lower taps leave the hold into some macros for the repair
 (``cts: ... hold -0.015 ns`` before it).
+
+layout-42 and layout-42d
+------------------------
+
+``make gds`` for each configuration with the repaired RTL, the DFE pin gate
+and the clock stage's tap rule, side by side at 8 threads, 0 router
+violations. A second build of each in another folder gave the same DEF
+(base 76d05e8db6a3d23534772bcd999c8b13, derivative
+4e9edc7e353668aee8f9dae64e4a6f63).
+
+=============================== ================== ==================
+flow report                     base               derivative
+=============================== ================== ==================
+synthesized cells (flops)       31,751 (4,620)     32,020 (4,666)
+global route, edges over        1                  1
+slow setup after the ECO        +0.934 ns          +0.520 ns
+fast hold after the ECO         +0.095 ns          +0.100 ns
+=============================== ================== ==================
+
+record-20 and record-21
+-----------------------
+
+``make signoff RECORD=1`` for each configuration in the working build, side
+by side at 8 threads: SIGNOFF PASS (30 passed each) and every own check
+passed, ``make gate-proof`` (12 of 12) and ``make cordic-proof`` among them.
+A first attempt of both stopped at the planted fault ``gate_enable_dropped``,
+whose patch no longer applied to the NCO (``error gate_enable_dropped: patch
+exited with 1``); the patch now drops the same term from the new gate
+condition. The mutation draw changed with the RTL:
+
+* base 26 of 30, survivors 12, 19 and 29 as before and 23, ``!overflow_abort``
+  stuck at 1 in ``abort_timeout``; derivative 26 of 30, survivors 6, 12, 20
+  and 25 (the same mutation);
+* control 19 of 20 in each, survivor 91 (92 in the derivative),
+  ``stale == '0`` stuck at 1 in the framer's push.
+
+Mutant 23 (25) needs a timeout and an overflow abort in one cycle. The
+timeout comes one cycle after a ``dfe_valid`` and the overflow six cycles
+after one, and strobes are at least 14 cycles apart, so no input reaches it.
+Control mutant 91 (92) needs a detection within a few cycles of an end,
+which no run of the sign-off command's list makes and the ``defects`` run's
+part c does: ``make survivor-stale`` passes on the RTL and catches the
+mutant (0 of 768 words equal to the model), and reports it missed with a
+patch that changes only a comment.
+
+Then, on the same layouts built again in another folder, ``make views
+views-fault integration-figures integration-figures-fault decap-figures
+decap-figures-fault pin-spans sram-power-check-fault sram-ir sram-ir-fault
+clock-tree hold-causes`` for each configuration, all passing.
+
+=============================== ================== ================== ================== ==================
+figure                          base, 4.1          base, 4.2          derivative, 4.1    derivative, 4.2
+=============================== ================== ================== ================== ==================
+synthesized cells               31,592             31,751             31,788             32,020
+cell area (sign-off)            656,777 um2        657,074 um2        635,503 um2        638,061 um2
+setup, slow, func / shift       +0.882 / +1.815 ns +0.930 / +1.911 ns +1.152 / +1.159 ns +0.496 / +1.474 ns
+hold, fast                      +0.030 ns          +0.025 ns          +0.095 ns          +0.089 ns
+power_mw (SRAM access counted)  18.92              17.95              18.47              17.95
+outside the macros              12.30              11.34              11.50              10.97
+sign-off clock power (mW)       n/a                3.43               n/a                3.19
+sign-off IR, VDD                1.56 mV            0.87 mV            1.083 mV           1.134 mV
+own IR, VDD / VSS               1.559 / 1.093 mV   0.871 / 0.607 mV   1.083 / 1.010 mV   1.134 / 0.615 mV
+core_clk levels to the flops    8 to 11            7 to 9 (8.47)      7 to 9             8 to 9 (8.67)
+core_clk insertion, slow, mean  1.937 ns           2.094 ns           1.989 ns           2.321 ns
+root skew window                -0.170 to +0.127   -0.174 to +0.138   -0.179 to +0.158   -0.232 to +0.172
+port-register skew (sign-off)   n/a                0.203 ns           n/a                0.186 ns
+hold cells                      768                875                147                224
+spare groups                    57                 56                 39                 40
+wire length                     2,468,333 um       2,459,053 um       2,176,690 um       2,209,217 um
+=============================== ================== ================== ================== ==================
+
+The 4.1 columns are record-16's and record-17's. The derivative's setup
+fell by 0.66 ns and the base's hold at the fast corner stays below the
+flow's reading (+0.025 against +0.095 ns); neither was analysed on these
+layouts.

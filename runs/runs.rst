@@ -173,6 +173,21 @@ record-18   release-14's build, ``make      sign-off (PASS)  +0.882   0.000    +
             signoff RECORD=1``, base                                                                            the committed one
 record-19   the same with ``CONFIG=1p``     sign-off (PASS)  +1.152   0.000    +0.095   3 edges    0            signoff.csv equal to
                                                                                                                 the committed one
+power-2     the six repairs, ``make gds``,  power, slack     +0.672   0.000    +0.073   n/a        n/a          19.063 mW base (goal
+            both; sign-off power and slack  (partial)        +0.671            +0.093                           19.0), 18.760 mW
+                                                             (d)               (d)                              derivative
+gate-1      DFE sample pins behind a gate   power, slack     +0.712   0.000    +0.086   n/a        n/a          18.022 mW base,
+            on ``dfe_valid``, both          (partial)        +0.818            +0.085                           17.931 mW derivative
+                                                             (d)               (d)
+clock-1     gate-1's layout, ``make         sign-off         n/a      n/a      n/a      n/a        n/a          port skew 0.569 ns
+            signoff RECORD=1``, base        (stopped)                                                           (bar 0.5), trunk split
+layout-42   macro taps kept off full nets,  GDS              +0.934   0.000    +0.095   1 edge     0 router     31,751 cells synth.
+            ``make gds`` (base)
+layout-42d  the same with ``CONFIG=1p``     GDS              +0.520   0.000    +0.100   1 edge     0 router     32,020 cells synth.
+record-20   layout-42, ``make signoff       sign-off (PASS)  +0.930   0.000    +0.025   1 edge     0            17.95 mW, 875 hold
+            RECORD=1``                                                                                          cells
+record-21   layout-42d, the same with       sign-off (PASS)  +0.496   0.000    +0.089   1 edge     0            17.95 mW, 10.97 mW
+            ``CONFIG=1p``                                                                                       outside the macros
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -204,5 +219,9 @@ record-17, release-14, ci-19, record-18, record-19 and ci-20 of release
 4.1, with ``integration_figures.txt``, ``decap_figures.txt`` and
 ``pin_spans.txt`` of both configurations from record-16's and record-17's
 layouts.
+``release42.rst`` holds defects-1, power-2, gate-1, clock-1, layout-42,
+layout-42d, record-20, record-21 and release-15 of release 4.2, with
+``integration_figures.txt``, ``decap_figures.txt`` and ``pin_spans.txt``
+of both configurations from record-20's and record-21's layouts.
 The change's routes (eco-) report the flow's own extraction of the changed
 layout; overflow does not apply, since only the changed nets are routed.
