@@ -718,7 +718,7 @@ behind it that loads in a share ``s`` of the cycles saves about
 load a sample one flop does. In area the gate and its reset term (about
 38 um2) replace hold multiplexers of 18 um2 each, so a group narrower
 than four flops is left on the free clock. The spare flops stay on the
-free clock (69 flops, about 0.35 mW), because a spare must be usable by a
+free clock (73 flops in the base, about 0.33 mW), because a spare must be usable by a
 change in the metal layers alone without a gate of its own.
 
 The gates and their open share in the workload run (seed 1, 441,278

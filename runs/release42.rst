@@ -192,7 +192,11 @@ patch that changes only a comment.
 Then, on the same layouts built again in another folder, ``make views
 views-fault integration-figures integration-figures-fault decap-figures
 decap-figures-fault pin-spans sram-power-check-fault sram-ir sram-ir-fault
-clock-tree hold-causes`` for each configuration, all passing.
+clock-tree hold-causes`` and ``make power-groups POWER_TOOL=openroad`` for
+each configuration, all passing (the derivative's power groups on a second
+try, after a clock gate table left empty by a stopped run). OpenROAD's
+groups leave ``macro_mw`` out; the flops group fell by 0.6 mW with the DFE
+pin gate.
 
 =============================== ================== ================== ================== ==================
 figure                          base, 4.1          base, 4.2          derivative, 4.1    derivative, 4.2
@@ -204,6 +208,13 @@ hold, fast                      +0.030 ns          +0.025 ns          +0.095 ns 
 power_mw (SRAM access counted)  18.92              17.95              18.47              17.95
 outside the macros              12.30              11.34              11.50              10.97
 sign-off clock power (mW)       n/a                3.43               n/a                3.19
+OpenROAD: flops                 5.30               4.69               5.30               4.68
+OpenROAD: clock tree buffers    3.50               3.15               2.79               2.90
+OpenROAD: clock gates           0.28               0.29               0.29               0.30
+OpenROAD: hold cells            0.24               0.24               0.18               0.22
+OpenROAD: other logic           2.85               2.85               2.83               2.78
+OpenROAD: SRAMs (own reading)   0.29               0.29               0.65               0.65
+OpenROAD: decap, fill, spares   0.08               0.08               0.06               0.06
 sign-off IR, VDD                1.56 mV            0.87 mV            1.083 mV           1.134 mV
 own IR, VDD / VSS               1.559 / 1.093 mV   0.871 / 0.607 mV   1.083 / 1.010 mV   1.134 / 0.615 mV
 core_clk levels to the flops    8 to 11            7 to 9 (8.47)      7 to 9             8 to 9 (8.67)
