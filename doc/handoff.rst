@@ -203,10 +203,9 @@ Metal-only changes
 
 Release 2.1 was such a change on release 2.0 (Release 2.1 runs, Plan),
 built from commit 9db883c. Releases 3.0, 4.1 and 4.2 are new base-layer
-revisions. Release 4.2's spare map holds 56 groups in the base and 40 in
-the derivative. Release 4.1's listed 1,208 cells in 57 groups, 980 spares
-and 228 tie cells, and the derivative's 827 cells in 39 groups, 671 spares
-and 156 tie cells, none used (``state`` column).
+revisions. Release 4.2's spare map lists 1,193 cells in 56 groups in the
+base, 969 spares and 224 tie cells, and 853 cells in 40 groups in the
+derivative, 693 spares and 160 tie cells, none used (``state`` column).
 
 A later logic change is made in the metal and via masks alone from the spare
 map. For each new gate or register the change takes a spare of that cell from

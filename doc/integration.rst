@@ -250,7 +250,7 @@ chain flops  clock
 The chains include the spare flops (specification, Spare cells), one
 ``core_clk`` flop in each of the 56 spare groups of release 4.2, and an
 ``axi_clk`` flop in each group within the spare radius of an ``axi_clk``
-register (11 of the 57 groups in release 4.1). ``CTRL.REARM_OFF`` is an
+register (17 of the 56 groups). ``CTRL.REARM_OFF`` is an
 ordinary register from release 3.0, since release 2.1's change is in the
 RTL, and every spare flop is free again.
 
@@ -368,7 +368,8 @@ From release 2.0 the block holds groups of tied spare cells (56 in release
 2.1), spread by the density of its logic, so that a logic fix can be made in
 the block's metal and via masks alone (specification, Spare cells). The
 spare map, ``leopon_rxfe_spares.tsv``, is a hand-off view: it lists every
-spare cell with its group, the group's centre and outline, and its place. A
+spare cell with its group, the group's centre and outline, and its place
+(1,193 cells in the base, 969 spares and 224 ties, none used). A
 metal-only change takes spares from a group within 450 um of the logic it
 joins and reconnects their inputs and outputs, as the hand-off document
 (Metal-only changes) describes. For the chip this means:
@@ -588,6 +589,6 @@ slow, typical and fast corners.
 
 The spare map of the derivative, ``leopon_rxfe_spares.tsv`` among its
 views, holds 40 groups in release 4.2, placed by the base's rules on the
-derivative's logic. Release 4.1's listed 827 spare and tie cells in 39
-groups. What the chip must provide is as for the base, for the
+derivative's logic, with 853 cells (693 spares and 160 ties) and an
+``axi_clk`` flop in 13 of the groups. What the chip must provide is as for the base, for the
 derivative's nine macros.
