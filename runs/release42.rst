@@ -230,3 +230,42 @@ The 4.1 columns are record-16's and record-17's. The derivative's setup
 fell by 0.66 ns and the base's hold at the fast corner stays below the
 flow's reading (+0.025 against +0.095 ns); neither was analysed on these
 layouts.
+
+release-15
+----------
+
+``make release THREADS=8`` in a fresh clone of a848afe beside the locked
+files, with an empty build folder and an empty HOME, both configurations
+side by side: exit 0 in 108 minutes, with ci-21 sharing the machine for 45
+of them. SIGNOFF PASS with the release bars on ``leopon_rxfe`` and
+``leopon_rxfe_1p``, 31 passed each::
+
+    PASS  faults       5 of 5 items passed, 853 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS leopon_rxfe: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       6 of 6 items passed, 832 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS leopon_rxfe_1p: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every own check passed, among them ``make cordic-proof`` (19 and 21 s),
+``make gate-proof`` (12 of 12) and, for the derivative, the unit lock-step
+benches, and then the views and view checks with their six bad views, the
+integration and decap figures with their bad inputs, the SRAM power check
+with its three, and the static drop with the counted SRAM power::
+
+    pass ir counted VDD: 0.8710 mV, 0.073 % of 1.20 V (limit 3 %), macro pins 0.0560 mV
+    pass ir counted VSS: 0.6070 mV, 0.051 % of 1.20 V (limit 3 %), macro pins 0.0600 mV
+
+(the derivative's: 1.1340 and 0.6150 mV). The final DEFs have record-20's
+and record-21's MD5s (76d05e8db6a3d23534772bcd999c8b13 and
+4e9edc7e353668aee8f9dae64e4a6f63), the integration and decap figures of
+both configurations equal the committed files, and no committed file
+changed in the clone. The derivative's figure files were committed after
+a848afe, from the same layout.
+
+ci-21
+-----
+
+``.ci/run`` in a fresh clone of 5af3f3b with an empty HOME, beside
+release-15: exit 0 in 45 minutes, ``make ci`` then ``make ci CONFIG=1p``,
+now with ``make bench`` (the ``defects`` run) and ``make survivor-stale``.

@@ -188,6 +188,10 @@ record-20   layout-42, ``make signoff       sign-off (PASS)  +0.930   0.000    +
             RECORD=1``                                                                                          cells
 record-21   layout-42d, the same with       sign-off (PASS)  +0.496   0.000    +0.089   1 edge     0            17.95 mW, 10.97 mW
             ``CONFIG=1p``                                                                                       outside the macros
+release-15  clone of a848afe (release       release (PASS,   +0.930   0.000    +0.025   1 edge     0            both DEFs equal
+            4.2) beside the locked files,   both)            +0.496            +0.089                           record-20's and
+            empty build, both                                (d)               (d)                              record-21's
+            configurations
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
