@@ -269,3 +269,10 @@ ci-21
 ``.ci/run`` in a fresh clone of 5af3f3b with an empty HOME, beside
 release-15: exit 0 in 45 minutes, ``make ci`` then ``make ci CONFIG=1p``,
 now with ``make bench`` (the ``defects`` run) and ``make survivor-stale``.
+
+ci-22
+-----
+
+``.ci/run`` in a fresh clone of 9d2f125 with an empty HOME, alone on the
+machine: exit 0 in 39 minutes. The later commits change only README wording
+and this record.
