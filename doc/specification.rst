@@ -123,9 +123,10 @@ receiver is idle. The ``above`` register takes the comparison in step 8 only
 while the receiver is idle and ``rearm`` is clear, and 0 otherwise, so the
 plateau count stays 0 through a packet and the wait. The detection clears
 the count, which stays 0 even when the packet ends before the next sample
-is evaluated. The busy state falls in
-the cycle after the end or abort, so a strobe in or after that cycle always
-counts as after it and a strobe 30 cycles before it always as in the packet.
+is evaluated. The busy state falls in the second cycle after an end and in
+the cycle after the ``fft_abort`` pulse, so a strobe in or after the end or
+abort cycle always counts as after it and a strobe 30 cycles before it
+always as in the packet.
 ``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
 busy state as ``STATUS.BUSY``. The count differs from ``count[n]`` above only
 while detection is blocked, and both are 0 at the sample that ends the wait.

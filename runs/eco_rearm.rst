@@ -47,6 +47,11 @@ or before the cycle in which the busy state falls counts as in the packet,
 and a later one as after it. The busy state falls in the cycle after the end
 or abort (specification, Detection), so a strobe in or after that cycle always counts as
 after it and a strobe 30 cycles before it always as in the packet.
+(Correction to this record: the busy state falls in the second cycle after
+an end and in the cycle after the ``fft_abort`` pulse, since the framer
+registers its stop before the combiner clears the busy state; a strobe in
+or after the end or abort cycle still always counts as after it, and the
+specification, Detection, states the fall in this form.)
 ``STATUS.REARM`` is ``rearm`` while the receiver is idle, read from the same
 busy state as ``STATUS.BUSY``. The AGC acts as before: it is blocked only by
 the receiver being busy or by a detection at the same sample, and no
