@@ -50,25 +50,6 @@ fast   core_clk   SRAM clocks  16    0.527   0.280   0.676
 fast   axi_clk    flops        147   0.829   0.795   0.839
 ====== ========== ============ ===== ======= ======= =======
 
-Release 4.2 repairs six faults of the RTL, adds a clock gate on the DFE
-sample pins, and changes the clock stage so that a macro clock gate no
-longer taps a net that is already at the fanout limit. Both configurations
-were laid out again. The flops of both clocks are clocked later than in
-release 4.1 at every corner, by up to 0.155 ns at the slow corner, so a
-chip tree balanced to release 4.1's views must be balanced again to these,
-which the timing models carry. Mean flop latency, in ns:
-
-====== ========== =========== =========== ========
-corner clock      release 4.1 release 4.2 change
-====== ========== =========== =========== ========
-slow   core_clk   1.938       2.093       +0.155
-slow   axi_clk    1.904       2.034       +0.130
-typ    core_clk   1.266       1.321       +0.055
-typ    axi_clk    1.199       1.267       +0.068
-fast   core_clk   0.877       0.879       +0.002
-fast   axi_clk    0.800       0.829       +0.029
-====== ========== =========== =========== ========
-
 The SRAM clock pins run ahead of the flops on purpose (specification, Clock
 tree plan). The two trees are balanced inside the block at the clock stage,
 to within 50 ps at the slow corner before routing. On the routed layout the
@@ -76,44 +57,36 @@ mean arrivals of ``core_clk`` and ``axi_clk`` differ by 59 ps at the slow
 corner, 54 ps at typical and 50 ps at fast, ``core_clk`` the later. The
 flop counts include the spare flops.
 
-Most registers are clocked through clock gates (``rxfe_clock_gate``) that
-open only in the cycles in which their registers load. Release 4.1 had 112
-of them, and release 4.2 adds one for the DFE sample pins, whose enable is
-``dfe_valid`` at the port, and one for the framer's in-flight counts. The
-gates take ``scan_en`` on their test enable, so every flop sees every shift
-clock, and they stay open while their domain's reset is asserted. The
-supply current therefore follows the block's activity more closely than
-in release 2.1 (see Supplies for the power).
+Most registers are clocked through clock gates (``rxfe_clock_gate``, 114 in
+the base's netlist and 117 in the derivative's) that open only in the cycles
+in which their registers load. The DFE sample pins load through one whose
+enable is ``dfe_valid`` at the port. The gates take ``scan_en`` on their
+test enable, so every flop sees every shift clock, and they stay open while
+their domain's reset is asserted. The supply current therefore follows the
+block's activity (see Supplies for the power).
 
-No port was added or removed and no macro moved. Every pin keeps its edge
-and layer, but the pin placer set the positions along the edges again from
-the new placement (``make pin-spans``, kept as ``runs/pin_spans.txt``). In
-um along the edge from the die's lower left corner:
+The floorplan fixes each pin's edge and layer, and the pin placer sets the
+positions along the edges from the placement (``make pin-spans``, kept as
+``runs/pin_spans.txt``). In um along the edge from the die's lower left
+corner:
 
-====== ================================================= =================== ===================
-edge   ports                                             release 4.1         release 4.2
-====== ================================================= =================== ===================
-west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   366.66 to 387.66    366.66 to 387.66
-west   antenna 1                                         755.58 to 776.58    755.58 to 776.58
-west   ``dfe_valid``                                     777.42              796.74
-west   antenna 2                                         810.18 to 1120.98   803.46 to 1121.82
-west   antenna 3                                         1165.50 to 1186.50  1165.50 to 1186.50
-east   ``fft_data``                                      751.38 to 991.62    788.34 to 975.66
-east   the other ``fft_*`` ports                         1068.06 to 1144.50  1188.18 to 1233.54
-north  ``mac_*`` (over column A)                         502.56 to 969.12    504.48 to 1085.28
-north  ``axi_*`` (over column B)                         1412.64 to 2097.12  1412.64 to 2097.12
-south  ``core_clk``                                      965.28              1203.36
-south  ``axi_clk``                                       1385.76             1388.64
-south  resets, ``test_mode``, ``scan_en``, ``scan_out``  1162.08 to 1260.00  1180.32 to 1284.96
-south  ``scan_in``                                       2.40 to 2314.08     2.40 to 2314.08
-====== ================================================= =================== ===================
-
-The ``core_clk`` pin moved 238.08 um east. Apart from it, the largest
-moves are on the north edge, where ``mac_freq`` now spans 927.84 to
-1050.72 um (661.92 to 928.80 um in release 4.1) and ``mac_detect`` lies
-116.16 um further east, and on the east edge, where the other ``fft_*``
-pins lie 64 to 128 um further north. The DFE pins of antennas 0, 1 and 3
-keep their spans.
+====== ================================================= ===================
+edge   ports                                             span (um)
+====== ================================================= ===================
+west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   366.66 to 387.66
+west   antenna 1                                         755.58 to 776.58
+west   ``dfe_valid``                                     796.74
+west   antenna 2                                         803.46 to 1121.82
+west   antenna 3                                         1165.50 to 1186.50
+east   ``fft_data``                                      788.34 to 975.66
+east   the other ``fft_*`` ports                         1188.18 to 1233.54
+north  ``mac_*`` (over column A)                         504.48 to 1085.28
+north  ``axi_*`` (over column B)                         1412.64 to 2097.12
+south  ``core_clk``                                      1203.36
+south  ``axi_clk``                                       1388.64
+south  resets, ``test_mode``, ``scan_en``, ``scan_out``  1180.32 to 1284.96
+south  ``scan_in``                                       2.40 to 2314.08
+====== ================================================= ===================
 
 Skew between the clock roots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -140,9 +113,7 @@ fast   shift 37.098          0.138           6.160           0.174           -0.
 Over all corners and modes d may lie between -0.174 and +0.138 ns, so the
 chip may let ``core_clk`` arrive at most 0.138 ns after ``axi_clk`` and at
 most 0.174 ns before it, on top of the uncertainty that the block already
-assumes. Release 4.1 allowed -0.170 to +0.127 ns, so the window is 0.004 ns
-wider on its early side and 0.011 ns wider on its late side, and release
-4.1's window lies inside it. Hold sets the bound in both directions, at the
+assumes. Hold sets the bound in both directions, at the
 fast corner: from the flush pulse register (``u_regs.flush_pulse``) to
 ``u_ctx.flush_seen`` (axi to core) and from the event counters
 (``u_regs.g_counter``) to ``u_regs.axi_rdata`` (core to axi).
@@ -206,11 +177,10 @@ A short burst of STF-like signal followed by silence can keep the detector
 above its threshold for up to 128 samples. After each end or abort the
 detector waits until the level has fallen below the threshold
 (``STATUS.REARM``), so a plateau that outlasts its packet gives no second
-detection. From release 2.1 software can turn that wait off with
-``CTRL.REARM_OFF`` (interface document, Registers), which is 0 after the AXI
-reset. With it set the block detects as release 1.1 did: an ``fft_end`` sent
-while such a plateau lasts can be followed by a second detection
-``PLATEAU`` samples later.
+detection. Software can turn that wait off with ``CTRL.REARM_OFF``
+(interface document, Registers), which is 0 after the AXI reset. With it
+set, an ``fft_end`` sent while such a plateau lasts can be followed by a
+second detection ``PLATEAU`` samples later.
 
 SIG decoder
 -----------
@@ -248,11 +218,9 @@ chain flops  clock
 ===== ====== ===========
 
 The chains include the spare flops (specification, Spare cells), one
-``core_clk`` flop in each of the 56 spare groups of release 4.2, and an
-``axi_clk`` flop in each group within the spare radius of an ``axi_clk``
-register (17 of the 56 groups). ``CTRL.REARM_OFF`` is an
-ordinary register from release 3.0, since release 2.1's change is in the
-RTL, and every spare flop is free again.
+``core_clk`` flop in each of the 56 spare groups, and an ``axi_clk`` flop
+in each group within the spare radius of an ``axi_clk`` register (17 of the
+56 groups). Every spare flop is free.
 
 No chain changes clock, so none has a lockup latch, and the shift clock must
 reach both clock ports together, within the window of d above.
@@ -303,12 +271,12 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
-own drop above the block adds to it. In release 4.2 (record-20) sign-off
-reads 0.871 mV (0.07 %) on ``VDD`` without the SRAMs' access power (1.56 mV
-in release 4.1), with the grid fed over all its TopMetal1 stripes, so the
-figure holds only where the chip's TopMetal2 straps reach every stripe.
-One stripe is 14.6 ohm from end to end and carries about 0.32 mA without
-the SRAM accesses, so straps at both ends of each stripe add about 0.6 mV.
+own drop above the block adds to it. Sign-off reads 0.871 mV (0.07 %) on
+``VDD`` without the SRAMs' access power (record-20), with the grid fed over
+all its TopMetal1 stripes, so the figure holds only where the chip's
+TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end to end
+and carries about 0.32 mA without the SRAM accesses, so straps at both ends
+of each stripe add about 0.6 mV.
 
 The chip must deliver the block's power at the typical corner in the
 testbench's workload run, with the SRAMs' accesses counted (specification,
@@ -328,22 +296,20 @@ Of the SRAM part 6.32 mW are the counted accesses (0.0115 mW for each
 context bank, 0.605 mW for each look-back macro, 1.253 mW for each LTF lag
 macro and 1.367 mW for the STF lag macro) and the rest is sign-off's own
 reading, from record-20 and record-21. The decap cells' leakage is
-included. Release 4.1 read 18.92 mW (base) and 18.47 mW (derivative) with
-the accesses counted in the same way. Release 3.0's 12.28 mW and release
-2.1's 23.77 mW did not count them.
+included.
 
 Sign-off's IR figure above leaves the counted access power out. With each
 macro drawing its counted power at its supply pins (``make sram-ir``), the
 block's worst drop stays at 0.871 mV on ``VDD`` and 0.607 mV on ``VSS`` in
-the base and 1.134 mV and 0.615 mV in the derivative (release 4.2), the
+the base and 1.134 mV and 0.615 mV in the derivative (release-15), the
 same on ``VDD`` as sign-off's figure without it, since the macros sit under
 the TopMetal1 stripes and the worst points lie among the cells. The macros'
 own supply pins drop at most 0.056 mV on ``VDD`` and 0.060 mV on ``VSS`` in
 the base, and 0.134 mV and 0.147 mV in the derivative.
 
 The block holds its own decoupling in every gap of four or more sites, sized
-in the specification (Power). From ``make decap-figures`` on the layout of
-release 4.2 (record-20):
+in the specification (Power). From ``make decap-figures`` on record-20's
+layout:
 
 =========== ============================ ============ ============ ============
 figure      cells                        slow         typical      fast
@@ -363,9 +329,8 @@ um2 of gaps that no decap cell fits.
 Spare cells
 -----------
 
-From release 2.0 the block holds groups of tied spare cells (56 in release
-4.2, 57 in release 4.1, 62 in releases 3.0 and 4.0, 59 in releases 2.0 and
-2.1), spread by the density of its logic, so that a logic fix can be made in
+The block holds 56 groups of tied spare cells, spread by the density of its
+logic, so that a logic fix can be made in
 the block's metal and via masks alone (specification, Spare cells). The
 spare map, ``leopon_rxfe_spares.tsv``, is a hand-off view: it lists every
 spare cell with its group, the group's centre and outline, and its place
@@ -449,7 +414,7 @@ built and handed over as its own set of views (``make views CONFIG=1p``,
 into ``build/views_1p/``), which the release run builds and checks as it
 does the base's. The figures come from ``make integration-figures``,
 ``make decap-figures`` and ``make pin-spans`` with ``CONFIG=1p`` on the
-views of record-21's layout (release 4.2), and are kept as
+views of record-21's layout, and are kept as
 ``runs/integration_figures_1p.txt``, ``runs/decap_figures_1p.txt`` and
 ``runs/pin_spans_1p.txt``.
 
@@ -462,28 +427,23 @@ the south and north edges. The pins keep the base's edges and layers, at
 positions that follow the smaller outline and the derivative's own
 placement, in um along the edge from the die's lower left corner:
 
-====== ================================================= =================== ===================
-edge   ports                                             release 4.1         release 4.2
-====== ================================================= =================== ===================
-west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   312.90 to 333.90    312.90 to 333.90
-west   antenna 1                                         647.22 to 669.06    590.10 to 669.06
-west   ``dfe_valid``                                     649.74              688.38
-west   antenna 2                                         706.02 to 1003.38   720.30 to 1003.38
-west   antenna 3                                         1004.22 to 1054.62  1004.22 to 1057.14
-east   ``fft_data``                                      537.18 to 854.70    595.98 to 868.14
-east   the other ``fft_*`` ports                         894.18 to 950.46    935.34 to 973.98
-north  ``mac_*`` (over column A)                         483.36 to 1067.04   455.52 to 1067.04
-north  ``axi_*`` (over column B)                         1372.32 to 1788.00  1372.32 to 1788.00
-south  ``core_clk``                                      905.76              1092.96
-south  ``axi_clk``                                       1294.56             1296.48
-south  resets, ``test_mode``, ``scan_en``, ``scan_out``  984.48 to 1324.32   981.60 to 1229.28
-south  ``scan_in``                                       2.40 to 1990.56     2.40 to 1990.56
-====== ================================================= =================== ===================
-
-The ``core_clk`` pin moved 187.20 um east and ``scan_en`` 304.32 um west.
-On the west edge ``dfe_valid`` moved 38.64 um north, out of antenna 1's
-span, and antenna 1's ``dfe_i`` and ``dfe_q`` pins now start up to
-62.16 um further south.
+====== ================================================= ===================
+edge   ports                                             span (um)
+====== ================================================= ===================
+west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   312.90 to 333.90
+west   antenna 1                                         590.10 to 669.06
+west   ``dfe_valid``                                     688.38
+west   antenna 2                                         720.30 to 1003.38
+west   antenna 3                                         1004.22 to 1057.14
+east   ``fft_data``                                      595.98 to 868.14
+east   the other ``fft_*`` ports                         935.34 to 973.98
+north  ``mac_*`` (over column A)                         455.52 to 1067.04
+north  ``axi_*`` (over column B)                         1372.32 to 1788.00
+south  ``core_clk``                                      1092.96
+south  ``axi_clk``                                       1296.48
+south  resets, ``test_mode``, ``scan_en``, ``scan_out``  981.60 to 1229.28
+south  ``scan_in``                                       2.40 to 1990.56
+====== ================================================= ===================
 
 The macros are two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (context banks),
 six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (four look-back banks, two LTF lag
@@ -511,20 +471,7 @@ The derivative clocks its flops 0.227 ns later than the base at the slow
 corner (2.320 against 2.093 ns on average), 0.121 ns later at typical and
 0.060 ns later at fast, so a chip tree balanced to the base's views must be
 balanced again to the derivative's. A single-port macro has one clock pin,
-so there are 9 SRAM clock pins against the base's 16. Against release 4.1
-the derivative's flops are clocked later at every corner, by up to 0.331 ns
-at the slow corner. Mean flop latency, in ns:
-
-====== ========== =========== =========== ========
-corner clock      release 4.1 release 4.2 change
-====== ========== =========== =========== ========
-slow   core_clk   1.989       2.320       +0.331
-slow   axi_clk    2.054       2.212       +0.158
-typ    core_clk   1.259       1.442       +0.183
-typ    axi_clk    1.289       1.375       +0.086
-fast   core_clk   0.844       0.939       +0.095
-fast   axi_clk    0.860       0.905       +0.045
-====== ========== =========== =========== ========
+so there are 9 SRAM clock pins against the base's 16.
 
 ====== ===== =============== =============== =============== =============== ===================
 corner mode  axi to core     axi to core     core to axi     core to axi     d allowed (ns)
@@ -539,12 +486,10 @@ fast   shift 36.996          0.172           6.340           0.232           -0.
 ====== ===== =============== =============== =============== =============== ===================
 
 Over all corners and modes d (the ``core_clk`` root arrival minus the
-``axi_clk`` one, as above) may lie between -0.232 and +0.172 ns. Release
-4.1 allowed -0.179 to +0.158 ns, so the window is 0.053 ns wider on its
-early side and 0.014 ns wider on its late side, and release 4.1's window
-lies inside it. Hold at the fast corner sets both bounds, as in the base.
-The worst slack of each mode from the same sessions agrees with sign-off's
-on the same layout (record-21) to within 3 ps:
+``axi_clk`` one, as above) may lie between -0.232 and +0.172 ns. Hold at the
+fast corner sets both bounds, as in the base. The worst slack of each mode
+from the same sessions agrees with sign-off's on the same layout (record-21)
+to within 3 ps:
 
 ====== ===== ================= =================
 corner mode  setup (ns)        hold (ns)
@@ -581,14 +526,14 @@ wide at a pitch of 75.60 um. The ``VDD`` stripes' left edges lie at
 x = 70.96 + 75.60 k and the ``VSS`` ones' at x = 33.16 + 75.60 k (k 0 to
 25), from y = 14.49 or 14.90 to 1323.22 or 1323.63 um. Sign-off reads a
 static drop of 1.134 mV (0.09 %) on ``VDD`` without the SRAMs' access power
-(record-21, 1.083 mV in release 4.1), with the grid fed over all its
+(record-21), with the grid fed over all its
 stripes, and Supplies gives the drop with it. The decap cells (68,304
 ``sg13g2_decap_8`` and 7,589 ``sg13g2_decap_4``, 0.92 mm2) give an
 estimated 2.44, 2.56 and 2.66 nF and leak 14.2, 57.0 and 211.8 uW at the
 slow, typical and fast corners.
 
-The spare map of the derivative, ``leopon_rxfe_spares.tsv`` among its
-views, holds 40 groups in release 4.2, placed by the base's rules on the
-derivative's logic, with 853 cells (693 spares and 160 ties) and an
-``axi_clk`` flop in 13 of the groups. What the chip must provide is as for the base, for the
-derivative's nine macros.
+The spare map of the derivative, ``leopon_rxfe_spares.tsv`` among its views,
+holds 40 groups, placed by the base's rules on the derivative's logic, with
+853 cells (693 spares and 160 ties) and an ``axi_clk`` flop in 13 of the
+groups. What the chip must provide is as for the base, for the derivative's
+nine macros.

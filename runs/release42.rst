@@ -231,6 +231,69 @@ fell by 0.66 ns and the base's hold at the fast corner stays below the
 flow's reading (+0.025 against +0.095 ns); neither was analysed on these
 layouts.
 
+Integration figures against release 4.1
+---------------------------------------
+
+The integration notes give release 4.2's figures alone. Against release
+4.1's (``make integration-figures`` and ``make pin-spans`` on record-16's
+and record-17's layouts), from the same targets on record-20's and
+record-21's layouts: the flops of both clocks are clocked later at every
+corner, so a chip tree balanced to release 4.1's views must be balanced
+again to release 4.2's. Mean flop latency, in ns:
+
+====== ========== ============== ============== ============== ==============
+corner clock      base, 4.1      base, 4.2      derivative,    derivative,
+                                                4.1            4.2
+====== ========== ============== ============== ============== ==============
+slow   core_clk   1.938          2.093          1.989          2.320
+slow   axi_clk    1.904          2.034          2.054          2.212
+typ    core_clk   1.266          1.321          1.259          1.442
+typ    axi_clk    1.199          1.267          1.289          1.375
+fast   core_clk   0.877          0.879          0.844          0.939
+fast   axi_clk    0.800          0.829          0.860          0.905
+====== ========== ============== ============== ============== ==============
+
+The root skew window grew from -0.170 to +0.127 ns to -0.174 to +0.138 ns
+in the base and from -0.179 to +0.158 ns to -0.232 to +0.172 ns in the
+derivative; each release 4.1 window lies inside release 4.2's. The base
+had 112 clock gates in release 4.1; release 4.2 adds the DFE sample pins'
+gate and the framer's in-flight counts' gate. No port was added or removed
+and no macro moved, and every pin kept its edge and layer; the pin placer
+set the positions along the edges again from the new placement, in um
+along the edge from the die's lower left corner:
+
+====== ================================================= =================== =================== =================== ===================
+edge   ports                                             base, 4.1           base, 4.2           derivative, 4.1     derivative, 4.2
+====== ================================================= =================== =================== =================== ===================
+west   ``dfe_i``, ``dfe_q``, ``dfe_gain`` of antenna 0   366.66 to 387.66    366.66 to 387.66    312.90 to 333.90    312.90 to 333.90
+west   antenna 1                                         755.58 to 776.58    755.58 to 776.58    647.22 to 669.06    590.10 to 669.06
+west   ``dfe_valid``                                     777.42              796.74              649.74              688.38
+west   antenna 2                                         810.18 to 1120.98   803.46 to 1121.82   706.02 to 1003.38   720.30 to 1003.38
+west   antenna 3                                         1165.50 to 1186.50  1165.50 to 1186.50  1004.22 to 1054.62  1004.22 to 1057.14
+east   ``fft_data``                                      751.38 to 991.62    788.34 to 975.66    537.18 to 854.70    595.98 to 868.14
+east   the other ``fft_*`` ports                         1068.06 to 1144.50  1188.18 to 1233.54  894.18 to 950.46    935.34 to 973.98
+north  ``mac_*`` (over column A)                         502.56 to 969.12    504.48 to 1085.28   483.36 to 1067.04   455.52 to 1067.04
+north  ``axi_*`` (over column B)                         1412.64 to 2097.12  1412.64 to 2097.12  1372.32 to 1788.00  1372.32 to 1788.00
+south  ``core_clk``                                      965.28              1203.36             905.76              1092.96
+south  ``axi_clk``                                       1385.76             1388.64             1294.56             1296.48
+south  resets, ``test_mode``, ``scan_en``, ``scan_out``  1162.08 to 1260.00  1180.32 to 1284.96  984.48 to 1324.32   981.60 to 1229.28
+south  ``scan_in``                                       2.40 to 2314.08     2.40 to 2314.08     2.40 to 1990.56     2.40 to 1990.56
+====== ================================================= =================== =================== =================== ===================
+
+In the base the ``core_clk`` pin moved 238.08 um east; apart from it, the
+largest moves are on the north edge, where ``mac_freq`` spans 927.84 to
+1050.72 um (661.92 to 928.80 um in release 4.1) and ``mac_detect`` lies
+116.16 um further east, and on the east edge, where the other ``fft_*``
+pins lie 64 to 128 um further north. In the derivative the ``core_clk``
+pin moved 187.20 um east and ``scan_en`` 304.32 um west; ``dfe_valid``
+moved 38.64 um north, out of antenna 1's span, and antenna 1's ``dfe_i``
+and ``dfe_q`` pins start up to 62.16 um further south. The spare groups
+numbered 59 in releases 2.0 and 2.1, 62 in releases 3.0 and 4.0, 57 in
+release 4.1 and 56 in release 4.2 (base). The workload power with the
+SRAM accesses counted was 18.92 mW (base) and 18.47 mW (derivative) in
+release 4.1; release 3.0's 12.28 mW and release 2.1's 23.77 mW did not
+count them.
+
 release-15
 ----------
 
