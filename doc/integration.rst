@@ -272,7 +272,7 @@ VSS    30      2.20  75.60  x = 33.16 + 75.60 k, k 0-29   14.49 to 1538.68
 VDD and VSS stripes alternate every 37.8 um. The static IR-drop limit of 3 %
 (36 mV) per rail at the workload's activity is the block's share; the chip's
 own drop above the block adds to it. Sign-off reads 0.871 mV (0.07 %) on
-``VDD`` without the SRAMs' access power (record-20), with the grid fed over
+``VDD`` (record-20), with the grid fed over
 all its TopMetal1 stripes, so the figure holds only where the chip's
 TopMetal2 straps reach every stripe. One stripe is 14.6 ohm from end to end
 and carries about 0.32 mA without the SRAM accesses, so straps at both ends
@@ -298,14 +298,15 @@ macro and 1.367 mW for the STF lag macro) and the rest is sign-off's own
 reading, from record-20 and record-21. The decap cells' leakage is
 included.
 
-Sign-off's IR figure above leaves the counted access power out. With each
-macro drawing its counted power at its supply pins (``make sram-ir``), the
-block's worst drop stays at 0.871 mV on ``VDD`` and 0.607 mV on ``VSS`` in
-the base and 1.134 mV and 0.615 mV in the derivative (release-15), the
-same on ``VDD`` as sign-off's figure without it, since the macros sit under
-the TopMetal1 stripes and the worst points lie among the cells. The macros'
-own supply pins drop at most 0.056 mV on ``VDD`` and 0.060 mV on ``VSS`` in
-the base, and 0.134 mV and 0.147 mV in the derivative.
+Sign-off's IR run loads each macro with its figure in the power run, its own
+reading plus its master's ``macro_mw`` (the mean of the master's instances).
+With each macro drawing its own counted power at its supply pins instead
+(``make sram-ir``), the block's worst drop is 0.871 mV on ``VDD`` and 0.607
+mV on ``VSS`` in the base and 1.134 mV and 0.615 mV in the derivative
+(release-15), the same on ``VDD`` as sign-off's figure, since the macros sit
+under the TopMetal1 stripes and the worst points lie among the cells. The
+macros' own supply pins drop at most 0.056 mV on ``VDD`` and 0.060 mV on
+``VSS`` in the base, and 0.134 mV and 0.147 mV in the derivative.
 
 The block holds its own decoupling in every gap of four or more sites, sized
 in the specification (Power). From ``make decap-figures`` on record-20's
@@ -522,15 +523,14 @@ The chains hold the spare flops of the derivative's 40 spare groups, and
 the tester's values and clocks are the base's (Scan test).
 
 The supply pins are 26 ``VDD`` and 26 ``VSS`` stripes on TopMetal1, 2.20 um
-wide at a pitch of 75.60 um. The ``VDD`` stripes' left edges lie at
-x = 70.96 + 75.60 k and the ``VSS`` ones' at x = 33.16 + 75.60 k (k 0 to
-25), from y = 14.49 or 14.90 to 1323.22 or 1323.63 um. Sign-off reads a
-static drop of 1.134 mV (0.09 %) on ``VDD`` without the SRAMs' access power
-(record-21), with the grid fed over all its
-stripes, and Supplies gives the drop with it. The decap cells (68,304
-``sg13g2_decap_8`` and 7,589 ``sg13g2_decap_4``, 0.92 mm2) give an
-estimated 2.44, 2.56 and 2.66 nF and leak 14.2, 57.0 and 211.8 uW at the
-slow, typical and fast corners.
+wide at a pitch of 75.60 um. The ``VDD`` stripes' left edges lie at x =
+70.96 + 75.60 k and the ``VSS`` ones' at x = 33.16 + 75.60 k (k 0 to 25),
+from y = 14.49 or 14.90 to 1323.22 or 1323.63 um. Sign-off reads a static
+drop of 1.134 mV (0.09 %) on ``VDD`` (record-21), with the grid fed over all
+its stripes, and Supplies gives the drop with each macro's own counted
+power. The decap cells (68,304 ``sg13g2_decap_8`` and 7,589
+``sg13g2_decap_4``, 0.92 mm2) give an estimated 2.44, 2.56 and 2.66 nF and
+leak 14.2, 57.0 and 211.8 uW at the slow, typical and fast corners.
 
 The spare map of the derivative, ``leopon_rxfe_spares.tsv`` among its views,
 holds 40 groups, placed by the base's rules on the derivative's logic, with

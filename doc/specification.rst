@@ -994,9 +994,9 @@ the table or a ``macro_mw`` is more than 1 % off.
 With the access power counted, release 4.2's layouts read 17.95 mW (base)
 and 17.95 mW (derivative) in sign-off's power run (record-20, record-21:
 macros 6.61 and 6.97 mW, outside them 11.34 and 10.97 mW), that is 15.0 mA
-from ``VDD`` in each. The sign-off IR run takes each instance's power from
-its own reading and leaves ``macro_mw`` out, so its figure (0.87 mV base,
-1.13 mV derivative) is without the access power. ``make sram-ir`` runs the
+from ``VDD`` in each. The sign-off IR run loads each macro with its figure
+in the power run, its own reading plus its master's ``macro_mw`` (0.87 mV
+base, 1.13 mV derivative on ``VDD``). ``make sram-ir`` runs the
 router's grid analysis on the final layout with each macro's own counted
 power added to the timer's reading, at its own instance and not at the
 master's mean (see Grid).
@@ -1050,8 +1050,8 @@ With the counted access power on each macro (``make sram-ir``), the worst
 static drop stays where the cells draw. On release 4.2's layouts (record-20,
 record-21) it reads 0.871 mV on ``VDD`` and 0.607 mV on ``VSS`` in the base
 and 1.134 mV and 0.615 mV in the derivative, the same as sign-off's figure
-without it. Each macro's supply pins are crossed by the Metal5 stripes next
-to the TopMetal1 feeds, and their own worst drop is 0.056 mV (``VDD``) in the
+with the masters' means. Each macro's supply pins are crossed by the Metal5
+stripes next to the TopMetal1 feeds, and their own worst drop is 0.056 mV (``VDD``) in the
 base and 0.134 mV in the derivative.
 
 Decoupling

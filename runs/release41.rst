@@ -56,6 +56,12 @@ is 0.6051 mW for a look-back macro and 1.2533 mW for an LTF macro. The own
 IR run adds each instance's own counted power to the timer's reading
 instead, before (timer alone) and after. The sign-off IR figure does not
 change, since that run takes the instances' power without ``macro_mw``.
+(Correction to this record: the sign-off command's own IR script of
+record-20 and record-21, signoff 1.6d, gives each macro its reading plus
+its master's ``macro_mw``, 1.473 mW for the base's STF lag macro. The
+unchanged figure comes from the worst points lying among the cells; the
+inference above was drawn from the figure alone, not from that run's
+script.)
 The groups outside the macros do not change either: flops, clock buffers,
 gates, hold cells, logic and the rest read as in release 4.0
 (``runs/release40.rst``).

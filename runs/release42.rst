@@ -339,3 +339,27 @@ ci-22
 ``.ci/run`` in a fresh clone of 9d2f125 with an empty HOME, alone on the
 machine: exit 0 in 39 minutes. The later commits change only README wording
 and this record.
+
+ir-retry-1
+----------
+
+``signoff run signoff/leopon_rxfe.toml --only power,ir`` with its own
+``--out``, on the base layout of record-20 (DEF
+76d05e8db6a3d23534772bcd999c8b13, signoff 1.6d), to try the ``tool:`` item
+on the sign-off IR run again: SIGNOFF PARTIAL with both checks passed,
+17.95 mW and 0.871 mV (``VDD``) / 0.606 mV (``VSS``), as in record-20::
+
+    PASS  power        4 of 4 items passed, 278 s
+    PASS  ir           2 of 2 items passed, 606 s
+
+The IR run's own script in its log folder (``ir/VDD.tcl`` and
+``ir/VSS.tcl``) sets each macro's power to its power-run reading plus its
+master's ``macro_mw``: 1.473 mW for the STF lag macro, 0.839 to 0.841 mW
+for the look-back macros, 0.875 and 0.878 mW for the LTF lag macros and
+0.012 mW for each context bank (6.611 mW in all, the power run's
+``macro_power_mw``); record-20's and record-21's scripts read the same
+(derivative STF lag 1.655 mW). So the sign-off IR figure does carry the
+counted access power, at each master's mean, and the item that said it
+left ``macro_mw`` out is closed. ``make sram-ir`` stays as the project's
+check with each instance's own count.
+

@@ -192,6 +192,8 @@ release-15  clone of a848afe (release       release (PASS,   +0.930   0.000    +
             4.2) beside the locked files,   both)            +0.496            +0.089                           record-20's and
             empty build, both                                (d)               (d)                              record-21's
             configurations
+ir-retry-1  record-20's layout, ``signoff   sign-off         n/a      n/a      n/a      n/a        n/a          IR loads macros with
+            run --only power,ir``           (partial)                                                           ``macro_mw``; 0.871 mV
 =========== =============================== ================ ======== ======== ======== ========== ============ =====================
 
 Records: ``clock_tree.rst`` (cts-a, cts-b, route-2, route-3),
@@ -224,7 +226,8 @@ record-17, release-14, ci-19, record-18, record-19 and ci-20 of release
 ``pin_spans.txt`` of both configurations from record-16's and record-17's
 layouts.
 ``release42.rst`` holds defects-1, power-2, gate-1, clock-1, layout-42,
-layout-42d, record-20, record-21 and release-15 of release 4.2, with
+layout-42d, record-20, record-21, release-15, ci-21, ci-22 and ir-retry-1
+of release 4.2, the release 4.1 comparisons of the integration figures, with
 ``integration_figures.txt``, ``decap_figures.txt`` and ``pin_spans.txt``
 of both configurations from record-20's and record-21's layouts.
 The change's routes (eco-) report the flow's own extraction of the changed
