@@ -363,3 +363,9 @@ counted access power, at each master's mean, and the item that said it
 left ``macro_mw`` out is closed. ``make sram-ir`` stays as the project's
 check with each instance's own count.
 
+ci-23
+-----
+
+``.ci/run`` in a fresh clone of b8249fb with an empty HOME, beside
+ir-retry-1 for its first 20 minutes: exit 0 in 44 minutes. The commits
+after it change only documents and run records.

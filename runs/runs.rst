@@ -226,7 +226,7 @@ record-17, release-14, ci-19, record-18, record-19 and ci-20 of release
 ``pin_spans.txt`` of both configurations from record-16's and record-17's
 layouts.
 ``release42.rst`` holds defects-1, power-2, gate-1, clock-1, layout-42,
-layout-42d, record-20, record-21, release-15, ci-21, ci-22 and ir-retry-1
+layout-42d, record-20, record-21, release-15, ci-21, ci-22, ir-retry-1 and ci-23
 of release 4.2, the release 4.1 comparisons of the integration figures, with
 ``integration_figures.txt``, ``decap_figures.txt`` and ``pin_spans.txt``
 of both configurations from record-20's and record-21's layouts.
